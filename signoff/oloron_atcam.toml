@@ -1,0 +1,2 @@
+include = "signoff/oloron_atcam.limits.toml"
+design = "design.json"
