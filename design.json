@@ -1,21 +1,169 @@
 {
   "top": "oloron_atcam",
-  "files": ["rtl/oloron_atcam.sv"],
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_64x64.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/rx_lane.sv",
+    "rtl/deskew.sv",
+    "rtl/bucket_gearbox.sv",
+    "rtl/compare.sv",
+    "rtl/hash_pipe.sv",
+    "rtl/hash_issue.sv",
+    "rtl/admit.sv",
+    "rtl/pass_seq.sv",
+    "rtl/rob.sv",
+    "rtl/profile_table.sv",
+    "rtl/config_regs.sv",
+    "rtl/ring_node.sv",
+    "rtl/tx_buffer.sv",
+    "rtl/tx_lane.sv",
+    "rtl/oloron_atcam.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.6779, "target_ns": 0.6779},
-    {"port": "rx_clk[0]", "period_ns": 1.2421, "target_ns": 1.2421},
-    {"port": "tx_clk", "period_ns": 1.2423, "target_ns": 1.2423},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.6779,
+      "target_ns": 0.6779
+    },
+    {
+      "port": "rx_clk[0]",
+      "period_ns": 1.2421,
+      "target_ns": 1.2421
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 1.2423,
+      "target_ns": 1.2423
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n[0]",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n[1]",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n[2]",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n[3]",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n[4]",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n[5]",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n[6]",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n[7]",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n[8]",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n[9]",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n[10]",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n[11]",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n[12]",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n[13]",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n[14]",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n[15]",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": null,
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": [],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_bucket", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_bucket",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

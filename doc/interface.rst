@@ -196,7 +196,8 @@ Passes and escalation
 After the last bucket of pass p is merged, the lookup completes when
 ``p == PASSES - 1`` or when it has a hit and STOP_ON_HIT is set for its
 profile. Otherwise it escalates and pass p + 1 is issued. PASSES and
-STOP_ON_HIT are read from the profile register when each pass ends, and each
+STOP_ON_HIT are read from the profile register at the header of the pass's
+last bucket, and each
 pass's descriptor and the table geometry are read when its requests are formed.
 A ring write that lands while a lookup is in flight is therefore seen from the
 next pass that reads it on, and never half: a lookup's pass uses the whole old
@@ -359,14 +360,20 @@ beats between buckets.
 Credits and the expected-tag FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every issued tag is pushed into an expected-tag FIFO of 128 entries. A
-request is issued only while the FIFO holds fewer tags than CREDIT_LIMIT, so
-the far end never holds more than CREDIT_LIMIT requests. Each bucket's header
+Every issued tag is pushed into an expected-tag FIFO of 128 entries. The
+requests of a pass are issued together, and only when the FIFO's tags, the
+passes already being formed and the new pass's ``TABLES`` requests together
+stay within CREDIT_LIMIT. So the far end never holds more than CREDIT_LIMIT
+requests. A lookup holds its ``TABLES`` credits from its first pass until it
+completes, so an escalation never waits for credits. A lowered CREDIT_LIMIT
+applies to new lookups; STATUS shows the limit less the tags outstanding, and
+0 when that is negative. Each bucket's header
 is compared with the head of the FIFO:
 
 - equal: the bucket is merged and the tag is popped;
 - a header whose epoch differs from the current one, or any header while the
-  FIFO is empty: the bucket is dropped (STALE_DROPS counts it);
+  FIFO is empty, and any bucket while the link is not up: the bucket is
+  dropped (STALE_DROPS counts it);
 - any other header: the link goes down (TAG_ERRORS counts it).
 
 Link up, link down and drain
@@ -382,7 +389,11 @@ then on the 16 buffers are read in lockstep. The link goes down on any of:
 - a beat whose lanes disagree (mixed control and data, markers with different
   indices or a wrong lane number, a marker that is not 2,050 blocks after the
   previous one);
-- a header that disagrees with the expected tag.
+- a header that disagrees with the expected tag;
+- an escalation that finds the request pipeline stalled by a full TX buffer,
+  which the TX lanes' rate rules out unless the TX side has stopped;
+- the end of a core reset, after which the link is hunted and drained as
+  after any link down.
 
 On a link down the 2-bit epoch is incremented, the expected-tag FIFO is
 emptied, and every lookup in flight ends with ``res_error``, in order. The
@@ -437,8 +448,8 @@ the lane's reset, and ``ring_out_valid`` is low during a ring reset.
 Configuration ring
 ------------------
 
-The block is one node of a daisy-chained ring. Frames move one node a ring
-clock. Each node registers its input and its output.
+The block is one node of a daisy-chained ring. A passing frame is registered
+once in the node, so it moves one node a ring clock.
 
 .. list-table:: Ring frame
    :header-rows: 1
@@ -502,7 +513,8 @@ are in the core domain and reset by the core reset.
      - CREDIT_LIMIT
      - RW
      - 64
-     - bits 7 to 0, 1 to 128; a write outside that range is clamped to it
+     - bits 7 to 0, ``TABLES`` to 128; a write outside that range is
+       clamped to it, so that a pass always fits
    * - 0x0010 + n
      - LANE_STATUS n
      - RW
@@ -513,7 +525,7 @@ are in the core domain and reset by the core reset.
      - LINK_DOWNS
      - RO
      - 0
-     - link-down events
+     - link-down events (transitions from link up)
    * - 0x0021
      - ALIGNS
      - RO
