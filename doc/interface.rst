@@ -213,7 +213,9 @@ and zeros for a miss. A lookup in flight when the link goes down ends with
 ``res_ready``, and the result fields do not change while it waits.
 
 Up to 256 lookups are in flight, from acceptance to the transfer of their
-result. ``lkp_ready`` is low when 256 are in flight, while ENABLE is clear,
+result. At most one lookup is accepted every two cycles, so ``lkp_ready``
+falls for at least one cycle after each acceptance. It is also low when 256
+are in flight, while ENABLE is clear,
 while the link is down or draining, and while the core domain is in reset.
 
 Link format
@@ -371,10 +373,16 @@ applies to new lookups; STATUS shows the limit less the tags outstanding, and
 is compared with the head of the FIFO:
 
 - equal: the bucket is merged and the tag is popped;
-- a header whose epoch differs from the current one, or any header while the
-  FIFO is empty, and any bucket while the link is not up: the bucket is
-  dropped (STALE_DROPS counts it);
-- any other header: the link goes down (TAG_ERRORS counts it).
+- any header while the FIFO is empty, and any bucket while the link is not
+  up: the bucket is dropped (STALE_DROPS counts it);
+- any other header, one of an old epoch included: the link goes down
+  (TAG_ERRORS counts it). Dropping it would leave its tag at the head of the
+  FIFO for good and leak the credit.
+
+The far end must return every request that it holds within the drain
+interval after the link is aligned (see below). The epoch cannot guard the
+merge on its own, because a core reset restarts the epoch and the context
+numbers.
 
 Link up, link down and drain
 ----------------------------

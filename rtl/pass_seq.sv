@@ -97,13 +97,11 @@ module pass_seq #(
   // HEADER FIELDS
   logic [7:0] head_context;
   logic [1:0] head_table;
-  logic [1:0] head_epoch;
   logic [5:0] head_profile;
   logic [1:0] head_pass;
 
   assign head_context = head_tag[19:12];
   assign head_table = head_tag[11:10];
-  assign head_epoch = head_tag[9:8];
   assign head_profile = head_tag[7:2];
   assign head_pass = head_tag[1:0];
 
@@ -244,7 +242,9 @@ module pass_seq #(
   logic head_mismatch;
 
   assign head_live = head_valid & link_up_q & ~link_down;
-  assign head_checked = head_live & (head_epoch == epoch_q) & ~fifo_empty;
+  // A header of another epoch while tags are expected is a mismatch, not a stale drop: dropping it
+  // would leave its expected tag at the FIFO head for good and leak the credit.
+  assign head_checked = head_live & ~fifo_empty;
   assign head_merge = head_checked & (head_tag == expected_tag);
   assign head_mismatch = head_checked & (head_tag != expected_tag);
   assign fifo_pop = head_merge;
