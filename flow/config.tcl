@@ -1,0 +1,65 @@
+set design oloron_atcam
+set platform $::env(FLOW_HOME)/platforms/asap7
+set threads 6
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/$design.v"}]
+set sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
+
+# LIBRARIES
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set thresholds {R L SL}
+set macro_masters {fakeregfile_64x64 fakeram_256x128 fakeram_256x64}
+set corner_libs {slow SS fast FF}
+
+# FLOORPLAN
+set utilization 0.62
+set aspect 4.5
+set core_margin 2.16
+set row_height 0.27
+set site_width 0.054
+set macro_halo 2.0
+set pair_channel 16.2
+set centre_width 48.6
+if {[info exists ::env(FLOW_CORE_HEIGHT)]} {
+  set core_height $::env(FLOW_CORE_HEIGHT) ;# an outline for trials
+}
+
+# PINS
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_length 0.5
+set pin_width 0.024
+
+# POWER GRID
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 10.8 ;# twice M5, for the buses that cross the macro columns on M6
+set m7_width 0.544
+set m7_spacing 0.32
+set m7_pitch 10.8
+set m7_cut_pitch {0.34 0.08}
+
+# SCAN
+set scan_chains 32
+set core_chains {18 31}
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {*stage1_q* *stage2_q*}
+set scan_en_fanout 32
+
+# PLACEMENT AND REPAIR
+set routing_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.70
+set setup_margin 0
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# TRIAL ROUTE
+set trial_route_all [expr {[info exists ::env(FLOW_ROUTE_ALL)] ? $::env(FLOW_ROUTE_ALL) : 1}]
+set trial_route_seconds 1500

@@ -1,0 +1,13 @@
+source flow/config.tcl
+read_lef $tech_lef
+foreach vt $thresholds {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $build/place/$design.def
+
+# LAYOUT PICTURE
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/names false} $build/place/layout.png

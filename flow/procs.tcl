@@ -1,0 +1,73 @@
+# Sections of the strip from west to east, in microns from the core's west edge. The macro pairs
+# stand at the two ends, so that no lane word has to cross a column, where only M6 runs east to
+# west. The lane slots share what the pairs and the centre leave.
+proc strip_sections {core_width} {
+  global macro_halo pair_channel centre_width
+  set column [[ord::get_db] findMaster fakeram_256x128]
+  set column_width [ord::dbu_to_microns [$column getWidth]]
+  set pair [expr {2 * ($column_width + 2 * $macro_halo) + $pair_channel}]
+  set slot [expr {($core_width - 2 * $pair - $centre_width) / 16.0}]
+  set sections {}
+  set x 0.0
+  lappend sections context [list $x [expr {$x + $pair}]]
+  set x [expr {$x + $pair}]
+  for {set lane 0} {$lane < 8} {incr lane} {
+    lappend sections rx$lane [list $x [expr {$x + $slot}]]
+    set x [expr {$x + $slot}]
+  }
+  lappend sections centre [list $x [expr {$x + $centre_width}]]
+  set x [expr {$x + $centre_width}]
+  for {set lane 8} {$lane < 16} {incr lane} {
+    lappend sections rx$lane [list $x [expr {$x + $slot}]]
+    set x [expr {$x + $slot}]
+  }
+  lappend sections descriptor [list $x [expr {$x + $pair}]]
+  return $sections
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# CLOCK DOMAINS
+# A register's domain is the clock port that its clock pin reaches back through buffers and gates.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}

@@ -1,0 +1,144 @@
+# Orders instances in bands across y, west to east and back, so that each link is short.
+proc snake {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $item 2]
+  }
+  return $order
+}
+
+set block [ord::get_db_block]
+set band [ord::microns_to_dbu 4.32]
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [$inst findITerm CLK]]
+  if {[regexp {^rx_clk\[(\d+)\]$} $port -> lane]} {
+    dict lappend domains $lane $inst
+  } elseif {$port eq "tx_clk"} {
+    dict lappend domains 16 $inst
+  } elseif {$port eq "ring_clk"} {
+    dict lappend domains 17 $inst
+  } elseif {$port eq "core_clk"} {
+    dict lappend domains core $inst
+  } else {
+    puts "ERROR SCAN: [$inst getName] has no clock port ($port)"
+    exit 1
+  }
+}
+
+# CORE CHAINS
+# Core registers are cut into slices across the strip, west to east, one chain a slice.
+lassign $core_chains first_core last_core
+set slices [expr {$last_core - $first_core + 1}]
+set core_flops {}
+foreach inst [dict get $domains core] {
+  lappend core_flops [list [lindex [centre $inst] 0] $inst]
+}
+set core_flops [lsort -integer -index 0 $core_flops]
+set count [llength $core_flops]
+for {set slice 0} {$slice < $slices} {incr slice} {
+  set from [expr {$slice * $count / $slices}]
+  set to [expr {($slice + 1) * $count / $slices - 1}]
+  set insts {}
+  foreach item [lrange $core_flops $from $to] {
+    lappend insts [lindex $item 1]
+  }
+  dict set domains [expr {$first_core + $slice}] $insts
+}
+dict unset domains core
+
+# STITCHING
+set scan_en [[$block findBTerm scan_en] getNet]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {![dict exists $domains $chain]} {
+    puts "ERROR SCAN: chain $chain has no registers"
+    exit 1
+  }
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set net [$input getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $input connect $net
+  }
+  set flops [snake [dict get $domains $chain] $band]
+  foreach inst $flops {
+    [$inst findITerm SI] connect $net
+    [$inst findITerm SE] connect $scan_en
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_[$inst getName]"]
+      $output connect $net
+    }
+  }
+  # The scan output leaves its tie and takes the last register's QN.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {[llength [$net getBTerms]] > 0} {
+    puts "ERROR SCAN: chain $chain ends on a net that already drives a port"
+    exit 1
+  }
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $net
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    set pins [$tied getITerms]
+    if {[llength $pins] == 1} {
+      set tie [[lindex $pins 0] getInst]
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    if {[llength [$tied getITerms]] == 0} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  puts "chain $chain: [llength $flops] registers"
+}
+
+# SCAN ENABLE TREE
+# Sinks are gathered in snake order into groups, each behind a buffer at its centre, level by level,
+# until the port drives no more than one group.
+set sinks [$scan_en getITerms]
+set level 0
+while {[llength $sinks] > $scan_en_fanout} {
+  set insts {}
+  foreach pin $sinks {
+    lappend insts [$pin getInst]
+    set pin_of([$pin getInst]) $pin
+  }
+  set ordered [snake $insts $band]
+  set drivers {}
+  for {set start 0} {$start < [llength $ordered]} {incr start $scan_en_fanout} {
+    set group [lrange $ordered $start [expr {$start + $scan_en_fanout - 1}]]
+    set name "scan_enable_tree_${level}_[expr {$start / $scan_en_fanout}]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+    set branch [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $branch
+    [$buffer findITerm A] connect $scan_en
+    set x 0
+    set y 0
+    foreach inst $group {
+      lassign [centre $inst] cx cy
+      set x [expr {$x + $cx}]
+      set y [expr {$y + $cy}]
+      $pin_of($inst) disconnect
+      $pin_of($inst) connect $branch
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend drivers [$buffer findITerm A]
+  }
+  array unset pin_of
+  puts "scan enable level $level: [llength $drivers] buffers"
+  set sinks $drivers
+  incr level
+}
