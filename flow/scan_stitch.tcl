@@ -120,8 +120,9 @@ while {[llength $sinks] > $scan_en_fanout} {
   for {set start 0} {$start < [llength $ordered]} {incr start $scan_en_fanout} {
     set group [lrange $ordered $start [expr {$start + $scan_en_fanout - 1}]]
     set name "scan_enable_tree_${level}_[expr {$start / $scan_en_fanout}]"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
-    set branch [odb::dbNet_create $block $name]
+    # A buffer and its net must not share a name: a netlist reader stops on it.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_buffer]
+    set branch [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $branch
     [$buffer findITerm A] connect $scan_en
     set x 0

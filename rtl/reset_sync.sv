@@ -7,6 +7,7 @@ module reset_sync (
 );
 
   logic synced_reset;
+  logic bypass_reset;
 
   sync_2ff u_sync (
     .clk (clk),
@@ -14,6 +15,14 @@ module reset_sync (
     .q   (synced_reset)
   );
 
-  assign reset = test_mode ? ~rst_n : synced_reset;
+  // The bypass is a kit cell so that synthesis cannot fold the raw reset into a glitch-free mux,
+  // where test_mode held low would no longer cut it from the registers.
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A (test_mode),
+    .B (~rst_n),
+    .Y (bypass_reset)
+  );
+
+  assign reset = bypass_reset | (~test_mode & synced_reset);
 
 endmodule

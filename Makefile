@@ -1,0 +1,56 @@
+TOP := oloron_atcam
+TABLES ?= 2
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+SYNTH_DIR ?= build/synth
+PLACED_DEF ?= build/place/$(TOP).def
+PLACED_NETLIST ?= build/place/$(TOP).v
+EARLY_DIR := build/signoff/early_place
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.PHONY: all flow synth equiv early FORCE
+
+all: flow
+
+include tools/tools.mk
+-include tools/sim.mk
+-include tools/pnr.mk
+-include flow/flow.mk
+-include model/murphi/model.mk
+include tools/equiv.mk
+
+# The equivalence check takes the last netlist of the flow, with its scan chains stitched.
+flow: synth place early
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@scripts/stage_hash.sh $@ "$(SYNTH) TABLES=$(TABLES)" $(SYNTH_SCRIPT) $(RTL_FILES) $(CONSTRAINTS)
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
+	$(SYNTH) $(SYNTH_SCRIPT) $(TABLES) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/results.rpt
+
+# EQUIVALENCE
+equiv: $(EQUIV_DIR)/equivalent
+
+# EARLY SIGN-OFF ON THE PLACED DESIGN
+# The sign-off command empties its output folder and refuses one with other files, so the stamps
+# stand beside it.
+early: $(EARLY_DIR).passed
+
+$(EARLY_DIR).sha: $(PLACED_DEF) FORCE
+	@scripts/stage_hash.sh $@ "early" $(PLACED_DEF) $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml design.json $(CONSTRAINTS)
+
+$(EARLY_DIR).passed: $(EARLY_DIR).sha
+	rm -f $@
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED_DEF) --out $(EARLY_DIR) > $(EARLY_DIR).log 2>&1 || { tail -30 $(EARLY_DIR).log; exit 1; }
+	tail -3 $(EARLY_DIR).log
+	touch $@
+
+FORCE:
