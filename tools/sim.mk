@@ -1,0 +1,58 @@
+# BENCH
+# The bench is compiled once through the simulator's Verilator front end, and the binary is run with
+# each plusargs entry of design.json's bench, with the core period appended as the sign-off run does.
+BENCH_DIR ?= build/bench
+BENCH_TOP := oloron_atcam_tb
+BENCH_THREADS ?= 2
+BENCH_PERIOD_NS := 0.6779
+BENCH_KIT_CELLS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+
+BENCH_JSON = python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))'
+BENCH_RTL = $(shell $(call BENCH_JSON,d["files"]))
+BENCH_SOURCES := model/atcam_model.sv tb/far_end.sv tb/link_decoder.sv tb/ring_master.sv tb/lookup_source.sv \
+  tb/scoreboard.sv tb/model_check.sv tb/oloron_atcam_tb.sv
+BENCH_MACROS = $(wildcard macros/*.sv)
+
+BENCH_BUILD_OPTIONS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --top-module $(BENCH_TOP) -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS)
+
+# RUNS
+BENCH_RUNS := workload skew-plus skew-minus reset-core reset-rx reset-tx reset-ring backpressure passes \
+  profile-write bad-tag
+BENCH_ARGS_workload := +test=workload
+BENCH_ARGS_skew-plus := +test=skew +ppm=200
+BENCH_ARGS_skew-minus := +test=skew +ppm=-200
+BENCH_ARGS_reset-core := +test=reset_core
+BENCH_ARGS_reset-rx := +test=reset_rx
+BENCH_ARGS_reset-tx := +test=reset_tx
+BENCH_ARGS_reset-ring := +test=reset_ring
+BENCH_ARGS_backpressure := +test=backpressure
+BENCH_ARGS_passes := +test=passes
+BENCH_ARGS_profile-write := +test=profile_write
+BENCH_ARGS_bad-tag := +test=bad_tag
+
+.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
+
+bench-build: $(BENCH_DIR)/V$(BENCH_TOP)
+
+$(BENCH_DIR)/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MACROS) design.json
+	@mkdir -p $(BENCH_DIR)
+	$(SIM) verilate $(BENCH_BUILD_OPTIONS) -Mdir $(BENCH_DIR) $(addprefix -v ,$(BENCH_KIT_CELLS)) $(BENCH_MACROS) $(BENCH_RTL) \
+	  $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+# A run passes only when it exits cleanly, reports no error, and its last line is BENCH PASS. The
+# simulator's own closing lines start with a dash and are left out.
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/V$(BENCH_TOP)
+	@$(BENCH_DIR)/V$(BENCH_TOP) $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(FIGURE|BENCH)' $(BENCH_DIR)/$*.log | sed 's/^/$*: /'; \
+	  if [ $$status -ne 0 ] || grep -q '%Error' $(BENCH_DIR)/$*.log || \
+	     ! grep -v '^- ' $(BENCH_DIR)/$*.log | tail -1 | grep -qx 'BENCH PASS'; then \
+	    grep -m 10 -E 'ERROR|%Error' $(BENCH_DIR)/$*.log; echo "$*: failed, see $(BENCH_DIR)/$*.log"; exit 1; \
+	  fi
+
+bench: $(BENCH_DIR)/V$(BENCH_TOP)
+	@failed=""; start=$$(date +%s%N); \
+	for run in $(BENCH_RUNS); do $(MAKE) --no-print-directory bench-$$run || failed="$$failed $$run"; done; \
+	echo "bench wall time $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	if [ -n "$$failed" ]; then echo "bench failed:$$failed"; exit 1; fi
