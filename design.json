@@ -143,9 +143,38 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "oloron_atcam_tb",
+    "files": [
+      "model/atcam_model.sv",
+      "tb/far_end.sv",
+      "tb/link_decoder.sv",
+      "tb/ring_master.sv",
+      "tb/lookup_source.sv",
+      "tb/scoreboard.sv",
+      "tb/model_check.sv",
+      "tb/oloron_atcam_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=skew +ppm=200",
+      "+test=skew +ppm=-200",
+      "+test=reset_core",
+      "+test=reset_rx",
+      "+test=reset_tx",
+      "+test=reset_ring",
+      "+test=backpressure",
+      "+test=passes",
+      "+test=profile_write",
+      "+test=bad_tag"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/atcam_model.sv",
   "macros": [
     "fakeregfile_64x64",
     "fakeram_256x128",

@@ -1,0 +1,886 @@
+`timescale 1ns/1ps
+
+module oloron_atcam_tb;
+
+  import atcam_model::*;
+
+  localparam int  CREDIT_LIMIT = 128;
+  localparam int  POOL_KEYS = 64;
+  localparam real RING_PERIOD = 10.0;
+  localparam real TX_PERIOD = 1.2423;
+  localparam real FAR_END_LATENCY = 24.0;
+  localparam int  MARKER_SPACING = 2050;
+
+  // REGISTERS
+  localparam bit [15:0] ID = 16'h0000;
+  localparam bit [15:0] CONTROL = 16'h0001;
+  localparam bit [15:0] STATUS = 16'h0002;
+  localparam bit [15:0] CREDIT = 16'h0003;
+  localparam bit [15:0] LANE_STATUS = 16'h0010;
+  localparam bit [15:0] LINK_DOWNS = 16'h0020;
+  localparam bit [15:0] ALIGNS = 16'h0021;
+  localparam bit [15:0] LINK_ERRORS = 16'h0022;
+  localparam bit [15:0] TAG_ERRORS = 16'h0023;
+  localparam bit [15:0] LOOKUPS = 16'h0025;
+  localparam bit [15:0] RESULTS = 16'h0026;
+  localparam bit [15:0] BUCKETS = 16'h0027;
+  localparam bit [15:0] TABLE_BASE = 16'h0030;
+  localparam bit [15:0] TABLE_SIZE = 16'h0034;
+  localparam bit [15:0] PROFILE = 16'h0040;
+  localparam bit [15:0] DESCRIPTOR = 16'h1000;
+
+  // CLOCKS AND RESETS
+  logic          core_clk = 1'b0;
+  logic          tx_clk = 1'b0;
+  logic          ring_clk = 1'b0;
+  logic          core_rst_n = 1'b0;
+  logic          tx_rst_n = 1'b0;
+  logic          ring_rst_n = 1'b0;
+  logic [15:0]   rx_rst_n = '0;
+  logic [15:0]   rx_clk;
+  bit            clocks_running = 1'b0;
+  real           core_period = 0.6779;
+
+  // PORTS
+  logic          lkp_valid;
+  logic          lkp_ready;
+  logic [159:0]  lkp_key;
+  logic [5:0]    lkp_profile;
+  logic [15:0]   lkp_tag;
+  logic          res_valid;
+  logic          res_ready = 1'b1;
+  logic [15:0]   res_tag;
+  logic          res_hit;
+  logic          res_error;
+  logic [23:0]   res_result;
+  logic [15:0]   res_priority;
+  logic [1023:0] rx_data;
+  logic [15:0]   rx_ctrl;
+  logic [127:0]  tx_data;
+  logic [1:0]    tx_ctrl;
+  logic          ring_in_valid;
+  logic [53:0]   ring_in_frame;
+  logic          ring_out_valid;
+  logic [53:0]   ring_out_frame;
+  logic [31:0]   scan_out;
+  logic [1:0]    request_valid;
+  logic [39:0]   request_tag;
+  logic [63:0]   request_address;
+
+  oloron_atcam dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .lkp_valid      (lkp_valid),
+    .lkp_ready      (lkp_ready),
+    .lkp_key        (lkp_key),
+    .lkp_profile    (lkp_profile),
+    .lkp_tag        (lkp_tag),
+    .res_valid      (res_valid),
+    .res_ready      (res_ready),
+    .res_tag        (res_tag),
+    .res_hit        (res_hit),
+    .res_error      (res_error),
+    .res_result     (res_result),
+    .res_priority   (res_priority),
+    .rx_clk         (rx_clk),
+    .rx_rst_n       (rx_rst_n),
+    .rx_data        (rx_data),
+    .rx_ctrl        (rx_ctrl),
+    .tx_clk         (tx_clk),
+    .tx_rst_n       (tx_rst_n),
+    .tx_data        (tx_data),
+    .tx_ctrl        (tx_ctrl),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_frame (ring_out_frame),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (32'h0),
+    .scan_out       (scan_out)
+  );
+
+  // BENCH PARTS
+  far_end u_far_end (
+    .tx_clk          (tx_clk),
+    .tx_rst_n        (tx_rst_n),
+    .tx_data         (tx_data),
+    .tx_ctrl         (tx_ctrl),
+    .rx_clk          (rx_clk),
+    .rx_data         (rx_data),
+    .rx_ctrl         (rx_ctrl),
+    .request_valid   (request_valid),
+    .request_tag     (request_tag),
+    .request_address (request_address)
+  );
+
+  link_decoder u_decoder (
+    .rx_clk  (rx_clk),
+    .rx_data (rx_data),
+    .rx_ctrl (rx_ctrl),
+    .enable  (u_far_end.running)
+  );
+
+  ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_frame (ring_out_frame)
+  );
+
+  lookup_source u_source (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .lkp_valid   (lkp_valid),
+    .lkp_ready   (lkp_ready),
+    .lkp_key     (lkp_key),
+    .lkp_profile (lkp_profile),
+    .lkp_tag     (lkp_tag)
+  );
+
+  scoreboard u_scoreboard (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .lkp_valid       (lkp_valid),
+    .lkp_ready       (lkp_ready),
+    .lkp_key         (lkp_key),
+    .lkp_profile     (lkp_profile),
+    .lkp_tag         (lkp_tag),
+    .res_valid       (res_valid),
+    .res_ready       (res_ready),
+    .res_tag         (res_tag),
+    .res_hit         (res_hit),
+    .res_error       (res_error),
+    .res_result      (res_result),
+    .res_priority    (res_priority),
+    .tx_clk          (tx_clk),
+    .request_valid   (request_valid),
+    .request_tag     (request_tag),
+    .request_address (request_address)
+  );
+
+  model_check u_model_check ();
+
+  // CLOCK GENERATORS
+  // Edges are placed from an accumulated real time, so rounding to the time precision never drifts.
+  initial begin
+    real next_edge;
+    wait (clocks_running);
+    next_edge = $realtime + 0.25;
+    forever begin
+      #(next_edge - $realtime);
+      core_clk = 1'b1;
+      next_edge = next_edge + core_period / 2.0;
+      #(next_edge - $realtime);
+      core_clk = 1'b0;
+      next_edge = next_edge + core_period / 2.0;
+    end
+  end
+
+  initial begin
+    real next_edge;
+    wait (clocks_running);
+    next_edge = $realtime + 0.4;
+    forever begin
+      #(next_edge - $realtime);
+      tx_clk = 1'b1;
+      next_edge = next_edge + TX_PERIOD / 2.0;
+      #(next_edge - $realtime);
+      tx_clk = 1'b0;
+      next_edge = next_edge + TX_PERIOD / 2.0;
+    end
+  end
+
+  initial begin
+    wait (clocks_running);
+    #0.7;
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD / 2.0);
+    end
+  end
+
+  // RESULT BACKPRESSURE
+  int        ready_percent = 100;
+  bit [63:0] ready_state = 64'hBACC0001;
+
+  always @(posedge core_clk) begin
+    bit [63:0] r;
+    ready_state = step(ready_state);
+    r = mix64(ready_state);
+    #(u_source.DRIVE_DELAY);
+    res_ready = int'(r[15:0]) % 100 < ready_percent;
+  end
+
+  // CORE CYCLES
+  longint core_cycles = 0;
+
+  always @(posedge core_clk) begin
+    core_cycles <= core_cycles + 1;
+  end
+
+  // FAR-END SELF-CHECK
+  // Every slot that the bench's own decoder rebuilds from the RX lanes must be the next one sent.
+  int loopback_slots = 0;
+  int loopback_errors = 0;
+
+  always @(posedge core_clk) begin
+    slot_t sent;
+    slot_t seen;
+    while (u_decoder.decoded.size() != 0 && u_far_end.sent_log.size() != 0) begin
+      seen = u_decoder.decoded.pop_front();
+      sent = u_far_end.sent_log.pop_front();
+      loopback_slots++;
+      if (seen != sent) begin
+        loopback_errors++;
+        if (loopback_errors <= 5) begin
+          $display("ERROR %t loopback: slot %0d decoded with tag %h, sent with tag %h", $realtime, loopback_slots,
+                   seen[62:43], sent[62:43]);
+        end
+      end
+    end
+  end
+
+  // TEST STATE
+  string test = "workload";
+  int    ppm = 0;
+  int    bench_errors = 0;
+  bit    clean_link = 1'b1;
+  int    link_downs_base = 0;
+  int    aligns_base = 0;
+  bit [2:0] profile_code [64];
+  bit       profile_used [64];
+
+  function automatic void fail(string message);
+    bench_errors++;
+    if (bench_errors <= 30) begin
+      $display("ERROR %t bench: %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + u_far_end.errors + u_decoder.errors + u_ring.errors + u_scoreboard.errors +
+           u_model_check.errors + loopback_errors;
+  endfunction
+
+  task automatic finish_run();
+    if (u_far_end.buckets_sent - loopback_slots > 64) begin
+      fail($sformatf("the decoder rebuilt %0d of %0d slots sent", loopback_slots, u_far_end.buckets_sent));
+    end
+    $display("SUMMARY test %s: %0d results (%0d hits, %0d misses, %0d errors), %0d requests checked, %0d buckets sent, %0d slots looped back, %0d ring transactions (%0d sent again), far-end queue peak %0d",
+             test, u_scoreboard.results, u_scoreboard.hits, u_scoreboard.misses, u_scoreboard.error_results,
+             u_scoreboard.requests_checked, u_far_end.buckets_sent, loopback_slots, u_ring.transactions,
+             u_ring.retries, u_far_end.queue_peak);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", total_errors());
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  real watchdog_ns = 60000.0;
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  // RING ACCESS
+  task automatic config_write(bit [15:0] address, bit [31:0] data);
+    note_write(address, data);
+    u_ring.write(address, data);
+    u_scoreboard.event_done();
+  endtask
+
+  task automatic expect_register(bit [15:0] address, bit [31:0] mask, bit [31:0] wanted, string name);
+    bit [31:0] data;
+    u_ring.read(address, data);
+    if ((data & mask) != (wanted & mask)) begin
+      fail($sformatf("%s (%h) reads %h, expected %h under mask %h", name, address, data, wanted, mask));
+    end
+  endtask
+
+  task automatic read_register(bit [15:0] address, output int value);
+    bit [31:0] data;
+    u_ring.read(address, data);
+    value = int'(data);
+  endtask
+
+  // CONFIGURATION
+  function automatic descriptor_t make_descriptor(int f, int p, int version);
+    descriptor_t d;
+    bit [63:0]   seed;
+    d = '0;
+    case ((f + p + version) % 4)
+      0: d[159:0] = {{128{1'b1}}, 32'h0};
+      1: d[159:0] = {64'h0, {96{1'b1}}};
+      2: d[159:0] = '1;
+      default: d[159:0] = {32'hFFFFFFFF, 32'h0, 32'hFFFFFFFF, 32'h0, 32'hFFFFFFFC};
+    endcase
+    seed = 64'h5EED0000 + 64'(f * 64 + p * 8 + version);
+    for (int t = 0; t < tables; t++) begin
+      seed = step(seed);
+      d[160 + 32*t +: 32] = 32'(mix64(seed));
+    end
+    return d;
+  endfunction
+
+  task automatic write_descriptor(int f, int p, descriptor_t d);
+    for (int w = 0; w < 8; w++) begin
+      config_write(DESCRIPTOR + 16'(8 * (4 * f + p) + w), d[32*w +: 32]);
+    end
+  endtask
+
+  // Entries for pool keys go where the key hashes in one pass of the profile, and for even keys also
+  // in the next pass and table, so that hits, escalations and merges across passes are all common.
+  function automatic void program_pool(int f, int passes, descriptor_t descriptors [4]);
+    key_t      key;
+    key_t      mask;
+    int        home;
+    int        t;
+    int        e;
+    bit [31:0] address;
+    for (int i = 0; i < POOL_KEYS; i++) begin
+      key = u_source.pool_key(i);
+      home = (i + f) % passes;
+      t = i % tables;
+      e = (i / 4 + f) % ENTRIES;
+      case (i % 3)
+        0: mask = {{158{1'b1}}, 2'b00};
+        1: mask = '1;
+        default: mask = ~(key_t'(1) << (i * 2 + 40));
+      endcase
+      address = bucket_address(key, descriptors[home], t, table_base[t], table_size[t]);
+      place_entry(address, e, make_entry(key, mask, {6'(f), 8'(i), 2'(home), 8'hA5}, 16'(1 + (i * 5 + f) % 4), 1'b1));
+      if (i % 2 == 0 && passes > 1) begin
+        home = (home + 1) % passes;
+        t = (t + 1) % tables;
+        address = bucket_address(key, descriptors[home], t, table_base[t], table_size[t]);
+        place_entry(address, (e + 1) % ENTRIES,
+                    make_entry(key, '1, {6'(f), 8'(i), 2'(home), 8'h5A}, 16'(1 + (i + f) % 4), 1'b1));
+      end
+    end
+  endfunction
+
+  task automatic configure_registers();
+    config_write(CREDIT, CREDIT_LIMIT);
+    u_far_end.set_credit_limit(CREDIT_LIMIT);
+    for (int t = 0; t < tables; t++) begin
+      config_write(TABLE_BASE + 16'(t), 32'h10000 * (t + 1));
+      config_write(TABLE_SIZE + 16'(t), 32'(7 - t));
+    end
+    for (int f = 0; f < 64; f++) begin
+      if (profile_used[f]) begin
+        config_write(PROFILE + 16'(f), 32'(profile_code[f]));
+      end
+    end
+  endtask
+
+  task automatic configure_descriptors();
+    descriptor_t d [4];
+    for (int f = 0; f < 64; f++) begin
+      if (profile_used[f]) begin
+        for (int p = 0; p < 4; p++) begin
+          d[p] = make_descriptor(f, p, 0);
+          if (p <= int'(profile_code[f][1:0])) begin
+            write_descriptor(f, p, d[p]);
+          end
+        end
+        program_pool(f, int'(profile_code[f][1:0]) + 1, d);
+      end
+    end
+  endtask
+
+  // The port may open as soon as the write lands, before its response returns.
+  task automatic enable();
+    u_scoreboard.enable_sent();
+    config_write(CONTROL, 32'h1);
+  endtask
+
+  function automatic void use_profile(int f, bit [2:0] code);
+    profile_used[f] = 1'b1;
+    profile_code[f] = code;
+  endfunction
+
+  // LINK AND TRAFFIC
+  real beat_period;
+  real drain_ns;
+
+  task automatic wait_link_up(real timeout_ns);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (lkp_ready !== 1'b1 && $realtime < limit) begin
+      @(posedge core_clk);
+    end
+    if (lkp_ready !== 1'b1) begin
+      fail($sformatf("lkp_ready did not rise within %0.0f ns", timeout_ns));
+      finish_run();
+    end
+  endtask
+
+  task automatic start_traffic(int offer_percent);
+    u_source.offer_percent = offer_percent;
+    u_source.offering = 1'b1;
+  endtask
+
+  task automatic drain_results(real timeout_ns);
+    real limit;
+    u_source.offering = 1'b0;
+    ready_percent = 100;
+    limit = $realtime + timeout_ns;
+    while ((lkp_valid || u_scoreboard.order.size() != 0) && $realtime < limit) begin
+      @(posedge core_clk);
+    end
+    repeat (4) @(posedge core_clk);
+    if (u_scoreboard.order.size() != 0) begin
+      fail($sformatf("%0d results missing after %0.0f ns of drain", u_scoreboard.order.size(), timeout_ns));
+    end
+  endtask
+
+  task automatic read_baselines();
+    read_register(LINK_DOWNS, link_downs_base);
+    read_register(ALIGNS, aligns_base);
+  endtask
+
+  // End-of-run registers: status, and counters against what the bench saw.
+  task automatic check_counters();
+    int value;
+    expect_register(STATUS, 32'h01FFFF03, {7'h0, 9'd0, 8'(CREDIT_LIMIT), 8'h03}, "STATUS after drain");
+    expect_register(LOOKUPS, '1, u_scoreboard.accepted_since_clear, "LOOKUPS");
+    expect_register(RESULTS, '1, u_scoreboard.results_since_clear, "RESULTS");
+    read_register(LINK_DOWNS, value);
+    if (clean_link) begin
+      if (value != link_downs_base) begin
+        fail($sformatf("LINK_DOWNS went from %0d to %0d in a run without disruption", link_downs_base, value));
+      end
+      expect_register(ALIGNS, '1, aligns_base, "ALIGNS");
+      expect_register(LINK_ERRORS, '1, 0, "LINK_ERRORS");
+      expect_register(BUCKETS, '1, u_scoreboard.buckets_since_clear, "BUCKETS");
+    end else begin
+      if (value <= link_downs_base) begin
+        fail($sformatf("LINK_DOWNS stayed at %0d across a disruption", value));
+      end
+      read_register(ALIGNS, value);
+      if (value <= aligns_base) begin
+        fail($sformatf("ALIGNS stayed at %0d across a disruption", value));
+      end
+    end
+    expect_register(TAG_ERRORS, '1, (test == "bad_tag") ? 1 : 0, "TAG_ERRORS");
+  endtask
+
+  task automatic read_id();
+    bit [31:0] id;
+    u_ring.read(ID, id);
+    if (id[31:8] != 24'h0A7C01 || id[7:0] < 1 || id[7:0] > 3) begin
+      fail($sformatf("ID reads %h", id));
+      finish_run();
+    end
+    tables = int'(id[7:0]);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    longint cycles_start;
+    int     buckets_start;
+    real    figure;
+    start_traffic(100);
+    #600;
+    cycles_start = core_cycles;
+    buckets_start = u_far_end.buckets_sent;
+    #2500;
+    figure = real'(core_cycles - cycles_start) / real'(u_far_end.buckets_sent - buckets_start + 1e-9);
+    $display("FIGURE cycles_per_bucket %0.3f", figure);
+    drain_results(4000.0);
+    check_counters();
+  endtask
+
+  task automatic test_skew();
+    int high_water;
+    int highest;
+    int value;
+    start_traffic(100);
+    #2500;
+    drain_results(4000.0);
+    check_counters();
+    highest = 0;
+    for (int n = 0; n < 16; n++) begin
+      read_register(LANE_STATUS + 16'(n), value);
+      high_water = value & 32'h7F;
+      if (value[8]) begin
+        fail($sformatf("lane %0d reports an overflow", n));
+      end
+      $display("lane %0d skew %0d high-water mark %0d", n, u_far_end.lane_skew[n], high_water);
+      if (high_water > highest) begin
+        highest = high_water;
+      end
+    end
+    if (highest == 0) begin
+      fail("every high-water mark reads 0");
+    end
+    $display("FIGURE min_buffer_margin %0d", 64 - highest);
+  endtask
+
+  task automatic test_reset_core();
+    bit [31:0] data;
+    bit [1:0]  kind;
+    bit        ok;
+    real       release_time = 1.0e12;
+    descriptor_t kept;
+    start_traffic(100);
+    #1000;
+
+    // reset in traffic, held long enough that a ring read sent with it reaches the core during the reset
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    u_far_end.set_credit_limit(64);
+    fork
+      begin
+        repeat (300) @(posedge core_clk);
+        #(core_period * 0.6);
+        core_rst_n = 1'b1;
+        release_time = $realtime;
+      end
+      begin
+        u_ring.transact(2'd0, CONTROL, 32'h0, kind, data, ok);
+        if (!ok || kind != 2'd2 || data != 32'h0) begin
+          fail($sformatf("CONTROL read across the core reset: ok %0d kind %0d data %h", ok, kind, data));
+        end
+        if ($realtime < release_time || core_rst_n == 1'b0) begin
+          fail("ring read answered while the core was in reset");
+        end
+      end
+    join
+    u_scoreboard.counters_cleared();
+
+    // first ring access after the reset, and reset values
+    u_ring.read(CREDIT, data);
+    if (data != 32'd64) fail($sformatf("CREDIT_LIMIT after core reset reads %0d", data));
+    expect_register(CONTROL, '1, 0, "CONTROL after core reset");
+    expect_register(LOOKUPS, '1, 0, "LOOKUPS after core reset");
+    expect_register(PROFILE + 16'd4, '1, 0, "PROFILE 4 after core reset");
+    expect_register(TABLE_BASE, '1, 0, "TABLE_BASE 0 after core reset");
+    expect_register(TABLE_SIZE + 16'd1, '1, 0, "TABLE_SIZE 1 after core reset");
+    expect_register(STATUS, 32'h01FF0000, 0, "lookups in flight after core reset");
+    kept = descriptor_now(4 * 4 + 3);
+    for (int w = 0; w < 8; w++) begin
+      expect_register(DESCRIPTOR + 16'(8 * (4 * 4 + 3) + w), '1, kept[32*w +: 32], "descriptor kept over core reset");
+    end
+    #300;
+    if (u_scoreboard.accepted != 0) fail("lookup accepted before ENABLE was set again");
+
+    configure_registers();
+    enable();
+    wait_link_up(12000.0);
+    read_baselines();
+    #800;
+    drain_results(4000.0);
+    check_counters();
+  endtask
+
+  task automatic test_reset_lane(bit tx);
+    start_traffic(100);
+    #1000;
+    @(posedge core_clk);
+    #(core_period * 0.45);
+    u_scoreboard.disruption_begin(drain_ns);
+    if (tx) begin
+      tx_rst_n = 1'b0;
+      #(TX_PERIOD * 8);
+      tx_rst_n = 1'b1;
+    end else begin
+      rx_rst_n[5] = 1'b0;
+      #(beat_period * 8);
+      rx_rst_n[5] = 1'b1;
+    end
+    wait_recovery();
+    #600;
+    drain_results(4000.0);
+    check_counters();
+  endtask
+
+  task automatic wait_recovery();
+    real limit;
+    limit = $realtime + 3.0 * drain_ns + 4000.0;
+    while (!u_scoreboard.recovered() && $realtime < limit) begin
+      @(posedge core_clk);
+    end
+    if (!u_scoreboard.recovered()) begin
+      fail("lookups were not accepted again after the disruption");
+      finish_run();
+    end
+  endtask
+
+  task automatic test_bad_tag();
+    start_traffic(100);
+    #1000;
+    u_far_end.corrupt_next = 1'b1;
+    wait (!u_far_end.corrupt_next);
+    u_scoreboard.disruption_begin(drain_ns);
+    wait_recovery();
+    #600;
+    drain_results(4000.0);
+    check_counters();
+  endtask
+
+  task automatic test_reset_ring();
+    bit [31:0] data;
+    bit [1:0]  kind;
+    bit        ok;
+    bit [2:0]  spare [64];
+    bit [2:0]  previous_value;
+    descriptor_t kept;
+    start_traffic(60);
+
+    // ring traffic to spare profiles
+    for (int f = 40; f < 52; f++) begin
+      spare[f] = 3'(f * 3);
+      config_write(PROFILE + 16'(f), 32'(spare[f]));
+    end
+    for (int f = 40; f < 44; f++) begin
+      expect_register(PROFILE + 16'(f), '1, 32'(spare[f]), "spare profile");
+    end
+
+    // reset while a write is in progress
+    previous_value = spare[48];
+    spare[48] = 3'd5;
+    note_write(PROFILE + 16'd48, 32'd5);
+    fork
+      begin
+        u_ring.transact(2'd1, PROFILE + 16'd48, 32'd5, kind, data, ok);
+      end
+      begin
+        repeat (2) @(posedge ring_clk);
+        #(RING_PERIOD * 0.3);
+        ring_rst_n = 1'b0;
+        repeat (6) @(posedge ring_clk);
+        #(RING_PERIOD * 0.4);
+        ring_rst_n = 1'b1;
+      end
+    join
+    u_scoreboard.event_done();
+    if (ok) begin
+      fail("a response survived the ring reset");
+    end
+
+    // first access after the reset, then every register
+    u_ring.read_after_reset(PROFILE + 16'd40, data);
+    if (data != 32'(spare[40])) fail($sformatf("PROFILE 40 after ring reset reads %h", data));
+    for (int f = 41; f < 52; f++) begin
+      u_ring.read(PROFILE + 16'(f), data);
+      if (f == 48 && data == 32'(previous_value)) begin
+        spare[48] = previous_value;
+      end else if (data != 32'(spare[f])) begin
+        fail($sformatf("PROFILE %0d after ring reset reads %h, expected %h", f, data, spare[f]));
+      end
+    end
+    expect_register(CONTROL, '1, 1, "CONTROL after ring reset");
+    expect_register(CREDIT, '1, CREDIT_LIMIT, "CREDIT_LIMIT after ring reset");
+    for (int t = 0; t < tables; t++) begin
+      expect_register(TABLE_BASE + 16'(t), '1, 32'h10000 * (t + 1), "TABLE_BASE after ring reset");
+      expect_register(TABLE_SIZE + 16'(t), '1, 32'(7 - t), "TABLE_SIZE after ring reset");
+    end
+    for (int f = 1; f < 6; f++) begin
+      expect_register(PROFILE + 16'(f), '1, 32'(profile_code[f]), "PROFILE after ring reset");
+    end
+    kept = descriptor_now(9);
+    for (int w = 0; w < 8; w++) begin
+      expect_register(DESCRIPTOR + 16'(8 * 9 + w), '1, kept[32*w +: 32], "descriptor after ring reset");
+    end
+
+    u_ring.protocol_cases(PROFILE + 16'd41);
+    if (tables < 3) begin
+      u_ring.transact(2'd0, TABLE_BASE + 16'(tables), 32'h0, kind, data, ok);
+      if (!ok || kind != 2'd3 || data != 32'd2) begin
+        fail($sformatf("TABLE_BASE of an absent table: ok %0d kind %0d data %0d", ok, kind, data));
+      end
+    end
+    #500;
+    drain_results(4000.0);
+    check_counters();
+
+    // counters clear
+    config_write(CONTROL, 32'h3);
+    u_scoreboard.counters_cleared();
+    expect_register(CONTROL, '1, 1, "CONTROL after CLEAR");
+    expect_register(LOOKUPS, '1, 0, "LOOKUPS after CLEAR");
+    expect_register(RESULTS, '1, 0, "RESULTS after CLEAR");
+    expect_register(BUCKETS, '1, 0, "BUCKETS after CLEAR");
+    expect_register(ALIGNS, '1, 0, "ALIGNS after CLEAR");
+  endtask
+
+  task automatic test_backpressure();
+    int  value;
+    real limit;
+    ready_percent = 0;
+    start_traffic(100);
+    limit = $realtime + 8000.0;
+    while (u_scoreboard.inflight < 256 && $realtime < limit) begin
+      @(posedge core_clk);
+    end
+    if (u_scoreboard.inflight != 256) begin
+      fail($sformatf("only %0d lookups in flight with results held", u_scoreboard.inflight));
+    end
+    #1500;
+    read_register(STATUS, value);
+    if (value[24:16] != 9'd256) begin
+      fail($sformatf("STATUS shows %0d lookups in flight, expected 256", value[24:16]));
+    end
+    ready_percent = 100;
+    #600;
+    drain_results(4000.0);
+    check_counters();
+  endtask
+
+  task automatic test_passes();
+    ready_percent = 85;
+    start_traffic(100);
+    #2500;
+    drain_results(4000.0);
+    check_counters();
+    $display("passes taken: 1 %0d, 2 %0d, 3 %0d, 4 %0d; early stops %0d, later-pass hits %0d",
+             u_scoreboard.passes_seen[1], u_scoreboard.passes_seen[2], u_scoreboard.passes_seen[3],
+             u_scoreboard.passes_seen[4], u_scoreboard.early_stops, u_scoreboard.later_pass_hits);
+    if (u_scoreboard.full_escalations < 20 || u_scoreboard.early_stops < 10 || u_scoreboard.later_pass_hits < 10 ||
+        u_scoreboard.hits * 8 < u_scoreboard.results || u_scoreboard.misses * 8 < u_scoreboard.results) begin
+      fail("traffic did not cover escalation, stop-on-hit, later-pass hits, hits and misses");
+    end
+  endtask
+
+  // Descriptors go in from the last pass down, so that a lookup that has seen a new descriptor finds
+  // the later passes already new.
+  task automatic test_profile_write();
+    descriptor_t d [4];
+    for (int version = 1; version <= 2; version++) begin
+      for (int p = 0; p < 4; p++) begin
+        d[p] = make_descriptor(4, p, version);
+      end
+      program_pool(4, 4, d);
+    end
+    ready_percent = 90;
+    start_traffic(100);
+    #800;
+    for (int version = 1; version <= 2; version++) begin
+      for (int p = 3; p >= 0; p--) begin
+        write_descriptor(4, p, make_descriptor(4, p, version));
+      end
+      config_write(PROFILE + 16'd4, (version == 1) ? 32'h3 : 32'h7);
+      #300;
+    end
+    #500;
+    drain_results(4000.0);
+    check_counters();
+    $display("lookups judged against more than one configuration: %0d", u_scoreboard.verdict_choices);
+    if (u_scoreboard.verdict_choices == 0) begin
+      fail("no lookup overlapped the profile writes");
+    end
+  endtask
+
+  // MAIN
+  initial begin : main
+    bit [1:0]  reply_kind;
+    bit [31:0] reply_data;
+    bit        reply_ok;
+
+    $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("ppm=%d", ppm));
+    void'($value$plusargs("period_ns=%f", core_period));
+    for (int f = 0; f < 64; f++) begin
+      profile_used[f] = 1'b0;
+      profile_code[f] = 3'd0;
+    end
+    wait (u_model_check.done);
+    reset_shadow();
+
+    // profiles of 1, 2 and 4 passes, stop-on-hit on 2 and 4, and in the passes run 3 and 4 passes without
+    use_profile(1, 3'b000);
+    use_profile(2, 3'b101);
+    use_profile(4, 3'b111);
+    u_source.profiles = '{6'd1, 6'd2, 6'd4};
+    if (test == "passes") begin
+      use_profile(3, 3'b010);
+      use_profile(5, 3'b011);
+      u_source.profiles = '{6'd2, 6'd3, 6'd4, 6'd5, 6'd4, 6'd5};
+      u_source.pool_percent = 55;
+    end
+    if (test == "profile_write") begin
+      u_source.profiles = '{6'd4, 6'd4, 6'd4, 6'd1, 6'd2};
+    end
+
+    // far end: skew up to 32 blocks in the skew runs, a few blocks elsewhere
+    for (int n = 0; n < 16; n++) begin
+      if (test == "skew") begin
+        u_far_end.set_skew(n, (n * 13) % 33);
+      end else begin
+        u_far_end.set_skew(n, (n * 5) % 7);
+      end
+    end
+    if (test == "skew") begin
+      u_far_end.set_skew(9, 32);
+      u_far_end.set_skew(3, 0);
+    end
+    u_far_end.start(ppm, FAR_END_LATENCY, 180.0);
+    beat_period = u_far_end.beat_period;
+    drain_ns = (MARKER_SPACING + 2 * CREDIT_LIMIT) * beat_period;
+    clean_link = !(test == "reset_rx" || test == "reset_tx" || test == "bad_tag");
+    $display("test %s, far end at %0d ppm, core period %0.4f ns", test, ppm, core_period);
+    clocks_running = 1'b1;
+
+    // resets held for at least eight cycles of the ring clock, released one domain at a time
+    #100;
+    ring_rst_n = 1'b1;
+    #3.1;
+    tx_rst_n = 1'b1;
+    #2.3;
+    rx_rst_n = '1;
+    #1.7;
+    core_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+
+    read_id();
+
+    // the clamp of CREDIT_LIMIT, whose write response may carry either value
+    if (test == "reset_ring") begin
+      u_ring.transact(2'd1, CREDIT, 32'd0, reply_kind, reply_data, reply_ok);
+      expect_register(CREDIT, '1, tables, "CREDIT_LIMIT written with 0");
+      u_ring.transact(2'd1, CREDIT, 32'd200, reply_kind, reply_data, reply_ok);
+      expect_register(CREDIT, '1, 128, "CREDIT_LIMIT written with 200");
+    end
+    configure_registers();
+    configure_descriptors();
+    enable();
+    $display("configured at %t", $realtime);
+    wait_link_up(16000.0);
+    $display("link up at %t", $realtime);
+    read_baselines();
+
+    case (test)
+      "workload":      test_workload();
+      "skew":          test_skew();
+      "reset_core":    test_reset_core();
+      "reset_rx":      test_reset_lane(1'b0);
+      "reset_tx":      test_reset_lane(1'b1);
+      "reset_ring":    test_reset_ring();
+      "backpressure":  test_backpressure();
+      "passes":        test_passes();
+      "profile_write": test_profile_write();
+      "bad_tag":       test_bad_tag();
+      default:         fail($sformatf("unknown test %s", test));
+    endcase
+    u_scoreboard.final_checks();
+    u_ring.check_quiet();
+    finish_run();
+  end
+
+endmodule
