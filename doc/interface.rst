@@ -200,8 +200,11 @@ STOP_ON_HIT are read from the profile register at the header of the pass's
 last bucket, and each
 pass's descriptor and the table geometry are read when its requests are formed.
 A ring write that lands while a lookup is in flight is therefore seen from the
-next pass that reads it on, and never half: a lookup's pass uses the whole old
-descriptor or the whole new one.
+next pass that reads it on. A descriptor is written in two halves (see
+Registers), so between the writes of its low and high halves a pass can read
+the new low half with the old high half. Software that rewrites a profile in
+use writes the passes that lookups reach last first, or clears ENABLE around
+the change.
 
 Results
 ~~~~~~~
@@ -479,11 +482,14 @@ for this node, which takes it off the ring (an empty cycle follows in its
 place), performs it in the core domain and later puts its response on the
 ring in the first cycle whose input slot is empty. The response carries the
 request's address, and for a read the register's value, for a write the data
-written. While a request is in progress, another request for this node is
+as sent, even where the register clamps it. While a request is in progress, another request for this node is
 answered at once with an error response whose data is 1 (busy). A request for
 an address that does not exist, or a write to a read-only register, gets an
 error response whose data is 2. The node adds one ring clock of latency to a
-passing frame. The ring master must leave empty cycles for responses.
+passing frame. The ring master must leave empty cycles for responses. After a
+ring reset the node takes frames from the third ring_clk edge after
+``ring_rst_n`` rises. A frame offered earlier meets the node still in reset
+and is dropped.
 
 Registers
 ---------

@@ -1,0 +1,247 @@
+Design review
+=============
+
+Before design work, the plan was read against the statement of work by
+engineers who had no part in it. They worked concrete cases through it and
+recomputed its budgets, and each fault below is shown by its failing case.
+The plan was changed for every row. Rows R1 to R12 come from the first review.
+Rows S1 to S3 come from a second review after the plan changed, and rows F1
+to F5 from our own models, runs and checks. S3 replaces
+the plan's asynchronous reset assertion and with it the first fix of R5, and
+S1 replaces the fix of R10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Lane 5 is reset in traffic with read pointer 40 and write pointer 45.
+       The write pointer clears, five Gray bits change at once, and the core
+       settles on an occupancy of 88. It reads 88 stale entries, about 58
+       buckets that are compared and returned as valid. A core reset does the
+       same to the TX buffer and sends 11 stale requests.
+     - high
+     - The two halves of a pointer pair are never reset apart. The side in
+       reset freezes its pointer, its reset is synchronized across, the other
+       side stops, and both pointers clear together under a handshake. An RX
+       or TX reset takes the link down.
+     - Bench runs reset_rx, reset_tx and reset_core. Assertion that every
+       Gray pointer changes at most one bit a clock.
+   * - R2
+     - With CREDIT_LIMIT 64, after an RX reset all 64 outstanding buckets
+       arrive during the marker hunt and are dropped, so the credits stay at 0
+       for good. After a core reset with the credits reloaded at once, about
+       93 requests sit at the far end against its limit of 64, and restarted
+       epochs and contexts can match stale tags.
+     - high
+     - After a link down or a core reset the block issues nothing and drops
+       every bucket until the link is aligned and 2,050 + 2 x CREDIT_LIMIT
+       beats have been read. The credits are then reloaded. The interface
+       specification states the bound.
+     - Bench runs reset_core, reset_rx and reset_tx, each with a lookup in
+       the first cycle after the reset, and the far-end model's check that
+       its queue never exceeds CREDIT_LIMIT. The protocol model.
+   * - R3
+     - Context 17 expects tags (17, table 0) then (17, table 1), and the far
+       end echoes (18, table 0). The bucket is merged into context 18,
+       context 17 never completes, and 255 admissions later ``lkp_ready``
+       falls for good with no error.
+     - high
+     - An expected-tag FIFO of 128 entries, as deep as the largest credit
+       limit. Each header is compared with its head. A header that arrives
+       with the FIFO empty is dropped, and any other mismatch, an old epoch
+       included, takes the link down (row F1).
+       Credits are the limit less the FIFO occupancy.
+     - Bench run bad_tag. The protocol model.
+   * - R4
+     - With a toggle handshake, req and ack are both 1 after an odd number of
+       ring transactions. A ring reset clears req with its address and data,
+       and the core runs a phantom write of 0 to register 0. A core reset
+       clears ack, and the last write is repeated.
+     - high
+     - A four-phase handshake, idle while the request is low, with each
+       side's reset synchronized into the other side's half.
+     - Bench runs reset_ring and reset_core during ring traffic, each with a
+       ring access in the first cycle after the reset and the registers read
+       back.
+   * - R5
+     - ``core_rst_n`` falls 300 ps after an edge. ``lkp_ready`` stays high to
+       the next edge, and a lookup is accepted while ``admit`` is in reset. A
+       valid bit behind a closed clock gate misses its synchronous reset and
+       sends a stale request after release.
+     - medium
+     - Every reset is synchronized for assertion and release (S3). The one
+       registered core reset that resets ``admit`` and ``rob`` also holds
+       ``lkp_ready`` and ``res_valid`` low, so the ports close at the edge at
+       which the logic behind them enters reset. Clock gate enables are forced
+       on during reset.
+     - Bench run reset_core, which checks that no transfer happens while the
+       core is in reset. The assertion in ``admit`` that no lookup is accepted
+       under reset. The four-state reset simulation.
+   * - R6
+     - At TABLES = 1 with single-pass lookups, the reorder buffer takes a tag
+       write, a result write that needs the tag read back (the macro has no
+       write mask) and a retirement read. That is 3 to 4 accesses per 2.75
+       cycles, 109 to 145% of one port.
+     - high
+     - The tag lives in the context. The reorder buffer is written once at
+       completion and read once at retirement, 73% at TABLES = 1. Every macro
+       port has a budget in the plan at TABLES 1, 2 and 3.
+     - Bench run workload (at TABLES = 2). Assertion on macro port conflicts.
+       TABLES 1 and 3 rest on the plan's budget.
+   * - R7
+     - Both requests of a TABLES = 2 pass are written in one cycle, and the TX
+       write pointer goes from 2 to 4 (Gray 011 to 110, two bits). A tx_clk
+       sample reads 111, which is 5, and a stale request from the previous lap
+       is sent. The read pointer fails the same way.
+     - high
+     - One TX buffer entry holds a whole pass (TABLES x 64 bits), so each
+       pointer moves at most one step a clock.
+     - Assertion that every Gray pointer changes at most one bit a clock.
+       Bench run workload.
+   * - R8
+     - With markers every 2,048 blocks and control blocks only between
+       groups, 2 of every 2,048 beats carry no data. A perfect design then
+       measures 2.7515 cycles per bucket (2.7520 at -200 ppm), not 2.75.
+     - medium
+     - Markers every 2,050 blocks (3k + 1), so a full link needs no idles.
+       The plan derives 2.750 and 2.751 from the link rate, marker spacing and
+       offset. The goal is 2.80 cycles per bucket.
+     - Bench run workload, which prints cycles_per_bucket against the goal.
+   * - R9
+     - The descriptor address {profile, pass + 1} came out of the context word
+       being read, so the two reads were serial. With two beats one cycle
+       apart the prefetch had no slack, and an admission read in the same
+       cycle stretched the reissue loop to 10 cycles.
+     - medium
+     - Profile and pass travel in the request tag and return in the bucket
+       header, so both reads start in the same cycle. The prefetch wins over
+       admission reads.
+     - Assertion on the reissue loop (at most 11 cycles) on every
+       escalation. Bench runs passes and workload, with admissions competing.
+   * - R10
+     - A north row of four 256x128 macros turned by 90 degrees plus the
+       upright reorder buffer needs about 357 um. At TABLES = 1 (about
+       6,930 um2 of cells) the core is 351 x 78 um at 62% and 4.5:1, and the
+       row does not fit.
+     - medium
+     - Replaced by S1. No macro is turned. The 256x128 macros stand as
+       full-height columns, and the floorplan script stops when the columns
+       do not fit the core's height or width with their halos.
+     - The floorplan script's check, seen to fail once on an outline that is
+       too small. The floorplan check script.
+   * - R11
+     - Only ``hash_issue`` grows with TABLES. A seeded hash pipeline is about
+       3,000 cells, so one table is about 4% of the block, not the third that
+       the statement of work expects. Setting TABLES to come nearest 80,000
+       cannot work as planned.
+     - high
+     - Cells are recorded at TABLES 1, 2 and 3 at the first synthesis, and
+       TABLES is set nearest 80,000. If the count is still far off, the
+       planned size is corrected from the measurement, and no logic is added
+       to reach a size.
+     - The first synthesis at each TABLES value, recorded with the runs.
+   * - R12
+     - Lane trees allowed 380 ps at SS are about 211 ps at FF. RX hold counted
+       from the pin then needs about 190 ps of delay on each of 1,040 inputs,
+       some 11,000 delay cells (14% of the block), in lane channels of about
+       240 um2.
+     - medium
+     - Lane and TX trees are planned at 100 ps or less at SS. The hold rule
+       is stated with hold time, uncertainty and derates at FF. Hold cells on
+       the RX and macro inputs are counted in the area.
+     - Routed timing at FF in ``func`` (hold on the RX inputs). The insertion
+       report for each lane clock.
+   * - S1
+     - The plan turned the four 256x128 macros by 90 degrees (R90). In a
+       FinFET process all gates run one way, so a rotated macro cannot be
+       manufactured.
+     - high
+     - Macros are placed upright only (R0, R180, MX or MY). The 256x128
+       macros stand as full-height columns outside the lane slots, and a core
+       height of at least 84 um plus halos is a sizing condition. The pairs
+       sit at the ends of the strip (row F3).
+     - The floorplan script's check. The floorplan check script, which
+       holds every macro to the legal orientations.
+   * - S2
+     - After a core reset, lookups were accepted before the block was
+       configured again, with the registers at their reset values and the
+       descriptor memory possibly never written. Their results were wrong or
+       unknown.
+     - high
+     - CONTROL.ENABLE, cleared by a core reset. ``lkp_ready`` stays low until
+       it is set.
+     - Bench run reset_core, which offers a lookup in the first cycle after
+       the reset and checks that it waits for ENABLE.
+   * - S3
+     - The reset ports asserted asynchronously. A core reset falling just
+       before an edge drove ``lkp_ready`` and ``res_valid`` and the
+       synchronous resets with an untimed edge. The ingress logic could go
+       metastable, and some registers of a ring write cleared one edge before
+       the others, leaving the write half cleared.
+     - high
+     - Every domain's reset is synchronized for assertion and release. One
+       registered reset per domain drives the port gating, the clock gate
+       enables and the synchronous resets.
+     - Bench runs reset_core, reset_rx, reset_tx and reset_ring. Timing of the
+       reset paths, with a maximum delay on each reset input. The sign-off
+       crossing check's reset entry, which fails if a raw reset reaches
+       anything but a synchronizer (row F4).
+   * - F1
+     - The protocol model: the far end returns a bucket of the last lookup in
+       a burst with its epoch bits changed. Under the plan's rule the bucket
+       is dropped as stale, its tag stays at the head of the expected-tag
+       FIFO, the lookup never completes and a credit leaks.
+     - high
+     - A header of an old epoch while tags are expected takes the link down.
+       Only a header that arrives with the FIFO empty is dropped. The far end
+       must return its queue within the drain interval, since a core reset
+       restarts both the epoch and the context numbers.
+     - The protocol model (counterexample M1). Bench run bad_tag.
+   * - F2
+     - CREDIT_LIMIT 1 at TABLES = 2: a pass needs two credits, so no pass is
+       ever issued and every lookup hangs.
+     - medium
+     - The requests of a pass are issued together, and CREDIT_LIMIT is
+       clamped to TABLES..128.
+     - The protocol model (counterexample M3). Bench run reset_ring, which
+       checks the clamp.
+   * - F3
+     - Trial routes of the first floorplan, with the 256x128 pairs beside the
+       centre: the inner context column had to carry the lane words of RX 0
+       to 7 over M5 to M7, and global routing overflowed (13,791 overflows,
+       1,778 detailed-route violations over one column).
+     - medium
+     - The pairs stand at the two ends of the strip, pins facing the centre.
+       The trial route was clean, and the macro read paths kept +35 ps
+       (context) and +58 ps (descriptor) at placement.
+     - The trial route of the placed design, recorded in the floorplan run
+       record.
+   * - F4
+     - The reset synchronizer's test bypass was written as a multiplexer.
+       Synthesis built it glitch-free, and its redundant term kept the raw
+       lane reset on the lane registers' logic, where holding ``test_mode``
+       low no longer cut it.
+     - medium
+     - The bypass is a kit AND gate behind the wrapper, so case analysis on
+       ``test_mode`` cuts the raw reset in ``func``.
+     - The sign-off crossing check's reset entry.
+   * - F5
+     - The block measured 42,522 cells, half the planned size. With upright
+       columns the core must be at least 88 um high, so at 4.5:1 the start
+       utilization is 47.5%, not 62%.
+     - low
+     - None in the design. The aspect follows the strip's place between the
+       PHY and the ingress pipeline and is kept. The utilization target stays
+       open, and the plan records the measured size.
+     - The floorplan check script, which prints the start utilization.
+
+The review also listed figures that the plan had left open (the bucket field
+layout, the hash, the ring frame format and the far-end latency). All but the
+far-end latency are now fixed in the interface specification. The credit
+limit covers the far-end latency, and the plan gives the bound.
