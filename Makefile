@@ -23,7 +23,10 @@ include tools/tools.mk
 include tools/equiv.mk
 
 # The equivalence check takes the last netlist of the flow, with its scan chains stitched.
-flow: synth place early
+flow: synth place early equiv_placed
+
+.PHONY: equiv_placed
+equiv_placed: place
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
 # SYNTHESIS
@@ -54,3 +57,24 @@ $(EARLY_DIR).passed: $(EARLY_DIR).sha
 	touch $@
 
 FORCE:
+
+# FUNCTION CHECKS OF THE SIGN-OFF COMMAND
+FUNCTION_DIR := build/signoff/function
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: function ci
+
+function:
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(FUNCTION_CHECKS) --out $(FUNCTION_DIR) > $(FUNCTION_DIR).log 2>&1 || { tail -40 $(FUNCTION_DIR).log; exit 1; }
+	tail -8 $(FUNCTION_DIR).log
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh function synth place check_floorplan early equiv_placed
+
+# README PICTURE
+# doc/layout.png is generated here from the placed layout's picture and committed.
+.PHONY: readme_picture
+readme_picture: picture
+	convert build/place/layout.png -resize 1000x -colors 64 doc/layout.png
