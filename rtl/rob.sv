@@ -170,10 +170,12 @@ module rob (
 
   assign res_valid = out_valid & ~core_reset;
   assign res_tag = out_word[15:0];
-  assign res_hit = out_word[WORD_HIT];
+  // The flags are qualified by res_valid, because the output word follows the macro's read data,
+  // which is unknown until the first retirement.
+  assign res_hit = res_valid & out_word[WORD_HIT];
   assign res_result = out_word[WORD_RESULT +: 24];
   assign res_priority = out_word[WORD_PRIORITY +: 16];
-  assign res_error = out_error;
+  assign res_error = res_valid & out_error;
   assign result_taken = res_valid & res_ready;
 
   // CHECKS
