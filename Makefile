@@ -60,7 +60,7 @@ FORCE:
 
 # FUNCTION CHECKS OF THE SIGN-OFF COMMAND
 FUNCTION_DIR := build/signoff/function
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: function ci
 
