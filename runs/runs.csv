@@ -2,3 +2,7 @@ run,date,commit,stage,tables,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,n
 synth_t1,2026-12-22,dfe8b58,synthesis,1,44540,16566.7,-147.8,-16318.9,,,,"ideal clocks and fan-out wires; layout estimate -15 ps on core_clk"
 synth_t2,2026-12-22,dfe8b58,synthesis,2,42522,16339.6,-25.2,-3160.6,,,,"ideal clocks and fan-out wires; layout estimate -23 ps on core_clk; equivalent to the RTL"
 synth_t3,2026-12-22,dfe8b58,synthesis,3,43035,16483.9,-79.7,-20581.9,,,,"ideal clocks and fan-out wires; layout estimate -2 ps on core_clk"
+synth_ci,2026-12-22,14b2196,synthesis,2,42060,16290.2,,,,,,"CI clone; reset bypass as a kit AND gate; equivalent to the RTL"
+place_ci,2026-12-22,14b2196,placement,2,,18065,25.6,0.0,-6.0,,,"CI clone; ideal clocks at SS with 5% OCV; hold at FF is rx_clk_10 (macro write data), left to repair after the clock tree; 52% of the core"
+route_trial_ends,2026-12-22,fb9b756,trial route,2,,,,,,1243,0,"pairs at the ends; global overflow 1,243 (22% of resources), detailed route clean; all 4,362 macro-pin nets reach their M4 pins"
+route_trial_centre,2026-12-22,fb9b756,trial route,2,,,,,,13791,1778,"pairs beside the centre; violations over u_context_hi on M6; arrangement rejected"
