@@ -20,6 +20,7 @@ include tools/tools.mk
 -include tools/pnr.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
+-include checks/checks.mk
 include tools/equiv.mk
 
 # The equivalence check takes the last netlist of the flow, with its scan chains stitched.
@@ -71,7 +72,7 @@ function:
 
 # CONTINUOUS INTEGRATION
 ci:
-	scripts/ci.sh function synth place check_floorplan early equiv_placed
+	scripts/ci.sh function synth place check_floorplan check_scan early equiv_placed
 
 # README PICTURE
 # doc/layout.png is generated here from the placed layout's picture and committed.

@@ -6,8 +6,8 @@ is a short script in ``checks/`` with a make target in ``checks/checks.mk``,
 prints one PASS or FAIL line per item and exits non-zero on a miss or when it
 cannot run. ``make checks`` runs all four and fails if any failed. The checks
 take the latest layout that the flow has written (final, route, cts, then
-place) and the latest netlist. When this record was written that was the
-placed design, ``build/place``.
+place) and the latest netlist. The results below are from ``build/final``,
+the routed design with its SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -38,41 +38,45 @@ Results
      - target
      - figure
      - result
-   * - scan shift
+   * - scan shift, routed netlist
      - every chain shifts
      - 32 chains, 12,316 flops, 160 bits compared on each
      - pass
    * - unknown outputs after reset
      - none
-     - ``res_hit`` unknown in all 3,750 core samples
-     - fail
+     - every control output known in 3,750 core samples
+     - pass
    * - utilization at the first floorplan
      - 62%
-     - 47.5% (16,544 of 34,864 um2)
+     - 47.3% (16,497 of 34,864 um2)
      - fail
-   * - utilization after placement
+   * - utilization, routed
      - reported only
-     - 52.0% (18,143 um2)
+     - 53.7% (18,728 um2)
      -
-   * - SLVT share
+   * - SLVT share, routed
      - at most 25%
-     - 7.5% (3,673 of 49,081 cells)
+     - 6.3% (3,449 of 54,954 cells)
      - pass
    * - Gray bus spread
      - 200 ps
-     - 112.1 ps, TX write pointer (placement estimate)
+     - 154.7 ps, TX write pointer
      - pass
    * - Gray launch to first synchronizer flop
      - 600 ps
-     - 189.5 ps, TX write pointer (placement estimate)
+     - 212.6 ps, TX write pointer
      - pass
-   * - clock insertion and skew
-     - 380 ps and 60 ps
-     - no clock tree yet
+   * - clock insertion
+     - 380 ps
+     - 227.2 ps, ``core_clk``
+     - pass
+   * - clock skew
+     - 60 ps
+     - 62.5 ps, ``core_clk``
      - fail
 
-The three misses stand in ``signoff/pending`` under ``reset_unknown``,
-``utilization_start`` and ``clock_trees``.
+The two misses stand in ``signoff/pending`` under ``utilization_start`` and
+``clock_trees``.
 
 Scan shift
 ~~~~~~~~~~
@@ -90,7 +94,7 @@ cell by its regular twin. A run takes about 2 s.
 .. code-block:: text
 
    SCAN PASS: 32 chains, 12316 flops, 160 bits compared on each
-   scan_shift: PASS, build/place/oloron_atcam.v, 12316 flops in chains of 1 x 108, 16 x 145, 1 x 164, 6 x 694, 8 x 695
+   scan_shift: PASS, build/final/oloron_atcam.v, 12316 flops in chains of 1 x 108, 16 x 145, 1 x 164, 6 x 694, 8 x 695
 
 Reset
 ~~~~~
@@ -104,7 +108,8 @@ every core clock, ``tx_ctrl`` and the valid bits of both TX lanes
 (``tx_data[63]`` and ``tx_data[127]``) on every TX clock, and
 ``ring_out_valid`` on every ring clock.
 
-The run fails on ``res_hit``:
+The first run, on the RTL before ``res_hit`` and ``res_error`` were
+qualified with ``res_valid``, failed on ``res_hit``:
 
 .. code-block:: text
 
@@ -112,10 +117,10 @@ The run fails on ``res_hit``:
    RESET ring alone: unknown samples core 3750, tx 0, ring 0
    RESET FAIL: control outputs unknown after reset, in 3750 samples
 
-``res_hit`` is bit ``WORD_HIT`` of the reorder buffer's ``out_word``, which is
-loaded from the store macro's read data and has no reset, so it stays unknown
-until the first result. It needs a reset on that bit, or a gate with
-``out_valid``. Every other control output is known throughout.
+``res_hit`` was bit ``WORD_HIT`` of the reorder buffer's ``out_word``, which
+is loaded from the store macro's read data and has no reset, so it stayed
+unknown until the first result. With both outputs qualified by ``res_valid``
+the run passes, and every control output is known in all 3,750 core samples.
 
 The design's own assertions fire in four states before the power-up reset has
 acted, because ``disable iff (core_reset)`` does not disable them while
@@ -129,7 +134,7 @@ Utilization and threshold share
 Cell area counts every instance but fillers, macros included, over the core.
 The SLVT share counts logic cells only, without macros, taps and decaps. The
 start misses 62% because the column condition of the plan binds (see the
-floorplan record). The cells take 6,479 um2 against the 10,400 um2 that the
+floorplan record). The cells take 6,432 um2 against the 10,400 um2 that the
 plan expected, and the 84 um macro columns fix the core height. The check
 holds the first floorplan to 62% within one point, as the statement of work
 gives it, and the later stages are reported without a bar.
@@ -154,59 +159,76 @@ insertion on every clock but ``ring_clk``, and 60 ps of skew on all 19.
 The reports are written to ``runs/gray_buses.rpt`` and
 ``runs/clock_trees.rpt``.
 
-.. list-table:: Worst Gray bus (TX write pointer)
+.. list-table:: Worst Gray buses
    :header-rows: 1
 
-   * - parasitics
+   * - bus
+     - parasitics
      - spread
      - launch
-   * - placement estimate, ``build/place``
+   * - TX write pointer
+     - placement estimate, ideal clocks, ``build/place``
      - 112.1 ps
      - 189.5 ps
-   * - extracted from the trial route, ``build/route_trial``
+   * - TX write pointer
+     - extracted from the trial route, ideal clocks, ``build/route_trial``
      - 112.8 ps
      - 189.2 ps
+   * - TX write pointer
+     - routed with trees, ``build/final`` and its SPEF
+     - 154.7 ps
+     - 212.6 ps
+   * - TX read pointer
+     - routed with trees
+     - 118.5 ps
+     - 173.5 ps
+   * - RX 12 write pointer, the worst lane
+     - routed with trees
+     - 108.0 ps
+     - 197.8 ps
 
-Both rows have ideal clocks, since neither database has a clock tree. The
-trial route is detailed-routed, so the second row is the data path on routed
-wires, but the acceptance report needs the routed design with its trees.
+Every Gray bus meets both bounds on the routed design. The spread of the TX
+write pointer grows by about 40 ps once the clock trees are in.
 
-To try the tree branch of the script, we built a tree on a scratch copy of
-the placed design with the tree builder's defaults (30 s). The script then
-gave 334.3 ps of insertion and 54.2 ps of skew on ``core_clk``, 279.7 ps on
-the worst lane clock and 319.8 ps on ``tx_clk``, with the Gray spread at
-158.8 ps. That tree is not the project's, and these figures only show that
-the branch runs.
-
-We also ran the checks on a copy of the first database from
-``flow/cts.tcl``, before that stage had landed in ``build/cts``. The trees
-pass with placement estimates for the wires, and the scan chains still shift
-on its netlist.
-
-.. list-table:: First tree from flow/cts.tcl, SS without derates
+.. list-table:: Clock trees on the routed design, SS without derates
    :header-rows: 1
 
    * - clock
+     - sinks
      - insertion
      - skew
-   * - ``core_clk`` (10,081 sinks)
-     - 222.7 ps
-     - 50.7 ps
-   * - worst lane clock (``rx_clk_7``)
-     - 92.7 ps
-     - 13.3 ps
+   * - ``core_clk``
+     - 10,081
+     - 164.8 to 227.2 ps
+     - 62.5 ps
+   * - ``core_clk``, register pins only
+     - 10,060
+     - 164.8 to 216.8 ps
+     - 52.0 ps
+   * - worst lane clock (``rx_clk_10``)
+     - 164
+     - 75.1 to 88.5 ps
+     - 13.4 ps
    * - ``tx_clk``
-     - 92.8 ps
-     - 10.7 ps
+     - 176
+     - 80.5 to 89.8 ps
+     - 9.3 ps
    * - ``ring_clk``
-     - 155.3 ps
-     - 8.6 ps
+     - 114
+     - 85.9 to 92.4 ps
+     - 6.5 ps
 
-The Gray spread on that database is 146.0 ps and the worst launch 203.1 ps,
-both on the TX write pointer. The core skew is close to its limit. With the
-5% derates that sign-off applies, the same tree reads 163.4 to 233.8 ps, a
-spread of 70.4 ps, so the limit holds only as a nominal figure. The SLVT share
-there is 8.2% (4,464 of 54,547 cells) and the utilization 53.6%.
+The core tree misses its skew by 2.5 ps. The latest sinks are the clock pins
+of the two context macros (225.3 and 227.2 ps), and the rest of the macros'
+read clocks lie between 184 and 222 ps. Without the macro pins the skew is
+52.0 ps, so the tree builder needs to reach the macros earlier, or the
+register tree later, by about 3 ps. The lane and TX trees stay under the
+plan's 100 ps.
+
+To try the tree branch of the script before the flow had a tree, we built
+one on a scratch copy of the placed design with the tree builder's defaults.
+The script read 334.3 ps of insertion and 54.2 ps of skew on ``core_clk``
+there. That tree is not the project's and served only to run the branch.
 
 Seen to fail
 ------------
@@ -231,7 +253,7 @@ was changed for this.
      - chain 20 measures 693, ``chains hold 12315 flops, the netlist has
        12316``, FAIL
    * - reset
-     - the RTL as it stands
+     - the RTL before ``res_hit`` was qualified
      - ``res_hit`` unknown, FAIL
    * - reset
      - a copy with ``res_hit`` gated by ``out_valid``
@@ -243,9 +265,14 @@ was changed for this.
      - that copy with the reset of ``pending_q`` removed in ``ring_node.sv``
      - outputs stay known, but 2,006 assertion failures in
        ``profile_table.sv``, FAIL
+   * - reset
+     - a copy of the current RTL with the reset of ``out_valid`` removed in
+       ``rob.sv``
+     - ``res_valid``, ``res_hit`` and ``res_error`` unknown in 3,740 samples,
+       FAIL
    * - utilization
      - the first floorplan as it stands
-     - 47.5% against 62%, FAIL
+     - 47.5% against 62% (47.3% after the next synthesis), FAIL
    * - SLVT share
      - a copy of the placed database with the 21,299 regular cells of the
        west half swapped to SLVT
@@ -266,11 +293,12 @@ caught, through the assertions that the unknown request reached.
 Not run
 -------
 
-- The scan shift on the routed netlist, the clock trees on the project's own
-  tree, and the Gray report on routed parasitics with the trees. None of these
-  databases existed yet.
-- The branch that reads the flow's own SPEF. Only extraction in the session
-  and placement estimates were run.
-- Per-domain insertion at the plan's 100 ps for the lane and TX trees. The
-  check holds the specification's 380 ps, and the plan's figure is left to
-  the hold results of sign-off.
+- The bad inputs were made from the placed netlist and database, not from
+  the routed ones.
+- Extraction inside the check's session was run on the trial route only.
+  The routed design was read with the flow's own SPEF.
+- Insertion and skew at FF, and with the derates. The check holds the
+  specification's figures at SS, nominal, and the derated figures are left to
+  the timing of sign-off.
+- The lane and TX trees are held to the specification's 380 ps, not to the
+  plan's 100 ps. All of them are under 100 ps on the routed design.
