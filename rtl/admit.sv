@@ -135,8 +135,8 @@ module admit (
 
   // CHECKS
   assert property (@(posedge clk) !(lkp_valid && lkp_ready && core_reset));
-  assert property (@(posedge clk) disable iff (core_reset) accept |-> !held || leave);
-  assert property (@(posedge clk) disable iff (core_reset) inflight <= 9'd256);
-  assert property (@(posedge clk) disable iff (core_reset) descriptor_grant |-> descriptor_request);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) accept |-> !held || leave);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) inflight <= 9'd256);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) descriptor_grant |-> descriptor_request);
 
 endmodule

@@ -182,16 +182,16 @@ module hash_issue #(
   assign push_pass = third_tag[1:0];
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !(admit_enter && (first_valid || escalate_valid)));
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !(prefetch_capture && admit_enter));
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     tokens <= 9'd128);
 
   // Reissue loop: with the TX buffer ready, the escalated pass is written three cycles after it
   // enters, four after the bucket_valid of the pass's last bucket.
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     $past(escalate_enter, 3) && $past(txq_ready && !link_down, 2) && $past(txq_ready && !link_down, 1)
     && txq_ready && !link_down |-> txq_write && (push_context == $past(escalate_context, 3)));
 

@@ -590,23 +590,23 @@ module pass_seq #(
   assign ev_link_down = link_down;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     $onehot0({head_read, escalation_write, admit_context_grant, tag_read_grant}));
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !(prefetch && admit_descriptor_grant));
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !(fifo_pop && fifo_empty));
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !(fifo_push && (tag_count + 8'(TABLES) > 8'd128)));
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !(write_push && (write_count == 2'd2) && !escalation_write));
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !(head_valid && slot_pending && !bucket_valid));
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     bucket_valid |-> slot_pending);
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !(head_read && (write_count != 2'd0) && (write_slot[write_read] == head_context)));
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !(head_read && (write_count == 2'd2) && (write_slot[~write_read] == head_context)));
 
 endmodule

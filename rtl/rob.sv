@@ -179,10 +179,10 @@ module rob (
   assign result_taken = res_valid & res_ready;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (core_reset) !(completion_valid && store_read));
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) !(completion_valid && store_read));
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     completion_valid |-> !done[completion_slot]);
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     read_pending |-> !(out_valid && spare_valid));
 
 endmodule
