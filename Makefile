@@ -61,7 +61,7 @@ FORCE:
 
 # FUNCTION CHECKS OF THE SIGN-OFF COMMAND
 FUNCTION_DIR := build/signoff/function
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function ci
 

@@ -6,3 +6,4 @@ synth_ci,2026-12-22,14b2196,synthesis,2,42060,16290.2,,,,,,"CI clone; reset bypa
 place_ci,2026-12-22,14b2196,placement,2,,18065,25.6,0.0,-6.0,,,"CI clone; ideal clocks at SS with 5% OCV; hold at FF is rx_clk_10 (macro write data), left to repair after the clock tree; 52% of the core"
 route_trial_ends,2026-12-22,fb9b756,trial route,2,,,,,,1243,0,"pairs at the ends; global overflow 1,243 (22% of resources), detailed route clean; all 4,362 macro-pin nets reach their M4 pins"
 route_trial_centre,2026-12-22,fb9b756,trial route,2,,,,,,13791,1778,"pairs beside the centre; violations over u_context_hi on M6; arrangement rejected"
+coverage_1,2026-12-22,477bef0,coverage,2,,,,,,,,"98.8% of lines (769 of 778) and 98.7% of branches (315 of 319) over the eleven bench runs"
