@@ -348,7 +348,7 @@ module pass_seq #(
       slot_merge <= head_merge;
     end
     else begin
-      slot_pending <= slot_pending & ~bucket_valid;
+      slot_pending <= slot_pending & ~bucket_valid & link_aligned & ~link_fault;
       slot_merge <= slot_merge & ~bucket_valid & ~link_down;
     end
   end
