@@ -170,7 +170,8 @@
       "+test=backpressure",
       "+test=passes",
       "+test=profile_write",
-      "+test=bad_tag"
+      "+test=bad_tag",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/interface.rst",

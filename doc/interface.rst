@@ -410,7 +410,8 @@ On a link down the 2-bit epoch is incremented, the expected-tag FIFO is
 emptied, and every lookup in flight ends with ``res_error``, in order. The
 lanes hunt for markers again. Once the link is aligned, every bucket is
 dropped and nothing is issued until 2,050 + 2 x CREDIT_LIMIT beats (data and
-control) have been read since alignment. That covers the far end's queue,
+control) have been read since alignment, with CREDIT_LIMIT read as it stands
+during the drain. That covers the far end's queue,
 which the credit limit bounds, and one marker interval. The link is then up,
 the credits are the full CREDIT_LIMIT, and ``lkp_ready`` rises if ENABLE is
 set and a slot is free. A lookup offered during a link down waits.
@@ -442,10 +443,15 @@ synchronizers.
    * - RX lane n
      - Lane n's write side stops, both halves of its pointer pair are cleared
        together, and the link goes down. The other lanes and the core keep
-       running.
+       running. The lane drops blocks until the pointer pair is cleared, a few
+       cycles of each clock after ``rx_rst_n`` rises, and then hunts for the
+       next marker.
    * - TX
      - The TX lanes send idles, the TX buffer is emptied on both sides, and the
-       link goes down.
+       link goes down. From the third tx_clk edge after ``tx_rst_n`` rises the
+       lanes send marker index 0 on both lanes first. Requests still in the
+       buffer when a core-side link down happens are sent, and the far end
+       returns them within the drain.
    * - ring
      - The ring node forgets the frame it holds and any transaction it has
        started. A transaction that the core has already taken completes in

@@ -5,8 +5,9 @@ The block is verified at its ports by a self-checking top-level testbench
 written from the interface specification, against a SystemVerilog reference
 model of the lookup function. A far-end model in the bench takes the requests
 from the TX lanes, returns buckets in request order on the 16 RX lanes with
-markers every 2,050 blocks, and can skew the lanes, offset its clock and
-corrupt a tag. A ring master in the bench configures the block and reads its
+markers every 2,050 blocks, and can skew the lanes, offset its clock, stop a
+lane clock, corrupt a tag, hold its queue back and place buckets in chosen
+slots. A ring master in the bench configures the block and reads its
 registers. Assertions in the RTL check what the ports cannot see.
 
 Every run checks the following.
@@ -18,7 +19,11 @@ Every run checks the following.
   result.
 - The far end never holds more requests than CREDIT_LIMIT.
 - No port transfers while the logic behind it is in reset.
+- ``lkp_ready`` and ``res_valid`` change only at a rising edge of core_clk,
+  also when core_rst_n falls between edges.
 - Valid is held until ready, and the data does not change while it waits.
+- The first TX block after every TX reset, sampled at the fourth tx_clk edge
+  after tx_rst_n rises, is a marker with index 0 on both lanes.
 
 Each run has a watchdog and ends with a pass or fail line. All runs together
 take under 40 seconds of wall time in the simulator that sign-off uses, and
@@ -53,25 +58,49 @@ own scripts.
      - The same with the far end at -200 ppm.
      - acceptance
    * - ``+test=reset_core``
-     - A core reset alone in mid-traffic and during ring traffic. Lookups in
-       flight end with no result. ``lkp_ready`` and ``res_valid`` stay low
-       from the reset until ENABLE is set again. A lookup offered and a ring
-       access in the first cycle after the reset ends, then the registers read
-       back.
+     - A core reset alone in mid-traffic and during ring traffic, asserted at
+       a random point between core edges while a lookup is offered and
+       results are taken. Lookups in flight end with no result.
+       ``lkp_ready`` and ``res_valid`` change only at core edges, and stay low
+       from the third edge after the assertion until ENABLE is set again. A
+       ring read sent during the reset is answered after it. A lookup is
+       offered in the first cycle after the reset ends (valid from the second
+       core edge after release) and must wait for ENABLE and the link, then
+       return its result. The registers read back their reset values. A
+       second core reset of four core cycles, the shortest allowed, ends
+       before the lanes can answer the pointer-pair clear. After it every
+       lane's high-water mark must stay within the lane skew spread plus 8
+       blocks, so no lane kept blocks from before the reset.
      - R1, R2, R4, R5, S2, S3
    * - ``+test=reset_rx``
-     - One RX lane reset alone in mid-traffic. Lookups in flight end with
-       ``res_error`` in order, nothing wrong is returned, a lookup offered in
-       the first cycle after the reset waits, and traffic resumes after
-       alignment and drain.
+     - Three disruptions of the RX side in mid-traffic, each followed by
+       recovery. First, lane 0 is reset for 8 blocks. Lookups in flight end
+       with ``res_error`` in order, and a lookup offered in the first core
+       cycle after the lane's reset ends (the second rx_clk edge after
+       release) waits for alignment and drain and then returns its result.
+       Second, lane 0 is held in reset for a marker interval and 200 blocks,
+       so every other lane parks on a marker, fills and overflows. LANE_STATUS
+       of lanes 1 to 15 must then read a high-water mark of 64 with the
+       overflow bit. Third, lane 9 goes silent for 88 core cycles, which must
+       take the link down (no beat for 64 cycles) before any other lane can
+       overflow. Lane 9 then stays about 48 blocks behind to the end of the
+       run.
      - R1, R2, S3
    * - ``+test=reset_tx``
-     - The TX reset alone in mid-traffic, with the same checks.
+     - The TX reset alone in mid-traffic, with the same checks and a lookup
+       offered in the first core cycle after the TX reset ends. Then tx_clk
+       stops for 300 ns in mid-traffic. The TX buffer fills, an escalation
+       finds the request pipeline stalled, and the link must go down and
+       recover.
      - R1, R2, S3
    * - ``+test=reset_ring``
      - A ring reset during ring traffic. ``ring_out_valid`` stays low during
-       the reset, no register changes except by a write the core had already
-       taken, and a ring access in the first cycle after the reset is served.
+       the reset, and no register changes except by a write the core had
+       already taken. The first frame after the reset is offered exactly at
+       the third ring_clk edge after ring_rst_n rises and must be served, with
+       no second try. Every one of the 64 PROFILE registers is then written
+       with STOP_ON_HIT set and read back, and a register read between the
+       words of a descriptor half returns the register, not the descriptor.
      - R4, S3
    * - ``+test=backpressure``
      - ``res_ready`` held low until 256 lookups are in flight, so
@@ -80,7 +109,9 @@ own scripts.
      - R6
    * - ``+test=passes``
      - Profiles of one to four passes, with stop-on-hit set and clear, and
-       admissions competing with escalations.
+       admissions competing with escalations. The tables are small (TABLE_SIZE
+       3 and 4, where the other runs use 7 and 6), so that the size decode is
+       seen at other values.
      - R9
    * - ``+test=profile_write``
      - Ring writes to a profile and its descriptors while lookups use them.
@@ -92,10 +123,80 @@ own scripts.
        it, lookups in flight end with ``res_error``, the link recovers, and
        later lookups are right.
      - R2, R3
+   * - ``+test=model_cases``
+     - The counterexamples of the protocol models, replayed at the ports (see
+       below).
+     - R2, R3, R9
 
-A twelfth run is kept for a counterexample from the protocol models. The
-bench runs the design as built, at TABLES = 2. TABLES 1 and 3 are covered by
+The bench runs the design as built, at TABLES = 2. TABLES 1 and 3 are covered by
 synthesis and by the plan's budgets, not by simulation.
+
+Protocol model cases
+--------------------
+
+The run ``+test=model_cases`` replays the cases of the protocol models one
+after another, with directed lookups whose keys come from their own seed. Each
+case also checks, from the reference model, that the wrong behaviour would
+give a result other than the right one, so that it can fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - case
+     - what the run does
+     - what fails on the wrong behaviour
+   * - M4
+     - Two single-pass lookups are accepted and the far end holds their four
+       requests. A core reset follows, placed inside a marker interval so that
+       the marker the link aligns on is known. The far end returns the old
+       buckets so that they end six beats before 2,050 + 2 x 64 beats after
+       that marker. Two lookups of the same profile and other keys are
+       offered before ``lkp_ready`` rises, so they are taken in the first
+       cycle that it is high, with the old contexts and epoch.
+     - ``lkp_ready`` rising before the old buckets have been sent, or more
+       than 20 beats after the drain's end, the new results (each a hit that
+       the old buckets do not hold), STALE_DROPS other than 4.
+   * - M1
+     - Five single-pass lookups, all requests at the far end. The last bucket
+       of the third lookup goes out with the previous epoch, and the far end
+       drops the requests behind it. The same five lookups are offered again
+       after the link is up.
+     - TAG_ERRORS not up by one, STALE_DROPS changed, LINK_DOWNS not up by
+       one, lookups 2 to 4 not ending with ``res_error``, wrong or missing
+       results after recovery.
+   * - M2
+     - CREDIT_LIMIT 3, two single-pass lookups back to back.
+     - The far end holding more than 3 requests, or the second pass reaching
+       the far end before any bucket of the first has left it.
+   * - M3
+     - A ring write of 1 to CREDIT_LIMIT, then a two-pass lookup that
+       escalates and a single-pass one.
+     - The write read back as other than 2, the far end holding more than 2,
+       a lookup that never completes.
+   * - P1
+     - Lookup 0 (two passes, first pass missing) and lookup 1 (another
+       profile and key). The far end puts an empty slot first, so that lookup
+       0's last first-pass bucket is slot A and lookup 1's first header slot
+       B of the same beat.
+     - Lookup 0's second-pass request addresses at the TX lanes (each
+       checked against the model, and against the addresses that lookup 1's
+       key or descriptor would give), either result.
+   * - P2
+     - Lookup 0 (two passes, no stop-on-hit) hits in its first pass with
+       priority 9 and escalates. Lookup 1's first bucket follows lookup 0's
+       last with 0, 1 or 2 empty slots between them, five times in all.
+     - Lookup 0's result, which is its first-pass hit only if the second
+       pass merged with the best written back at the escalation.
+
+P3 needs TABLES = 1 and does not apply to the design as built at TABLES = 2.
+
+At TABLES = 2 the ports cannot bring the header read of P2 onto the cycle of
+the escalation write. The nearest placement, lookup 1's first header in the
+beat after lookup 0's last bucket, puts the header one or two cycles after
+the write, and a header in the same beat as the last bucket comes before the
+write. The case therefore checks the merge across the nearest placements,
+and the port conflict itself is left to the macro port assertion.
 
 Assertions
 ----------
@@ -125,7 +226,9 @@ Assertions
        slot's last beat.
      - R9
    * - admission under reset
-     - No lookup is accepted while the core reset is active.
+     - No lookup is accepted while the core reset is active. The bench also
+       checks at the ports that ``lkp_ready`` and ``res_valid`` change only
+       at core edges.
      - R5, S3
    * - expected-tag FIFO
      - The FIFO never overflows or underflows.

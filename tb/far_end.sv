@@ -27,6 +27,19 @@ module far_end (
     real       ready_time;
   } request_t;
 
+  typedef struct {
+    bit [19:0] tag;
+    bit [31:0] address;
+    real       time_ns;
+  } arrival_t;
+
+  typedef struct {
+    bit [19:0] tag;
+    real       time_ns;
+    int        group;
+    bit        slot_b;
+  } departure_t;
+
   // SETTINGS
   real beat_period = NOMINAL_NS;
   real lane_phase [16] = '{default: 0.0};
@@ -37,12 +50,30 @@ module far_end (
   bit  running = 1'b0;
   real start_time = 0.0;
 
+  // DIRECTED PLACEMENT
+  // No bucket starts before hold_until. From bucket number pad_at on, pad_count empty slots go out
+  // ahead of the next bucket. The bucket of context stale_context and table stale_table leaves with
+  // the previous epoch, and the queue behind it is dropped.
+  real hold_until = 0.0;
+  int  pad_at = -1;
+  int  pad_count = 0;
+  int  stale_context = -1;
+  int  stale_table = 0;
+  int  stale_dropped = -1;
+
+  // LANE CLOCKS
+  bit  lane_silent [16] = '{default: 1'b0};
+  int  lane_edges [16] = '{default: 0};
+
   // RESULTS
   int  errors = 0;
   int  buckets_sent = 0;
+  int  requests_received = 0;
   int  queue_peak = 0;
   bit  corrupt_next = 1'b0;
   slot_t sent_log [$];
+  arrival_t arrivals [$];
+  departure_t departures [$];
 
   request_t queue [$];
 
@@ -105,18 +136,42 @@ module far_end (
   int          beat_count = 0;
   int          marker_phase = 0;
   int          group_position = 0;
+  int          group_count = 0;
   bit [15:0]   marker_index = 16'h0;
   slot_t       slot_a;
   slot_t       slot_b;
 
   function automatic bit head_ready();
-    return queue.size() != 0 && queue[0].ready_time <= $realtime;
+    return queue.size() != 0 && queue[0].ready_time <= $realtime && hold_until <= $realtime;
+  endfunction
+
+  // BEAT TIMES
+  // Beat k is formed at the k-th rising edge of the beat clock, counting from 0.
+  function automatic real beat_time(int k);
+    return start_time + k * beat_period;
+  endfunction
+
+  function automatic int beat_now();
+    return beat_count;
+  endfunction
+
+  function automatic int marker_position(int k);
+    return (k + marker_phase) % MARKER_SPACING;
+  endfunction
+
+  function automatic int next_marker(int k);
+    return k + (MARKER_SPACING - marker_position(k)) % MARKER_SPACING;
   endfunction
 
   function automatic slot_t next_slot();
-    request_t request;
-    slot_t    slot;
+    request_t   request;
+    slot_t      slot;
+    departure_t departure;
     if (!head_ready()) begin
+      return '0;
+    end
+    if (pad_count > 0 && buckets_sent >= pad_at) begin
+      pad_count--;
       return '0;
     end
     request = queue.pop_front();
@@ -124,10 +179,21 @@ module far_end (
       request.tag = request.tag ^ 20'h01000;
       corrupt_next = 1'b0;
     end
+    if (int'(request.tag[19:12]) == stale_context && int'(request.tag[11:10]) == stale_table) begin
+      request.tag[9:8] = request.tag[9:8] - 2'd1;
+      stale_context = -1;
+      stale_dropped = queue.size();
+      queue.delete();
+    end
     slot = bucket_at(request.address);
     slot[63:0] = {1'b1, request.tag, 43'h0};
     buckets_sent++;
     sent_log.push_back(slot);
+    departure.tag = request.tag;
+    departure.time_ns = $realtime;
+    departure.group = group_count;
+    departure.slot_b = group_position == 1;
+    departures.push_back(departure);
     if (pending_limit != 0 && queue.size() == 0) begin
       credit_limit = pending_limit;
       pending_limit = 0;
@@ -156,6 +222,7 @@ module far_end (
       beat = slot_b[1535:512];
       group_position = 0;
     end else if (MARKER_SPACING - position >= 3 && head_ready()) begin
+      group_count++;
       slot_a = next_slot();
       beat = slot_a[1023:0];
       group_position = 1;
@@ -172,12 +239,12 @@ module far_end (
 
   // RX LANES
   // Each lane clock runs at the far end's frequency with its own phase, and the lane sends the beat
-  // that is its skew older than the newest.
+  // that is its skew older than the newest. A silent lane's clock stops, and the lane resumes with the
+  // block it would have sent next, so it falls behind by the edges it missed.
   for (genvar n = 0; n < 16; n++) begin : g_lane
     logic        clock = 1'b0;
     logic [63:0] block = IDLE;
     logic        control = 1'b1;
-    int          edges = 0;
 
     initial begin
       real next_edge;
@@ -185,7 +252,7 @@ module far_end (
       next_edge = start_time + lane_phase[n];
       forever begin
         #(next_edge - $realtime);
-        clock = 1'b1;
+        clock = !lane_silent[n];
         next_edge = next_edge + beat_period / 2.0;
         #(next_edge - $realtime);
         clock = 1'b0;
@@ -196,8 +263,8 @@ module far_end (
     // Blocks change 250 ps after the lane clock, inside the valid window of the RX inputs.
     always @(posedge clock) begin
       int index;
-      index = edges - 1 - lane_skew[n];
-      edges = edges + 1;
+      index = lane_edges[n] - 1 - lane_skew[n];
+      lane_edges[n]++;
       #(DRIVE_DELAY);
       if (index < 0 || index >= beat_count) begin
         block = IDLE;
@@ -215,8 +282,11 @@ module far_end (
 
   // TX RECEIVER
   // Decoding starts once the TX reset has acted, so nothing the lanes show before it is judged. Idles
-  // are expected from the sixth TX edge of a reset, which leaves the lane two output stages.
+  // are expected from the sixth TX edge of a reset, which leaves the lane two output stages. The block
+  // presented from the third TX edge after the reset port rises, sampled at the fourth, must be a
+  // marker with index 0 on both lanes.
   int        tx_reset_edges = 0;
+  int        tx_release_edges = 0;
   bit        tx_ready = 1'b0;
   bit        tx_aligned = 1'b0;
   int        blocks_since_marker = 0;
@@ -225,11 +295,13 @@ module far_end (
   always @(posedge tx_clk) begin
     bit [63:0] lane_block [2];
     request_t  request;
+    arrival_t  arrival;
     request_valid <= 2'b00;
     lane_block[0] = tx_data[63:0];
     lane_block[1] = tx_data[127:64];
     if (!tx_rst_n) begin
       tx_reset_edges++;
+      tx_release_edges = 0;
       tx_aligned = 1'b0;
       if (tx_reset_edges >= 6) begin
         tx_ready = 1'b1;
@@ -239,6 +311,11 @@ module far_end (
       end
     end else if (tx_ready) begin
       tx_reset_edges = 0;
+      tx_release_edges++;
+      if (tx_release_edges == 4 && (tx_ctrl !== 2'b11 || lane_block[0] !== {8'h4D, 8'd0, 16'd0, 32'd0} ||
+                                    lane_block[1] !== {8'h4D, 8'd1, 16'd0, 32'd0})) begin
+        fail($sformatf("first TX block after the TX reset is not marker 0: ctrl %b data %h", tx_ctrl, tx_data));
+      end
       if (tx_aligned) begin
         blocks_since_marker++;
       end
@@ -280,6 +357,11 @@ module far_end (
             request.address = lane_block[l][31:0];
             request.ready_time = $realtime + latency_ns;
             queue.push_back(request);
+            requests_received++;
+            arrival.tag = request.tag;
+            arrival.address = request.address;
+            arrival.time_ns = $realtime;
+            arrivals.push_back(arrival);
             if (queue.size() > queue_peak) begin
               queue_peak = queue.size();
             end

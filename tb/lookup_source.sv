@@ -21,6 +21,8 @@ module lookup_source (
   bit [63:0] state = 64'h5EED0001;
   bit        held = 1'b0;
   int        offered = 0;
+  key_t      directed_key [$];
+  bit [5:0]  directed_profile [$];
 
   initial begin
     lkp_valid = 1'b0;
@@ -55,6 +57,12 @@ module lookup_source (
     return key_from(r);
   endfunction
 
+  // Directed lookups go ahead of the random ones, in order, from the next core edge on.
+  function automatic void queue_lookup(key_t key, bit [5:0] profile);
+    directed_key.push_back(key);
+    directed_profile.push_back(profile);
+  endfunction
+
   // PORT
   // The source withdraws its offer while the core is in reset and never otherwise before the transfer.
   // Inputs change 100 ps after the edge, inside the port's input budget, so that registers on gated
@@ -64,6 +72,7 @@ module lookup_source (
   always @(posedge core_clk) begin
     bit [63:0] r;
     key_t      key;
+    bit [5:0]  profile;
     int        choice;
     bit        offer;
     bit        withdraw;
@@ -76,7 +85,13 @@ module lookup_source (
       if (lkp_valid && lkp_ready) begin
         held = 1'b0;
       end
-      if (!held) begin
+      if (!held && directed_key.size() != 0) begin
+        held = 1'b1;
+        offered++;
+        offer = 1'b1;
+        key = directed_key.pop_front();
+        profile = directed_profile.pop_front();
+      end else if (!held) begin
         state = step(state);
         r = mix64(state);
         if (offering && profiles.size() != 0 && int'(r[15:0]) % 100 < offer_percent) begin
@@ -85,6 +100,7 @@ module lookup_source (
           offer = 1'b1;
           key = next_key();
           choice = int'(r[31:16]) % profiles.size();
+          profile = profiles[choice];
         end else begin
           withdraw = 1'b1;
         end
@@ -94,7 +110,7 @@ module lookup_source (
     if (offer) begin
       lkp_valid = 1'b1;
       lkp_key = key;
-      lkp_profile = profiles[choice];
+      lkp_profile = profile;
       lkp_tag = 16'(offered * 40503);
     end else if (withdraw) begin
       lkp_valid = 1'b0;

@@ -21,6 +21,7 @@ module oloron_atcam_tb;
   localparam bit [15:0] ALIGNS = 16'h0021;
   localparam bit [15:0] LINK_ERRORS = 16'h0022;
   localparam bit [15:0] TAG_ERRORS = 16'h0023;
+  localparam bit [15:0] STALE_DROPS = 16'h0024;
   localparam bit [15:0] LOOKUPS = 16'h0025;
   localparam bit [15:0] RESULTS = 16'h0026;
   localparam bit [15:0] BUCKETS = 16'h0027;
@@ -40,6 +41,8 @@ module oloron_atcam_tb;
   logic [15:0]   rx_clk;
   bit            clocks_running = 1'b0;
   real           core_period = 0.6779;
+  real           core_rise_time = -1.0;
+  real           tx_stop_until = 0.0;
 
   // PORTS
   logic          lkp_valid;
@@ -173,6 +176,7 @@ module oloron_atcam_tb;
     next_edge = $realtime + 0.25;
     forever begin
       #(next_edge - $realtime);
+      core_rise_time = $realtime;
       core_clk = 1'b1;
       next_edge = next_edge + core_period / 2.0;
       #(next_edge - $realtime);
@@ -187,7 +191,7 @@ module oloron_atcam_tb;
     next_edge = $realtime + 0.4;
     forever begin
       #(next_edge - $realtime);
-      tx_clk = 1'b1;
+      tx_clk = $realtime >= tx_stop_until;
       next_edge = next_edge + TX_PERIOD / 2.0;
       #(next_edge - $realtime);
       tx_clk = 1'b0;
@@ -203,6 +207,16 @@ module oloron_atcam_tb;
       #(RING_PERIOD / 2.0);
       ring_clk = 1'b0;
       #(RING_PERIOD / 2.0);
+    end
+  end
+
+  // PORT EDGES
+  // lkp_ready and res_valid may change only at a rising core edge, so an asynchronous reset
+  // assertion must not reach them before the synchronizer does.
+  always @(lkp_ready or res_valid) begin
+    if (u_scoreboard.reset_acted && $realtime != core_rise_time) begin
+      fail($sformatf("lkp_ready %b res_valid %b changed %0.3f ns after the last core edge", lkp_ready, res_valid,
+                     $realtime - core_rise_time));
     end
   end
 
@@ -273,10 +287,10 @@ module oloron_atcam_tb;
     if (u_far_end.buckets_sent - loopback_slots > 64) begin
       fail($sformatf("the decoder rebuilt %0d of %0d slots sent", loopback_slots, u_far_end.buckets_sent));
     end
-    $display("SUMMARY test %s: %0d results (%0d hits, %0d misses, %0d errors), %0d requests checked, %0d buckets sent, %0d slots looped back, %0d ring transactions (%0d sent again), far-end queue peak %0d",
+    $display("SUMMARY test %s: %0d results (%0d hits, %0d misses, %0d errors), %0d requests checked, %0d buckets sent, %0d slots looped back, %0d ring transactions, far-end queue peak %0d",
              test, u_scoreboard.results, u_scoreboard.hits, u_scoreboard.misses, u_scoreboard.error_results,
              u_scoreboard.requests_checked, u_far_end.buckets_sent, loopback_slots, u_ring.transactions,
-             u_ring.retries, u_far_end.queue_peak);
+             u_far_end.queue_peak);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -372,12 +386,17 @@ module oloron_atcam_tb;
     end
   endfunction
 
-  task automatic configure_registers();
-    config_write(CREDIT, CREDIT_LIMIT);
-    u_far_end.set_credit_limit(CREDIT_LIMIT);
+  // The passes run uses small tables, so that every bit of the size decode is seen.
+  function automatic int table_size_code(int t);
+    return (test == "passes") ? 3 + t : 7 - t;
+  endfunction
+
+  task automatic configure_registers(int credit = CREDIT_LIMIT);
+    config_write(CREDIT, credit);
+    u_far_end.set_credit_limit(credit);
     for (int t = 0; t < tables; t++) begin
       config_write(TABLE_BASE + 16'(t), 32'h10000 * (t + 1));
-      config_write(TABLE_SIZE + 16'(t), 32'(7 - t));
+      config_write(TABLE_SIZE + 16'(t), 32'(table_size_code(t)));
     end
     for (int f = 0; f < 64; f++) begin
       if (profile_used[f]) begin
@@ -438,7 +457,7 @@ module oloron_atcam_tb;
     u_source.offering = 1'b0;
     ready_percent = 100;
     limit = $realtime + timeout_ns;
-    while ((lkp_valid || u_scoreboard.order.size() != 0) && $realtime < limit) begin
+    while ((u_source.directed_key.size() != 0 || lkp_valid || u_scoreboard.order.size() != 0) && $realtime < limit) begin
       @(posedge core_clk);
     end
     repeat (4) @(posedge core_clk);
@@ -475,7 +494,7 @@ module oloron_atcam_tb;
         fail($sformatf("ALIGNS stayed at %0d across a disruption", value));
       end
     end
-    expect_register(TAG_ERRORS, '1, (test == "bad_tag") ? 1 : 0, "TAG_ERRORS");
+    expect_register(TAG_ERRORS, '1, (test == "bad_tag" || test == "model_cases") ? 1 : 0, "TAG_ERRORS");
   endtask
 
   task automatic read_id();
@@ -534,22 +553,46 @@ module oloron_atcam_tb;
     bit [31:0] data;
     bit [1:0]  kind;
     bit        ok;
+    bit        asserted;
     real       release_time = 1.0e12;
+    real       phase;
+    int        first;
     descriptor_t kept;
     start_traffic(100);
     #1000;
 
-    // reset in traffic, held long enough that a ring read sent with it reaches the core during the reset
-    @(posedge core_clk);
-    #(core_period * 0.3);
-    core_rst_n = 1'b0;
+    // reset asserted at a random point between core edges while a lookup is offered and results are taken
+    phase = 0.02 + 0.96 * real'(mix64(64'h5E7C0DE5) % 64'd1000) / 1000.0;
+    $display("core reset asserted %0.3f of a period after a core edge", phase);
+    asserted = 1'b0;
+    while (!asserted) begin
+      @(posedge core_clk);
+      #(core_period * phase);
+      if (lkp_valid === 1'b1 && res_ready === 1'b1) begin
+        core_rst_n = 1'b0;
+        asserted = 1'b1;
+      end
+    end
+    u_source.offering = 1'b0;
     u_far_end.set_credit_limit(64);
+
+    // The reset is held long enough that a ring read sent with it reaches the core during the reset. A
+    // lookup is offered in the first core cycle after the reset ends, at the second edge after release.
     fork
       begin
         repeat (300) @(posedge core_clk);
         #(core_period * 0.6);
         core_rst_n = 1'b1;
         release_time = $realtime;
+        @(posedge core_clk);
+        #(core_period * 0.3);
+        first = u_scoreboard.serial;
+        u_source.queue_lookup(u_source.pool_key(5), 6'd2);
+        repeat (2) @(posedge core_clk);
+        #(core_period * 0.3);
+        if (lkp_valid !== 1'b1) begin
+          fail("no lookup offered in the first cycle after the core reset");
+        end
       end
       begin
         u_ring.transact(2'd0, CONTROL, 32'h0, kind, data, ok);
@@ -579,34 +622,150 @@ module oloron_atcam_tb;
     #300;
     if (u_scoreboard.accepted != 0) fail("lookup accepted before ENABLE was set again");
 
+    // the waiting lookup goes first once the link is up, then traffic resumes
     configure_registers();
     enable();
     wait_link_up(12000.0);
     read_baselines();
+    start_traffic(100);
     #800;
     drain_results(4000.0);
+    if (!u_scoreboard.returned_result(first)) begin
+      fail("the lookup offered in the first cycle after the core reset did not return its result");
+    end
     check_counters();
+    short_core_reset();
   endtask
 
-  task automatic test_reset_lane(bit tx);
+  // A core reset of four core cycles, the shortest allowed, ends before the lanes can answer the pair
+  // clear. Afterwards every lane's buffer holds no more than the lane skew needs, so no lane kept blocks
+  // from before the reset.
+  task automatic short_core_reset();
+    int value;
+    int spread;
+    @(posedge core_clk);
+    #(core_period * 0.5);
+    core_rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    #(core_period * 0.5);
+    core_rst_n = 1'b1;
+    repeat (3) @(posedge core_clk);
+    configure_registers();
+    enable();
+    wait_link_up(12000.0);
     start_traffic(100);
     #1000;
-    @(posedge core_clk);
+    drain_results(4000.0);
+    spread = 0;
+    for (int n = 0; n < 16; n++) begin
+      if (u_far_end.lane_skew[n] > spread) begin
+        spread = u_far_end.lane_skew[n];
+      end
+    end
+    for (int n = 0; n < 16; n++) begin
+      read_register(LANE_STATUS + 16'(n), value);
+      if (value[8] || value[6:0] > spread + 8) begin
+        fail($sformatf("lane %0d status %h after a short core reset, lane skew spread %0d", n, value, spread));
+      end
+    end
+  endtask
+
+  // Offers stop a little before the reset, so that the lookup port is idle when it ends, and a lookup is
+  // offered in the first core cycle that begins after the second edge of the reset domain's release.
+  task automatic test_reset_lane(bit tx);
+    int first;
+    start_traffic(100);
+    #1000;
+    u_source.offering = 1'b0;
+    while (lkp_valid) begin
+      @(posedge core_clk);
+    end
+    repeat (8) @(posedge core_clk);
     #(core_period * 0.45);
     u_scoreboard.disruption_begin(drain_ns);
     if (tx) begin
       tx_rst_n = 1'b0;
       #(TX_PERIOD * 8);
       tx_rst_n = 1'b1;
+      repeat (2) @(posedge tx_clk);
     end else begin
-      rx_rst_n[5] = 1'b0;
+      rx_rst_n[0] = 1'b0;
       #(beat_period * 8);
-      rx_rst_n[5] = 1'b1;
+      rx_rst_n[0] = 1'b1;
+      repeat (2) @(posedge rx_clk[0]);
     end
+    first = u_scoreboard.serial;
+    u_source.queue_lookup(u_source.pool_key(6), 6'd4);
+    repeat (2) @(posedge core_clk);
+    #(core_period * 0.3);
+    if (lkp_valid !== 1'b1 || u_scoreboard.serial != first) begin
+      fail("the lookup offered in the first cycle after the reset was not left waiting");
+    end
+    start_traffic(100);
     wait_recovery();
     #600;
     drain_results(4000.0);
+    if (!u_scoreboard.returned_result(first)) begin
+      fail("the lookup offered in the first cycle after the reset did not return its result");
+    end
+    if (tx) begin
+      stop_tx_clock();
+    end else begin
+      held_lane_reset();
+      silent_lane();
+    end
     check_counters();
+  endtask
+
+  // The TX clock stops, the TX buffer fills and an escalation finds the request pipeline stalled.
+  task automatic stop_tx_clock();
+    start_traffic(100);
+    #600;
+    @(posedge core_clk);
+    u_scoreboard.disruption_begin(drain_ns);
+    tx_stop_until = $realtime + 300.0;
+    wait_recovery();
+    #400;
+    drain_results(4000.0);
+  endtask
+
+  // Lane 9's clock stops for 88 core cycles. Its buffer runs dry within about ten, so no beat is read
+  // for more than 64 cycles, while the other lanes stay below 64 blocks. The lane then stays about 48
+  // blocks behind the others to the end of the run.
+  task automatic silent_lane();
+    start_traffic(100);
+    #600;
+    @(posedge core_clk);
+    u_scoreboard.disruption_begin(drain_ns);
+    u_far_end.lane_silent[9] = 1'b1;
+    repeat (88) @(posedge core_clk);
+    u_far_end.lane_silent[9] = 1'b0;
+    wait_recovery();
+    #400;
+    drain_results(4000.0);
+  endtask
+
+  // Lane 0 is held in reset for a marker interval and more. Every other lane parks on a marker, fills
+  // its buffer behind it and overflows, so each reports a high-water mark of 64 and an overflow.
+  task automatic held_lane_reset();
+    int value;
+    start_traffic(100);
+    #600;
+    @(posedge core_clk);
+    #(core_period * 0.45);
+    u_scoreboard.disruption_begin(drain_ns);
+    rx_rst_n[0] = 1'b0;
+    #((MARKER_SPACING + 200) * beat_period);
+    rx_rst_n[0] = 1'b1;
+    wait_recovery();
+    #400;
+    drain_results(4000.0);
+    for (int n = 1; n < 16; n++) begin
+      read_register(LANE_STATUS + 16'(n), value);
+      if (value[8:0] != 9'h140) begin
+        fail($sformatf("lane %0d status %h after lane 0 was held in reset, expected overflow and 64", n, value));
+      end
+    end
   endtask
 
   task automatic wait_recovery();
@@ -640,6 +799,7 @@ module oloron_atcam_tb;
     bit [2:0]  spare [64];
     bit [2:0]  previous_value;
     descriptor_t kept;
+    descriptor_t written;
     start_traffic(60);
 
     // ring traffic to spare profiles
@@ -674,7 +834,7 @@ module oloron_atcam_tb;
     end
 
     // first access after the reset, then every register
-    u_ring.read_after_reset(PROFILE + 16'd40, data);
+    u_ring.read_first_after_reset(PROFILE + 16'd40, data);
     if (data != 32'(spare[40])) fail($sformatf("PROFILE 40 after ring reset reads %h", data));
     for (int f = 41; f < 52; f++) begin
       u_ring.read(PROFILE + 16'(f), data);
@@ -688,7 +848,7 @@ module oloron_atcam_tb;
     expect_register(CREDIT, '1, CREDIT_LIMIT, "CREDIT_LIMIT after ring reset");
     for (int t = 0; t < tables; t++) begin
       expect_register(TABLE_BASE + 16'(t), '1, 32'h10000 * (t + 1), "TABLE_BASE after ring reset");
-      expect_register(TABLE_SIZE + 16'(t), '1, 32'(7 - t), "TABLE_SIZE after ring reset");
+      expect_register(TABLE_SIZE + 16'(t), '1, 32'(table_size_code(t)), "TABLE_SIZE after ring reset");
     end
     for (int f = 1; f < 6; f++) begin
       expect_register(PROFILE + 16'(f), '1, 32'(profile_code[f]), "PROFILE after ring reset");
@@ -717,6 +877,24 @@ module oloron_atcam_tb;
     expect_register(RESULTS, '1, 0, "RESULTS after CLEAR");
     expect_register(BUCKETS, '1, 0, "BUCKETS after CLEAR");
     expect_register(ALIGNS, '1, 0, "ALIGNS after CLEAR");
+
+    // every profile register holds all three bits, and a register read may fall between the words of
+    // a descriptor half
+    for (int f = 0; f < 64; f++) begin
+      config_write(PROFILE + 16'(f), 32'(4 + f % 4));
+    end
+    for (int f = 0; f < 64; f++) begin
+      expect_register(PROFILE + 16'(f), '1, 32'(4 + f % 4), "PROFILE with STOP_ON_HIT");
+    end
+    written = make_descriptor(63, 3, 1);
+    for (int w = 0; w < 3; w++) begin
+      config_write(DESCRIPTOR + 16'(8 * 255 + w), written[32*w +: 32]);
+    end
+    expect_register(CREDIT, '1, CREDIT_LIMIT, "CREDIT_LIMIT read between descriptor words");
+    config_write(DESCRIPTOR + 16'(8 * 255 + 3), written[96 +: 32]);
+    for (int w = 0; w < 4; w++) begin
+      expect_register(DESCRIPTOR + 16'(8 * 255 + w), '1, written[32*w +: 32], "descriptor half written around a read");
+    end
   endtask
 
   task automatic test_backpressure();
@@ -786,6 +964,399 @@ module oloron_atcam_tb;
     end
   endtask
 
+  // MODEL CASES
+  // Each case replays a counterexample of the protocol models at the ports, at TABLES = 2. Keys come
+  // from their own seed, and entries placed for them sit in the buckets their passes read.
+  bit [63:0] case_seed = 64'hCA5E0001;
+
+  function automatic key_t case_key();
+    case_seed = step(case_seed);
+    return key_from(mix64(case_seed));
+  endfunction
+
+  function automatic bit [31:0] pass_address(key_t key, int f, int p, int t);
+    return bucket_address(key, descriptor_now(4 * f + p), t, table_base[t], table_size[t]);
+  endfunction
+
+  function automatic key_t first_pass_miss(int f);
+    key_t     key;
+    outcome_t outcome;
+    do begin
+      key = case_key();
+      outcome = pass_outcome(key, descriptor_now(4 * f), '0);
+    end while (outcome.hit);
+    return key;
+  endfunction
+
+  function automatic bit [19:0] case_tag(int context_slot, int t, int p);
+    return {8'(context_slot), 2'(t), 2'b00, 6'd0, 2'(p)};
+  endfunction
+
+  // Departure index of the bucket with this context, table and pass, from index from on.
+  function automatic int departure_of(int from, int context_slot, int t, int p);
+    for (int i = from; i < u_far_end.departures.size(); i++) begin
+      if ((u_far_end.departures[i].tag & 20'hFFC03) == case_tag(context_slot, t, p)) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_requests(int count, string name);
+    real limit;
+    limit = $realtime + 2000.0;
+    while (u_far_end.requests_received < count && $realtime < limit) begin
+      @(posedge core_clk);
+    end
+    if (u_far_end.requests_received < count) begin
+      fail($sformatf("%s: the far end got %0d requests, expected %0d", name, u_far_end.requests_received, count));
+      finish_run();
+    end
+  endtask
+
+  // M4: the far end holds a pass across a core reset and returns it at the end of the drain, and the
+  // new lookups, offered before lkp_ready rises, reuse the old contexts and epoch.
+  task automatic case_core_reset_drain();
+    key_t     old_key [2];
+    key_t     new_key [2];
+    outcome_t right;
+    outcome_t wrong;
+    int       base;
+    int       first;
+    int       old_sent;
+    int       marker;
+    int       drain_end;
+    int       start_beat;
+    int       old_beats;
+    int       value;
+    real      limit;
+    real      up_time;
+
+    for (int i = 0; i < 2; i++) begin
+      old_key[i] = case_key();
+      new_key[i] = case_key();
+      place_entry(pass_address(new_key[i], 1, 0, 0), 2, make_entry(new_key[i], '1, 24'hD40000 + 24'(i), 16'd9, 1'b1));
+      right = pass_outcome(new_key[i], descriptor_now(4), '0);
+      wrong = '0;
+      for (int t = 0; t < tables; t++) begin
+        wrong = merge(wrong, bucket_best(new_key[i], bucket_at(pass_address(old_key[i], 1, 0, t))));
+      end
+      if (right == wrong) begin
+        fail("M4: the old buckets would give a new lookup its right result");
+      end
+    end
+
+    u_far_end.hold_until = 1.0e12;
+    base = u_far_end.requests_received;
+    u_source.queue_lookup(old_key[0], 6'd1);
+    u_source.queue_lookup(old_key[1], 6'd1);
+    wait_requests(base + 2 * tables, "M4");
+
+    // reset inside a marker interval, so that the marker the link aligns on is known
+    while (u_far_end.marker_position(u_far_end.beat_now()) < 100 ||
+           u_far_end.marker_position(u_far_end.beat_now()) > 1400) begin
+      @(posedge core_clk);
+    end
+    @(posedge core_clk);
+    #(core_period * 0.5);
+    core_rst_n = 1'b0;
+    u_far_end.set_credit_limit(64);
+    repeat (40) @(posedge core_clk);
+    #(core_period * 0.5);
+    core_rst_n = 1'b1;
+    marker = u_far_end.next_marker(u_far_end.beat_now());
+
+    // the old buckets end six beats before 2,050 + 2 x 64 beats after that marker
+    old_beats = 3 * ((2 * tables + 1) / 2);
+    drain_end = marker + MARKER_SPACING + 2 * 64;
+    start_beat = drain_end - 6 - old_beats;
+    u_far_end.hold_until = u_far_end.beat_time(start_beat) - beat_period / 2.0;
+    old_sent = u_far_end.buckets_sent;
+    configure_registers(64);
+    enable();
+    first = u_scoreboard.serial;
+    u_source.queue_lookup(new_key[0], 6'd1);
+    u_source.queue_lookup(new_key[1], 6'd1);
+
+    limit = $realtime + 12000.0;
+    while (u_scoreboard.serial == first && $realtime < limit) begin
+      @(posedge core_clk);
+    end
+    if (u_scoreboard.serial == first) begin
+      fail("M4: lkp_ready did not rise after the core reset");
+      finish_run();
+    end
+    up_time = u_scoreboard.accept_time(first);
+    $display("M4: link up %0.1f beats after the end of the drain as sent", (up_time - u_far_end.beat_time(drain_end)) / beat_period);
+    if (u_far_end.buckets_sent - old_sent != 2 * tables) begin
+      fail($sformatf("M4: %0d of the %0d held buckets sent when lkp_ready rose", u_far_end.buckets_sent - old_sent,
+                     2 * tables));
+    end
+    if (up_time < u_far_end.beat_time(start_beat + old_beats)) begin
+      fail("M4: lkp_ready rose before the held buckets had arrived");
+    end
+    if (up_time > u_far_end.beat_time(drain_end + 20)) begin
+      fail($sformatf("M4: lkp_ready rose %0.1f beats after 2,050 + 2 x CREDIT_LIMIT beats",
+                     (up_time - u_far_end.beat_time(drain_end)) / beat_period));
+    end
+    drain_results(2000.0);
+    for (int i = 0; i < 2; i++) begin
+      if (!u_scoreboard.returned_result(first + i)) begin
+        fail($sformatf("M4: new lookup %0d ended without its result", i));
+      end
+    end
+    expect_register(STALE_DROPS, '1, 2 * tables, "M4: STALE_DROPS");
+  endtask
+
+  // M1: a bucket with the previous epoch while tags are expected takes the link down, and the far end
+  // sends nothing after it.
+  task automatic case_stale_epoch();
+    key_t keys [5];
+    int   tag_errors;
+    int   stale_drops;
+    int   link_downs;
+    int   base;
+    int   first;
+    real  limit;
+
+    read_register(TAG_ERRORS, tag_errors);
+    read_register(STALE_DROPS, stale_drops);
+    read_register(LINK_DOWNS, link_downs);
+    for (int i = 0; i < 5; i++) begin
+      keys[i] = u_source.pool_key(i * 13 % POOL_KEYS);
+    end
+    u_far_end.hold_until = 1.0e12;
+    u_far_end.stale_context = (u_scoreboard.accepted + 2) % 256;
+    u_far_end.stale_table = tables - 1;
+    u_far_end.stale_dropped = -1;
+    base = u_far_end.requests_received;
+    first = u_scoreboard.serial;
+    for (int i = 0; i < 5; i++) begin
+      u_source.queue_lookup(keys[i], 6'd1);
+    end
+    wait_requests(base + 5 * tables, "M1");
+    u_scoreboard.disruption_begin((MARKER_SPACING + 2 * 64) * beat_period);
+    u_far_end.hold_until = 0.0;
+    limit = $realtime + 2000.0;
+    while (u_far_end.stale_dropped < 0 && $realtime < limit) begin
+      @(posedge core_clk);
+    end
+    if (u_far_end.stale_dropped != 2 * tables) begin
+      fail($sformatf("M1: %0d requests behind the changed bucket, expected %0d", u_far_end.stale_dropped, 2 * tables));
+    end
+    drain_results(2000.0);
+    for (int i = 2; i < 5; i++) begin
+      if (!u_scoreboard.ended_by_error(first + i)) begin
+        fail($sformatf("M1: lookup %0d, in flight at the tag error, did not end with res_error", i));
+      end
+    end
+    expect_register(TAG_ERRORS, '1, tag_errors + 1, "M1: TAG_ERRORS");
+    expect_register(STALE_DROPS, '1, stale_drops, "M1: STALE_DROPS");
+    expect_register(LINK_DOWNS, '1, link_downs + 1, "M1: LINK_DOWNS");
+
+    // the same lookups after recovery
+    wait_link_up(12000.0);
+    first = u_scoreboard.serial;
+    for (int i = 0; i < 5; i++) begin
+      u_source.queue_lookup(keys[i], 6'd1);
+    end
+    drain_results(2000.0);
+    for (int i = 0; i < 5; i++) begin
+      if (!u_scoreboard.returned_result(first + i)) begin
+        fail($sformatf("M1: lookup %0d after recovery did not return its result", i));
+      end
+    end
+  endtask
+
+  // M2: with CREDIT_LIMIT 3 the second pass waits for a bucket of the first.
+  task automatic case_credit_three();
+    int base;
+    int sent;
+    int first;
+
+    config_write(CREDIT, 32'd3);
+    expect_register(CREDIT, '1, 3, "M2: CREDIT_LIMIT");
+    u_far_end.set_credit_limit(3);
+    base = u_far_end.requests_received;
+    sent = u_far_end.departures.size();
+    first = u_scoreboard.serial;
+    u_source.queue_lookup(u_source.pool_key(20), 6'd1);
+    u_source.queue_lookup(u_source.pool_key(33), 6'd1);
+    wait_requests(base + 2 * tables, "M2");
+    drain_results(2000.0);
+    if (u_far_end.departures.size() <= sent ||
+        u_far_end.arrivals[base + tables].time_ns < u_far_end.departures[sent].time_ns) begin
+      fail("M2: the second pass reached the far end before any bucket of the first had left it");
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (!u_scoreboard.returned_result(first + i)) begin
+        fail($sformatf("M2: lookup %0d did not return its result", i));
+      end
+    end
+  endtask
+
+  // M3: a write of 1 to CREDIT_LIMIT is clamped to TABLES, and lookups still complete, one of them
+  // escalating.
+  task automatic case_credit_one();
+    bit [1:0]  kind;
+    bit [31:0] data;
+    bit        ok;
+    key_t      key;
+    int        first;
+
+    u_ring.transact(2'd1, CREDIT, 32'd1, kind, data, ok);
+    if (!ok || kind != 2'd2 || data != 32'd1) begin
+      fail($sformatf("M3: write of 1 to CREDIT_LIMIT answered ok %0d kind %0d data %0d", ok, kind, data));
+    end
+    expect_register(CREDIT, '1, tables, "M3: CREDIT_LIMIT written with 1");
+    u_far_end.set_credit_limit(tables);
+    key = first_pass_miss(2);
+    first = u_scoreboard.serial;
+    u_source.queue_lookup(key, 6'd2);
+    u_source.queue_lookup(u_source.pool_key(41), 6'd1);
+    drain_results(2000.0);
+    for (int i = 0; i < 2; i++) begin
+      if (!u_scoreboard.returned_result(first + i)) begin
+        fail($sformatf("M3: lookup %0d did not return its result", i));
+      end
+    end
+    u_far_end.set_credit_limit(CREDIT_LIMIT);
+    config_write(CREDIT, CREDIT_LIMIT);
+  endtask
+
+  // P1: lookup 0's last first-pass bucket in slot A and lookup 1's first header in slot B of one beat.
+  task automatic case_shared_beat();
+    key_t      first_key;
+    key_t      second_key;
+    bit [31:0] right [2];
+    int        context_slot;
+    int        base;
+    int        sent;
+    int        first;
+    int        last_bucket;
+    int        next_bucket;
+    int        found;
+
+    first_key = first_pass_miss(2);
+    second_key = u_source.pool_key(9);
+    for (int t = 0; t < 2; t++) begin
+      right[t] = pass_address(first_key, 2, 1, t);
+      if (right[t] == pass_address(second_key, 2, 1, t) || right[t] == pass_address(second_key, 4, 1, t) ||
+          right[t] == pass_address(first_key, 4, 1, t)) begin
+        fail("P1: another key or descriptor gives lookup 0's second-pass address");
+      end
+    end
+
+    u_far_end.hold_until = 1.0e12;
+    context_slot = u_scoreboard.accepted % 256;
+    base = u_far_end.requests_received;
+    sent = u_far_end.departures.size();
+    first = u_scoreboard.serial;
+    u_source.queue_lookup(first_key, 6'd2);
+    u_source.queue_lookup(second_key, 6'd4);
+    wait_requests(base + 4, "P1");
+    u_far_end.pad_at = u_far_end.buckets_sent;
+    u_far_end.pad_count = 1;
+    u_far_end.hold_until = 0.0;
+    drain_results(2000.0);
+
+    last_bucket = departure_of(sent, context_slot, 1, 0);
+    next_bucket = departure_of(sent, (context_slot + 1) % 256, 0, 0);
+    if (last_bucket < 0 || next_bucket < 0 || u_far_end.departures[last_bucket].slot_b ||
+        !u_far_end.departures[next_bucket].slot_b ||
+        u_far_end.departures[last_bucket].group != u_far_end.departures[next_bucket].group) begin
+      fail("P1: the far end did not place the two buckets in one beat");
+    end
+    found = 0;
+    for (int i = base; i < u_far_end.arrivals.size(); i++) begin
+      if ((u_far_end.arrivals[i].tag & 20'hFF003) == case_tag(context_slot, 0, 1)) begin
+        found++;
+        if (u_far_end.arrivals[i].address != right[u_far_end.arrivals[i].tag[11:10]]) begin
+          fail($sformatf("P1: lookup 0's second pass asked table %0d for %h, expected %h",
+                         u_far_end.arrivals[i].tag[11:10], u_far_end.arrivals[i].address,
+                         right[u_far_end.arrivals[i].tag[11:10]]));
+        end
+      end
+    end
+    if (found != 2) begin
+      fail($sformatf("P1: %0d second-pass requests of lookup 0, expected 2", found));
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (!u_scoreboard.returned_result(first + i)) begin
+        fail($sformatf("P1: lookup %0d did not return its result", i));
+      end
+    end
+  endtask
+
+  // P2: lookup 0 escalates, and lookup 1's first header follows its last bucket after gap empty
+  // slots, which brings the header read as close to the escalation write as the link allows. Lookup
+  // 0's result is its first-pass hit only if the second pass merged with it.
+  task automatic case_escalation_write(int gap);
+    key_t     first_key;
+    outcome_t right;
+    outcome_t wrong;
+    int       context_slot;
+    int       base;
+    int       sent;
+    int       first;
+    int       last_bucket;
+    int       next_bucket;
+    int       group_step;
+
+    first_key = case_key();
+    place_entry(pass_address(first_key, 6, 0, 0), 1, make_entry(first_key, '1, 24'hE20000 + 24'(gap), 16'd9, 1'b1));
+    right = pass_outcome(first_key, descriptor_now(4 * 6 + 1), pass_outcome(first_key, descriptor_now(4 * 6), '0));
+    wrong = pass_outcome(first_key, descriptor_now(4 * 6 + 1), '0);
+    if (right == wrong) begin
+      fail("P2: lookup 0's second pass alone gives its right result");
+    end
+
+    u_far_end.hold_until = 1.0e12;
+    context_slot = u_scoreboard.accepted % 256;
+    base = u_far_end.requests_received;
+    sent = u_far_end.departures.size();
+    first = u_scoreboard.serial;
+    u_source.queue_lookup(first_key, 6'd6);
+    u_source.queue_lookup(u_source.pool_key(17 + gap), 6'd4);
+    wait_requests(base + 4, "P2");
+    u_far_end.pad_at = u_far_end.buckets_sent + 2;
+    u_far_end.pad_count = gap;
+    u_far_end.hold_until = 0.0;
+    drain_results(2000.0);
+
+    last_bucket = departure_of(sent, context_slot, 1, 0);
+    next_bucket = departure_of(sent, (context_slot + 1) % 256, 0, 0);
+    group_step = (gap == 2) ? 2 : 1;
+    if (last_bucket < 0 || next_bucket < 0 || !u_far_end.departures[last_bucket].slot_b ||
+        u_far_end.departures[next_bucket].slot_b != (gap == 1) ||
+        u_far_end.departures[next_bucket].group - u_far_end.departures[last_bucket].group != group_step) begin
+      fail($sformatf("P2: the far end did not place lookup 1's first bucket %0d slots after lookup 0's last", gap));
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (!u_scoreboard.returned_result(first + i)) begin
+        fail($sformatf("P2 with %0d empty slots: lookup %0d did not return its result", gap, i));
+      end
+    end
+  endtask
+
+  task automatic test_model_cases();
+    int gaps [5] = '{0, 0, 0, 1, 2};
+    if (tables != 2) begin
+      fail($sformatf("the model cases are written for TABLES = 2, the design has %0d", tables));
+      return;
+    end
+    case_core_reset_drain();
+    read_baselines();
+    case_stale_epoch();
+    case_credit_three();
+    case_credit_one();
+    case_shared_beat();
+    foreach (gaps[i]) begin
+      case_escalation_write(gaps[i]);
+    end
+    check_counters();
+  endtask
+
   // MAIN
   initial begin : main
     bit [1:0]  reply_kind;
@@ -817,6 +1388,9 @@ module oloron_atcam_tb;
     if (test == "profile_write") begin
       u_source.profiles = '{6'd4, 6'd4, 6'd4, 6'd1, 6'd2};
     end
+    if (test == "model_cases") begin
+      use_profile(6, 3'b001);
+    end
 
     // far end: skew up to 32 blocks in the skew runs, a few blocks elsewhere
     for (int n = 0; n < 16; n++) begin
@@ -833,7 +1407,7 @@ module oloron_atcam_tb;
     u_far_end.start(ppm, FAR_END_LATENCY, 180.0);
     beat_period = u_far_end.beat_period;
     drain_ns = (MARKER_SPACING + 2 * CREDIT_LIMIT) * beat_period;
-    clean_link = !(test == "reset_rx" || test == "reset_tx" || test == "bad_tag");
+    clean_link = !(test == "reset_rx" || test == "reset_tx" || test == "bad_tag" || test == "model_cases");
     $display("test %s, far end at %0d ppm, core period %0.4f ns", test, ppm, core_period);
     clocks_running = 1'b1;
 
@@ -876,6 +1450,7 @@ module oloron_atcam_tb;
       "passes":        test_passes();
       "profile_write": test_profile_write();
       "bad_tag":       test_bad_tag();
+      "model_cases":   test_model_cases();
       default:         fail($sformatf("unknown test %s", test));
     endcase
     u_scoreboard.final_checks();

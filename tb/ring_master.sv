@@ -20,8 +20,8 @@ module ring_master (
 
   int        errors = 0;
   int        transactions = 0;
-  int        retries = 0;
   int        reset_edges = 0;
+  int        release_edges = 0;
   bit        reset_acted = 1'b0;
   bit [53:0] received [$];
 
@@ -53,8 +53,10 @@ module ring_master (
           fail("ring_out_valid during ring reset");
         end
       end
+      release_edges = 0;
     end else begin
       reset_edges = 0;
+      release_edges++;
       if (reset_acted) begin
         if ($isunknown(ring_out_valid)) begin
           fail("ring_out_valid unknown");
@@ -142,18 +144,35 @@ module ring_master (
     end
   endtask
 
-  // After a ring reset the node may still hold its synchronized reset for two edges and drop a frame
-  // offered then, so the first access is sent again when it gets no response.
-  task automatic read_after_reset(bit [15:0] address, output bit [31:0] data);
-    bit [1:0] kind;
-    bit       ok;
-    transact(READ, address, 32'h0, kind, data, ok);
-    if (!ok) begin
-      retries++;
-      transact(READ, address, 32'h0, kind, data, ok);
+  // The node takes frames from the third ring edge after its reset port rises, so the first read is
+  // driven after the second edge and must be answered without a second try.
+  task automatic read_first_after_reset(bit [15:0] address, output bit [31:0] data);
+    bit [1:0]  kind;
+    bit [53:0] found;
+    bit        ok;
+    check_quiet();
+    if (release_edges > 2) begin
+      fail($sformatf("first read after the ring reset started %0d edges after the release", release_edges));
     end
+    while (release_edges < 2) begin
+      @(posedge ring_clk);
+      #(DRIVE_DELAY);
+    end
+    transactions++;
+    ring_in_valid = 1'b1;
+    ring_in_frame = frame(READ, 4'd0, address, 32'h0);
+    @(posedge ring_clk);
+    #(DRIVE_DELAY);
+    if (release_edges != 3 || !ring_rst_n) begin
+      fail($sformatf("first frame after the ring reset sampled at edge %0d after the release", release_edges));
+    end
+    ring_in_valid = 1'b0;
+    ring_in_frame = '0;
+    expect_frame({2'b10, 4'hF, 16'hFFFF, 32'h0}, frame(RESPONSE, 4'd0, address, 32'h0), TIMEOUT_CYCLES, found, ok);
+    kind = found[53:52];
+    data = found[31:0];
     if (!ok || kind != RESPONSE) begin
-      fail($sformatf("read of %h after reset: ok %0d kind %0d", address, ok, kind));
+      fail($sformatf("frame at the third ring edge after the reset not served: ok %0d kind %0d", ok, kind));
     end
   endtask
 

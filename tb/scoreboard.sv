@@ -127,6 +127,18 @@ module scoreboard (
     return windows.size() != 0 && windows[windows.size() - 1].recovered;
   endfunction
 
+  function automatic bit ended_by_error(int id);
+    return store.exists(id) && store[id].status == ENDED_BY_ERROR;
+  endfunction
+
+  function automatic bit returned_result(int id);
+    return store.exists(id) && store[id].status == DONE;
+  endfunction
+
+  function automatic real accept_time(int id);
+    return store.exists(id) ? store[id].accept_time : -1.0;
+  endfunction
+
   function automatic void final_checks();
     foreach (windows[i]) begin
       if (!windows[i].recovered) begin
