@@ -202,14 +202,16 @@ S1 replaces the fix of R10.
        Only a header that arrives with the FIFO empty is dropped. The far end
        must return its queue within the drain interval, since a core reset
        restarts both the epoch and the context numbers.
-     - The protocol model (counterexample M1). Bench run bad_tag.
+     - The protocol model (counterexample M1). Bench runs model_cases and
+       bad_tag.
    * - F2
      - CREDIT_LIMIT 1 at TABLES = 2: a pass needs two credits, so no pass is
        ever issued and every lookup hangs.
      - medium
      - The requests of a pass are issued together, and CREDIT_LIMIT is
        clamped to TABLES..128.
-     - The protocol model (counterexample M3). Bench run reset_ring, which
+     - The protocol model (counterexample M3). Bench runs model_cases and
+       reset_ring, which
        checks the clamp.
    * - F3
      - Trial routes of the first floorplan, with the 256x128 pairs beside the

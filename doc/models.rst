@@ -253,27 +253,28 @@ above, and each is replayed at the ports by the top-level testbench.
        merged, and the second arrives with its epoch field changed. It was
        dropped as stale, the lookup never completed, and the FIFO kept one
        tag with nothing outstanding.
-     - Far end changes the epoch bits of the last bucket of the last lookup
-       in a burst, then sends nothing more. Expect a link down, TAG_ERRORS up
-       by one, STALE_DROPS unchanged, ``res_error`` for that lookup, and
-       correct results for lookups offered after the link is up again.
+     - Run model_cases: the far end changes the epoch bits of a bucket of
+       lookup 2 of 5 and drops its queue behind it. Expect a link down,
+       TAG_ERRORS up by one, STALE_DROPS unchanged, ``res_error`` for lookups
+       2 to 4, and correct results for lookups offered after the link is up
+       again.
    * - M2
      - CREDIT_LIMIT 3, TABLES 2, credit checked per request. Two lookups
        issued a pass each, and the far end held 4 requests.
-     - CREDIT_LIMIT 3 and two lookups offered back to back. The far-end model
+     - Run model_cases: CREDIT_LIMIT 3 and two lookups offered back to back. The far-end model
        checks that it never holds more than 3 requests, and the second pass
        waits for the first pass's buckets.
    * - M3
      - CREDIT_LIMIT 1, TABLES 2. No pass could be issued and the first lookup
        stayed in flight.
-     - Ring write of 1 to CREDIT_LIMIT reads back 2, and a lookup then
+     - Run model_cases: a ring write of 1 to CREDIT_LIMIT reads back 2, and a lookup then
        completes.
    * - M4
      - Drain ended before the far end's queue was empty. Context 1 had a pass
        outstanding at a core reset. After the reset the epoch and the
        acceptance number restarted, the new lookup in context 1 issued the
        same tag, and the old bucket was merged into it.
-     - Core reset with passes outstanding, the far end holding them and
+     - Run model_cases: core reset with passes outstanding, the far end holding them and
        returning them as late as the drain allows, then lookups of the same
        profiles in the first cycle that ``lkp_ready`` is high. Expect every
        result to match the reference model and the far end's queue never
@@ -283,7 +284,7 @@ above, and each is replayed at the ports by the top-level testbench.
        bucket came in slot A of a group and lookup 1's table 0 header in slot
        B, in the same beat. Lookup 1's context read and prefetch replaced the
        outputs, and lookup 0's pass 1 request was formed with lookup 1's key.
-     - Two lookups with two-pass profiles and different keys, lookup 0
+     - Run model_cases: two lookups with two-pass profiles and different keys, lookup 0
        missing in pass 0, the far end placing the buckets so that lookup 1's
        first slot shares a beat with lookup 0's last. Check the pass 1
        request address of lookup 0 at the TX lanes and both results.
@@ -291,7 +292,9 @@ above, and each is replayed at the ports by the top-level testbench.
      - Escalation write issued at once. Lookup 0 escalated, and lookup 1's
        first header arrived 3 cycles after lookup 0's last bucket, so the
        header read and the escalation write met on the context port.
-     - Same placement with lookup 1's first slot in the group after lookup
+     - Run model_cases, with 0, 1 or 2 empty slots between. At TABLES = 2 the
+       header comes 1 to 2 cycles after the escalation write at the nearest,
+       so the collision itself cannot be reached. Same placement with lookup 1's first slot in the group after lookup
        0's last bucket, and the macro port assertion on. Expect lookup 0's
        pass 1 to see its pass 0 best, and both results correct.
    * - P3
@@ -300,7 +303,7 @@ above, and each is replayed at the ports by the top-level testbench.
        in slot B, in consecutive cycles. The pass register was reloaded with
        lookup 2's context before lookup 1's merge, and lookup 1 completed
        without its pass 0 hit.
-     - TABLES 1 build. Lookup 1 hits in pass 0 and misses in pass 1, with
+     - Not run: it needs a TABLES 1 build, and the bench runs at TABLES 2. Lookup 1 hits in pass 0 and misses in pass 1, with
        lookup 2's first slot in the same group right behind lookup 1's pass 1
        slot and beats in consecutive cycles. Expect lookup 1's result to be
        its pass 0 hit.
