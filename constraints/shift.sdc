@@ -11,6 +11,13 @@ set_case_analysis 1 [get_ports test_mode]
 source $constraints/derates.sdc
 source $constraints/ports.sdc
 
+# TX LANES
+# In shift the TX budget counts from the mean register arrival, like every other port of this
+# mode, so the pin-based delays of ports.sdc are replaced here.
+set outside(tx_clk) [at_mean_arrival tx_clk]
+set_output_delay {*}$outside(tx_clk) -max 560 $tx_outputs
+set_output_delay {*}$outside(tx_clk) -min 0 $tx_outputs
+
 # RESET INPUTS
 # Test mode routes each reset port straight to its domain's registers, and the tester holds it
 # steady while the chains shift, so here it is an input of its own domain's clock. The budget is
