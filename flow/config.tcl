@@ -1,6 +1,6 @@
 set design oloron_atcam
 set platform $::env(FLOW_HOME)/platforms/asap7
-set threads 6
+set threads 8
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/$design.v"}]
 set sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
@@ -43,8 +43,10 @@ set m6_spacing 0.096
 set m6_pitch 10.8 ;# twice M5, for the buses that cross the macro columns on M6
 set m7_width 0.544
 set m7_spacing 0.32
-set m7_pitch 10.8
+set m7_pitch 5.4
 set m7_cut_pitch {0.34 0.08}
+set macro_m5_width 0.216
+set macro_m5_pitch 1.44
 
 # SCAN
 set scan_chains 32
@@ -59,6 +61,24 @@ set clock_layers M4-M7
 set place_density 0.70
 set setup_margin 0
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_cluster_size 40
+set clock_cluster_diameter 40
+set clock_max_skew 30
+set hold_margin 10
+
+# ROUTING
+set layer_adjustment 0.25
+set bottom_routing_layer M2
+set top_routing_layer M7
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # TRIAL ROUTE
 set trial_route_all [expr {[info exists ::env(FLOW_ROUTE_ALL)] ? $::env(FLOW_ROUTE_ALL) : 1}]

@@ -1,7 +1,7 @@
 FLOW_DIR := build
 FLOW_COMMON := flow/config.tcl flow/procs.tcl flow/open.tcl
 
-.PHONY: floorplan pins pdn scan_swap place route_trial picture check_floorplan
+.PHONY: floorplan pins pdn scan_swap place route_trial cts global_route route final gds picture check_floorplan
 
 # Each stage hashes its own scripts with the stamp of the stage before it, so a stage runs again
 # only when the content of something upstream has changed.
@@ -13,7 +13,7 @@ $(FLOW_DIR)/$(1)/inputs.sha: $(if $(2),$(FLOW_DIR)/$(2)/$(TOP).odb,$(SYNTH_DIR)/
 $(FLOW_DIR)/$(1)/$(TOP).odb: $(FLOW_DIR)/$(1)/inputs.sha
 	@echo "$(1)"
 	@start=$$$$(date +%s); \
-	$(PNR) $(PNR_OPTIONS) $(PNR_THREADS) -log $(FLOW_DIR)/$(1)/$(1).log flow/$(1).tcl > /dev/null \
+	FLOW_BUILD=$(FLOW_DIR) $(PNR) $(PNR_OPTIONS) $(PNR_THREADS) -log $(FLOW_DIR)/$(1)/$(1).log flow/$(1).tcl > /dev/null \
 	  || { grep -h -e ERROR -e Error $(FLOW_DIR)/$(1)/$(1).log | tail -5; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee $(FLOW_DIR)/$(1)/runtime.txt
 
@@ -26,8 +26,30 @@ $(eval $(call flow_stage,pdn,pins,flow/pdn.tcl))
 $(eval $(call flow_stage,scan_swap,pdn,flow/scan_swap.tcl))
 $(eval $(call flow_stage,place,scan_swap,flow/place.tcl flow/scan_stitch.tcl flow/repair.tcl flow/report.tcl))
 $(eval $(call flow_stage,route_trial,place,flow/route_trial.tcl))
+$(eval $(call flow_stage,cts,place,flow/cts.tcl flow/report.tcl))
+$(eval $(call flow_stage,global_route,cts,flow/global_route.tcl flow/report.tcl))
+$(eval $(call flow_stage,route,global_route,flow/route.tcl flow/report.tcl))
+$(eval $(call flow_stage,final,route,flow/final.tcl flow/report.tcl))
 
 $(FLOW_DIR)/place/$(TOP).def: $(FLOW_DIR)/place/$(TOP).odb
+$(FLOW_DIR)/final/$(TOP).def: $(FLOW_DIR)/final/$(TOP).odb
+
+# GDS
+# The cells' layouts replace their abstracts. The SRAM macros are abstracts in the kit, so they
+# stay empty cells.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_64x64 fakeram_256x128 fakeram_256x64,$(PLATFORM)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(FLOW_DIR)/final/$(TOP).gds
+
+$(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/$(TOP).odb flow/gds.py
+	$(GDS_PYTHON) flow/gds.py --def $(FLOW_DIR)/final/$(TOP).def --out $@ --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake.*' \
+	  > $(FLOW_DIR)/final/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/final/gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/final/gds.log
 
 # PICTURE
 picture: $(FLOW_DIR)/place/layout.png

@@ -26,10 +26,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m7_cut_pitch
 
 # MACRO GRID
-# Macro supply pins are M4 bars across the macro, reached from the M5 straps that pass over it.
+# Macro supply pins are M4 bars across the macro. The core's thin M5 straps would cross a lane
+# buffer once, with one cut to each bar, far too little for its current. Each macro gets dense,
+# wider M5 straps of its own, tied to every bar below and to the M6 straps above, and the M7 pins
+# stand at the M5 pitch so that no lane buffer is far from one.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -spacing $m5_spacing -pitch $macro_m5_pitch -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/oloron_atcam.v"
+def = "build/final/oloron_atcam.def"
+gds = "build/final/oloron_atcam.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,117 @@
+set previous_stage place
+source flow/open.tcl
+source flow/report.tcl
+set folder $build/cts
+file mkdir $folder
+set block [ord::get_db_block]
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# UNLOADED BUFFERS
+# Scan stitching takes each scan output off the buffer that tied it low, and that buffer is left
+# driving a net that still bears the port's name. A netlist written from the layout then reads the
+# two as one net with two drivers, so such buffers and the ties behind them are removed.
+set removed 0
+set pending 1
+while {$pending} {
+  set pending 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loaded 0
+    set outputs {}
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {![$pin isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      lappend outputs $net
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        set loaded 1
+      }
+    }
+    if {$loaded || [llength $outputs] == 0} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set pending 1
+  }
+}
+puts "unloaded buffers and ties removed: $removed"
+
+# CLOCK WIRES
+# Clock wires are estimated as on the layer where the tree runs, not at the platform's 51 ohm/um,
+# which is nearly three times what they get there.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS
+# Each macro clock pin gets a buffer of its own beside it before the tree is built. The builder then
+# balances the buffer like the root of a gated branch, so the macros are clocked with the registers.
+# Left as sinks, they would get a tree of their own that clocks them well ahead of the registers,
+# and a buffer hung on a branch after the tree loads that branch and skews it once routed.
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+  foreach pin [get_pins -of_objects $macro] {
+    if {![get_property $pin is_clock]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_clock -net_name macro_clock
+  }
+}
+detailed_placement
+
+# CLOCK TREES
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew -apply_ndr none
+estimate_parasitics -placement
+
+# SMALL CLOCKS
+# The builder may leave a clock of few registers without a tree, with its port driving every clock
+# pin. Such a clock gets one buffer at its root.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [[$block findBTerm [get_full_name $source]] getNet]
+    if {[llength [$net getITerms]] > 1} {
+      insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -buffer_name clock_root -net_name clock_root
+      puts "[get_name $clock] had no tree and gets a root buffer"
+    }
+  }
+}
+detailed_placement
+
+# PROPAGATED CLOCKS
+# The constraints are read again with the tree in place, so that port budgets count from the mean
+# clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_stage $folder/reports_tree
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_stage $folder/reports
+report_clock_latency -corner slow -digits 1 > $folder/reports/clock_latency_slow.txt
+report_clock_latency -corner fast -digits 1 > $folder/reports/clock_latency_fast.txt
+report_clock_skew -corner slow -digits 1 > $folder/reports/clock_skew_slow.txt
+
+write_db $folder/$design.odb
+write_def $folder/$design.def
+write_verilog $folder/$design.v
