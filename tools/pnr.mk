@@ -1,7 +1,7 @@
 # PLACE AND ROUTE
 PNR ?= laypnr
 PNR_OPTIONS ?= -no_init -no_splash -exit
-PNR_THREADS := -threads 6
+PNR_THREADS := -threads 8
 
 # LAYOUT PICTURE
 LAYOUT_VIEWER := QT_QPA_PLATFORM=offscreen openroad
