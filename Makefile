@@ -21,6 +21,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
 -include checks/checks.mk
+-include flow/handoff.mk
 include tools/equiv.mk
 
 # The equivalence check takes the last netlist of the flow, with its scan chains stitched.
@@ -70,9 +71,35 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(FUNCTION_CHECKS) --out $(FUNCTION_DIR) > $(FUNCTION_DIR).log 2>&1 || { tail -40 $(FUNCTION_DIR).log; exit 1; }
 	tail -8 $(FUNCTION_DIR).log
 
+# LAYOUT CHECKS OF THE SIGN-OFF COMMAND ON THE ROUTED DESIGN
+# Structure, legal placement and macros, the grid and its supplies, routing, slack in every mode
+# and corner, and the electrical limits. Rows of signoff/pending are honoured.
+ROUTED_DIR := build/signoff/routed
+ROUTED_CHECKS ?= structure,placement,macros,grid,routing,slack,electrical
+
+.PHONY: routed_checks equiv_routed
+
+routed_checks: gds
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(ROUTED_CHECKS) --out $(ROUTED_DIR) > $(ROUTED_DIR).log 2>&1 || { grep -v '^        note' $(ROUTED_DIR).log | tail -30; exit 1; }
+	grep -v '^        note' $(ROUTED_DIR).log | tail -12
+
+equiv_routed: final
+	$(MAKE) equiv EQUIV_NETLIST=build/final/$(TOP).v
+
+# WHOLE SIGN-OFF
+# Rebuilds the design to GDS, runs every check of the sign-off command, then the project's own.
+.PHONY: signoff
+signoff: gds handoff
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full > build/signoff/full.log 2>&1; status=$$?; \
+	  grep -v '^        note' build/signoff/full.log | tail -40; \
+	  $(MAKE) --no-print-directory checks || status=1; \
+	  exit $$status
+
 # CONTINUOUS INTEGRATION
 ci:
-	scripts/ci.sh function synth place check_floorplan check_scan early equiv_placed
+	scripts/ci.sh function synth place check_floorplan check_scan early route final gds routed_checks equiv_routed
 
 # README PICTURE
 # doc/layout.png is generated here from the placed layout's picture and committed.
