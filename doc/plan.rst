@@ -683,9 +683,15 @@ Clock trees
      - short, no limit of its own
      - 60 ps at most
 
-The core tree is built from a placed trunk along the middle band, with the
-macros' clock pins on the register tree rather than on a tree of their own.
-The lane and tx trees are kept short for the RX hold rule above. Clock gates in
+The core tree is built by the tree builder from the north-centre pin, with
+the macros' clock pins on the register tree rather than on a tree of their
+own. Each macro clock pin gets a buffer of its own before the tree is built,
+so that the builder balances it like a gated branch of the register tree. We
+planned a placed trunk along the middle band, but the builder met the limits
+without one: 198 ps of insertion and 32.8 ps of skew at SS on the first
+routed design (run route_final), so the trunk was not built. The lane and tx
+trees are kept short for the RX hold rule above, and came out at 76 to 95 ps
+of insertion and 15 ps of skew at most. Clock gates in
 a wrapper (an ICG cell, test enable on ``scan_en``) gate the wide registers:
 the core word and bucket registers, the hash pipelines and the key registers.
 
@@ -723,11 +729,18 @@ Supplies are VDD and VSS. Rails run on M1 and M2, straps on M5 and M6, and M7
 straps form the block's supply pins. Signals and supplies stay at or below M7.
 
 Static IR drop must stay within 2% per rail, 12.6 mV at 0.63 V, measured from
-the M7 pins. The macros draw 16 x 2 + 4 x 6 + 4 = 60 mW, about 95 mA, most of
-it in the lane slots and the four columns. The cells' power from the workload
-run's activity has not been computed yet. A column blocks M1 to M4, so the rows beside it
-are fed from the M5 and M6 straps on either side. SLVT cells stay at or below
-25% of all cells.
+the M7 pins. The macros draw 16 x 2 + 4 x 6 + 4 = 60 mW by the specification,
+about 95 mA, most of it in the lane slots and the four columns. The sign-off
+command adds each macro's power from its Liberty view to that figure, about
+6.3 mW more for each lane buffer, so the lane slots draw about four times the
+specification's share. On the first routed design the drop was 5.3% at the
+lane buffers with M6 straps 10.8 um apart and M7 pins 10.8 um apart. Every
+macro now gets M5 straps of its own (0.216 um wide, 1.44 um apart), and the M7
+supply pins stand 5.4 um apart. The drop is then 1.49% on VDD and 1.45% on
+VSS. A column blocks M1 to M4, so the rows beside it are fed from the M5 and
+M6 straps on either side. The whole block draws about 208 mW at the workload's
+activity by the sign-off command's estimate, which rests on the macros'
+typical-only models. SLVT cells stay at or below 25% of all cells.
 
 Verification
 ------------

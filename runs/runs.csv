@@ -8,4 +8,4 @@ route_trial_ends,2026-12-22,fb9b756,trial route,2,,,,,,1243,0,"pairs at the ends
 route_trial_centre,2026-12-22,fb9b756,trial route,2,,,,,,13791,1778,"pairs beside the centre; violations over u_context_hi on M6; arrangement rejected"
 coverage_1,2026-12-22,477bef0,coverage,2,,,,,,,,"98.8% of lines (769 of 778) and 98.7% of branches (315 of 319) over the eleven bench runs"
 route_first,2026-12-22,daf54fa,routed and filled,2,54954,18528.7,35.5,0.0,7.0,0,2,"whole sign-off FAIL on the layout: IR drop 5.31% at the lane buffers, 2 V0.M1.AUX.3 markers, 32 scan outputs with two drivers; core_clk skew 62.5 ps by our own script"
-route_second,2026-12-22,5359060,routed and filled,2,53479,18423.1,21.7,0.0,5.8,0,0,"macro clock buffers before the tree, M2 lowest routing layer, macro M5 straps and M7 at 5.4 um; structure, timing, layout and decks all pass; IR drop 1.49%, core_clk skew 32.8 ps"
+route_second,2026-12-22,4f4d6d6,routed and filled,2,53479,18423.1,21.7,0.0,5.8,0,0,"macro clock buffers before the tree, M2 lowest routing layer, macro M5 straps and M7 at 5.4 um; structure, timing, layout and decks all pass; IR drop 1.49%, core_clk skew 32.8 ps"
