@@ -102,7 +102,7 @@ ci:
 	scripts/ci.sh function synth place check_floorplan check_scan early route final gds routed_checks equiv_routed
 
 # README PICTURE
-# doc/layout.png is generated here from the placed layout's picture and committed.
+# doc/layout.png is generated here from the routed layout's picture and committed.
 .PHONY: readme_picture
-readme_picture: picture
-	convert build/place/layout.png -resize 1000x -colors 64 doc/layout.png
+readme_picture: build/final/layout.png
+	convert build/final/layout.png -resize 1000x -colors 64 doc/layout.png

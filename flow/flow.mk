@@ -58,6 +58,10 @@ $(FLOW_DIR)/place/layout.png: $(FLOW_DIR)/place/$(TOP).odb flow/picture.tcl
 	$(LAYOUT_VIEWER) $(LAYOUT_VIEWER_OPTIONS) flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/place/picture.log; exit 1; }
 
+$(FLOW_DIR)/final/layout.png: $(FLOW_DIR)/final/$(TOP).odb flow/picture.tcl
+	PICTURE_STAGE=final $(LAYOUT_VIEWER) $(LAYOUT_VIEWER_OPTIONS) flow/picture.tcl > $(FLOW_DIR)/final/picture.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/final/picture.log; exit 1; }
+
 # FLOORPLAN AND SCAN CHECK
 check_floorplan: $(FLOW_DIR)/place/$(TOP).odb
 	@$(PNR) $(PNR_OPTIONS) $(PNR_THREADS) scripts/check_floorplan.tcl > $(FLOW_DIR)/place/check_floorplan.log 2>&1; \

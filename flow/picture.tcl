@@ -6,8 +6,9 @@ foreach vt $thresholds {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
-read_def $build/place/$design.def
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
+read_def $build/$stage/$design.def
 
 # LAYOUT PICTURE
 save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/names false} $build/place/layout.png
+  -display_option {Misc/Instances/names false} $build/$stage/layout.png
