@@ -445,7 +445,9 @@ synchronizers.
        together, and the link goes down. The other lanes and the core keep
        running. The lane drops blocks until the pointer pair is cleared, a few
        cycles of each clock after ``rx_rst_n`` rises, and then hunts for the
-       next marker.
+       next marker. If that marker has not yet reached the lane, the link
+       aligns on it and no buffer fills: no lane then shows an overflow, and
+       the high-water marks stay within the lane skew and a few blocks.
    * - TX
      - The TX lanes send idles, the TX buffer is emptied on both sides, and the
        link goes down. From the third tx_clk edge after ``tx_rst_n`` rises the

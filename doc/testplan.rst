@@ -73,7 +73,7 @@ own scripts.
        blocks, so no lane kept blocks from before the reset.
      - R1, R2, R4, R5, S2, S3
    * - ``+test=reset_rx``
-     - Three disruptions of the RX side in mid-traffic, each followed by
+     - Four disruptions of the RX side in mid-traffic, each followed by
        recovery. First, lane 0 is reset for 8 blocks. Lookups in flight end
        with ``res_error`` in order, and a lookup offered in the first core
        cycle after the lane's reset ends (the second rx_clk edge after
@@ -81,7 +81,14 @@ own scripts.
        Second, lane 0 is held in reset for a marker interval and 200 blocks,
        so every other lane parks on a marker, fills and overflows. LANE_STATUS
        of lanes 1 to 15 must then read a high-water mark of 64 with the
-       overflow bit. Third, lane 9 goes silent for 88 core cycles, which must
+       overflow bit. Third, with every LANE_STATUS cleared, lane 14 is reset
+       twice. The first reset ends 67.5 blocks, about one buffer length,
+       before a marker, and the second begins 20 blocks after that marker,
+       which is then still in the lane's buffer next to the entries read
+       first after the pointer-pair clear. The lane must hunt for the next
+       marker with the others, so after recovery no lane may report an
+       overflow or a high-water mark above the lane skew spread plus 8
+       blocks. Fourth, lane 9 goes silent for 88 core cycles, which must
        take the link down (no beat for 64 cycles) before any other lane can
        overflow. Lane 9 then stays about 48 blocks behind to the end of the
        run.

@@ -712,6 +712,7 @@ module oloron_atcam_tb;
       stop_tx_clock();
     end else begin
       held_lane_reset();
+      lane_reset_after_marker();
       silent_lane();
     end
     check_counters();
@@ -764,6 +765,52 @@ module oloron_atcam_tb;
       read_register(LANE_STATUS + 16'(n), value);
       if (value[8:0] != 9'h140) begin
         fail($sformatf("lane %0d status %h after lane 0 was held in reset, expected overflow and 64", n, value));
+      end
+    end
+  endtask
+
+  // Lane 14 is reset twice. The first reset ends 67.5 blocks, about one buffer length, before a
+  // marker, and the link aligns on that marker. The second begins 20 blocks after the marker, which
+  // then still sits in the buffer next to the entries read first after the pointer-pair clear. The
+  // lane must hunt for the next marker with the others, and no lane may fill its buffer meanwhile.
+  task automatic lane_reset_after_marker();
+    int value;
+    int marker;
+    int spread;
+    start_traffic(100);
+    for (int n = 0; n < 16; n++) begin
+      config_write(LANE_STATUS + 16'(n), 32'h0);
+    end
+    marker = u_far_end.next_marker(u_far_end.beat_now() + 100);
+    while ($realtime < u_far_end.beat_time(marker) - (67.5 + 8.0) * beat_period) begin
+      @(posedge core_clk);
+    end
+    #(core_period * 0.45);
+    u_scoreboard.disruption_begin(drain_ns);
+    rx_rst_n[14] = 1'b0;
+    #(beat_period * 8);
+    rx_rst_n[14] = 1'b1;
+    while ($realtime < u_far_end.beat_time(marker + 20)) begin
+      @(posedge core_clk);
+    end
+    #(core_period * 0.45);
+    rx_rst_n[14] = 1'b0;
+    #(beat_period * 8);
+    rx_rst_n[14] = 1'b1;
+    wait_recovery();
+    #400;
+    drain_results(4000.0);
+    spread = 0;
+    for (int n = 0; n < 16; n++) begin
+      if (u_far_end.lane_skew[n] > spread) begin
+        spread = u_far_end.lane_skew[n];
+      end
+    end
+    for (int n = 0; n < 16; n++) begin
+      read_register(LANE_STATUS + 16'(n), value);
+      if (value[8] || value[6:0] > spread + 8) begin
+        fail($sformatf("lane %0d status %h after lane 14 was reset just after a marker, lane skew spread %0d", n,
+                       value, spread));
       end
     end
   endtask
