@@ -1,6 +1,9 @@
 Whole sign-off of the routed design
 ===================================
 
+First run: SIGNOFF OPEN
+-----------------------
+
 We ran the sign-off command in full on the routed design of commit fb98b5c
 (the layout of run route_second), in both modes and at every corner, with
 ``--record``:
@@ -61,3 +64,32 @@ being edited while it ran, do not recur. The figures were written to
 
 Not run here: the project's own checks ran separately (``make checks``,
 recorded in the checks record).
+
+Second run: SIGNOFF PASS
+------------------------
+
+A better test in the bench run reset_rx (a lane reset that ends before a
+marker, then a second one while that marker is still in the lane's buffer)
+caught mutant 23, so the mutants check reached 26 of 30 and its pending row
+was removed. We ran the whole command again on the same layout at commit
+0034d7b, without ``--record``, so that the record check compared the figures
+with ``runs/signoff.csv``:
+
+.. code-block:: sh
+
+   signoff run signoff/oloron_atcam.toml -j 4 --out build/signoff/full2
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  clocks       118 of 118 items passed
+   PASS  sdc          25 of 25 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS oloron_atcam: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed as in the first run, with the same figures. The
+design is still not signed off as a whole: the project's own utilization
+check fails (47.3% at the start against 62%), and it stays in
+``signoff/pending``.
