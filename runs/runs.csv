@@ -11,5 +11,9 @@ route_first,2026-12-22,daf54fa,routed and filled,2,54954,18528.7,35.5,0.0,7.0,0,
 route_second,2026-12-22,4f4d6d6,routed and filled,2,53479,18423.1,21.7,0.0,5.8,0,0,"macro clock buffers before the tree, M2 lowest routing layer, macro M5 straps and M7 at 5.4 um; structure, timing, layout and decks all pass; IR drop 1.49%, core_clk skew 32.8 ps"
 signoff_full,2026-12-22,fb98b5c,whole sign-off,2,42179,18423.1,21.7,0.0,5.8,0,0,"SIGNOFF OPEN: 27 passed, mutants open at 25 of 30; figures recorded in runs/signoff.csv"
 ci_clone,2026-12-22,2370a4d,CI,2,,,21.7,0.0,5.8,0,0,".ci/run in a clean clone: 11 passed, 0 failed in 22 min 47 s; routed DEF identical to the build tree's"
+mutants_1,2026-12-22,ab50843,mutants,2,,,,,,,,"18 of 30 in all modules (26 needed), control draw passed; survivors listed and sent back for better tests"
+mutants_1b,2026-12-22,ad99360,mutants,2,,,,,,,,"25 of 30 after the model_cases run and new reset cases; control 17 of 20; survivor 23 still open"
+checks_routed,2026-12-22,4f4d6d6,own checks,2,,,,,,,,"scan shift, reset, SLVT 6.3%, clock trees (core 198.2 ps, 32.8 ps skew), Gray buses 165.5 ps and 211.5 ps pass; start utilization 47.3% fails"
 mutants_2,2026-12-22,0034d7b,mutants,2,,,,,,,,"26 of 30 in all modules (bar met), 17 of 20 in control logic; mutant 23 caught by the lane reset that ends before a marker"
 signoff_pass,2026-12-22,0034d7b,whole sign-off,2,42179,18423.1,21.7,0.0,5.8,0,0,"SIGNOFF PASS: 29 passed, record within 2% of runs/signoff.csv; own utilization check still fails"
+ci_clone_final,2026-12-22,b904c3e,CI,2,,,21.7,0.0,5.8,0,0,".ci/run in a clean clone: 11 passed, 0 failed in 23 min 28 s, mutants check passing"
