@@ -641,8 +641,6 @@ module oloron_atcam_tb;
   // clear. Afterwards every lane's buffer holds no more than the lane skew needs, so no lane kept blocks
   // from before the reset.
   task automatic short_core_reset();
-    int value;
-    int spread;
     @(posedge core_clk);
     #(core_period * 0.5);
     core_rst_n = 1'b0;
@@ -656,18 +654,7 @@ module oloron_atcam_tb;
     start_traffic(100);
     #1000;
     drain_results(4000.0);
-    spread = 0;
-    for (int n = 0; n < 16; n++) begin
-      if (u_far_end.lane_skew[n] > spread) begin
-        spread = u_far_end.lane_skew[n];
-      end
-    end
-    for (int n = 0; n < 16; n++) begin
-      read_register(LANE_STATUS + 16'(n), value);
-      if (value[8] || value[6:0] > spread + 8) begin
-        fail($sformatf("lane %0d status %h after a short core reset, lane skew spread %0d", n, value, spread));
-      end
-    end
+    check_lane_status("a short core reset");
   endtask
 
   // Offers stop a little before the reset, so that the lookup port is idle when it ends, and a lookup is
@@ -774,9 +761,7 @@ module oloron_atcam_tb;
   // then still sits in the buffer next to the entries read first after the pointer-pair clear. The
   // lane must hunt for the next marker with the others, and no lane may fill its buffer meanwhile.
   task automatic lane_reset_after_marker();
-    int value;
     int marker;
-    int spread;
     start_traffic(100);
     for (int n = 0; n < 16; n++) begin
       config_write(LANE_STATUS + 16'(n), 32'h0);
@@ -800,6 +785,13 @@ module oloron_atcam_tb;
     wait_recovery();
     #400;
     drain_results(4000.0);
+    check_lane_status("lane 14 was reset just after a marker");
+  endtask
+
+  // No lane may show an overflow, or a high-water mark above the lane skew spread and a few blocks.
+  task automatic check_lane_status(string after);
+    int value;
+    int spread;
     spread = 0;
     for (int n = 0; n < 16; n++) begin
       if (u_far_end.lane_skew[n] > spread) begin
@@ -809,8 +801,7 @@ module oloron_atcam_tb;
     for (int n = 0; n < 16; n++) begin
       read_register(LANE_STATUS + 16'(n), value);
       if (value[8] || value[6:0] > spread + 8) begin
-        fail($sformatf("lane %0d status %h after lane 14 was reset just after a marker, lane skew spread %0d", n,
-                       value, spread));
+        fail($sformatf("lane %0d status %h after %s, lane skew spread %0d", n, value, after, spread));
       end
     end
   endtask
