@@ -80,3 +80,10 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_cycles_per_bucket"
 max = 2.80
+
+# OUTLINE AT THE STARTING UTILIZATION
+# 62% of the core at the start: (standard cells 6,478.7 um2 + macros 10,065.4 um2 at the
+# synthesis of the frozen RTL) / 0.62 = 26,684 um2 of core, plus a margin ring of about 2.2 um.
+[[goal]]
+figure = "die_area_um2"
+max = 28600
