@@ -13,40 +13,44 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# The 256x128 macros stand upright, so each is a full-height column with a halo above and below.
-# Where the area gives a lower core, the height is raised to the columns and the width follows at
-# the same aspect, so the utilization at the start falls below the target.
+# The 256x128 macros stand upright, so each is a full-height column. A column stands against the
+# core's north and south edges with no halo there, since no row lies beyond it, and the lowest core
+# of whole row pairs that holds it sets the height. The width then follows from the area at the
+# target utilization, so the aspect ratio is what remains.
 set column_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getHeight]]
-set least_height [expr {$column_height + 2 * $macro_halo}]
-set area_height [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect)}]
+set least_height [snap_up $column_height [expr {2 * $row_height}]]
 if {[info exists core_height]} {
   puts [format "core height %.2f um given in the settings" $core_height]
 } else {
-  set core_height [snap_up [expr {max($area_height, $least_height)}] [expr {2 * $row_height}]]
+  set core_height $least_height
 }
-set core_width [snap_up [expr {$aspect * $core_height}] $site_width]
-set outline [format "cells %.1f um2, macros %.1f um2, height from area %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $macro_area $area_height $core_width $core_height \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set core_width [snap_down [expr {($cell_area + $macro_area) / $utilization / $core_height}] $site_width]
+set outline [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%, aspect %.2f" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width / $core_height}]]
 puts $outline
 file mkdir $build/floorplan
 set channel [open $build/floorplan/outline.txt w]
 puts $channel $outline
 close $channel
 
-if {$core_height < $least_height} {
-  puts [format "ERROR FLOORPLAN: core height %.2f um is below the %.1f um macro column plus halos (%.2f um)" \
-    $core_height $column_height $least_height]
+if {$core_height < $column_height} {
+  puts [format "ERROR FLOORPLAN: core height %.2f um is below the %.1f um macro column" $core_height $column_height]
   exit 1
 }
 
 set sections [strip_sections $core_width]
-lassign [dict get $sections rx0] west east
+lassign [dict get $sections slot0] west east
 set lane_buffer [[ord::get_db] findMaster fakeregfile_64x64]
 set least_slot [expr {[ord::dbu_to_microns [$lane_buffer getWidth]] + 2 * $macro_halo}]
 if {$east - $west < $least_slot} {
   puts [format "ERROR FLOORPLAN: lane slots of %.2f um are narrower than a lane buffer with its halos (%.2f um)" \
     [expr {$east - $west}] $least_slot]
+  exit 1
+}
+set tier_height [expr {[ord::dbu_to_microns [$lane_buffer getHeight]] + 2 * $macro_halo}]
+if {2 * $tier_height > $core_height} {
+  puts [format "ERROR FLOORPLAN: two tiers of lane buffers (%.2f um) do not fit the core height" [expr {2 * $tier_height}]]
   exit 1
 }
 
@@ -56,8 +60,8 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # MACROS
-# Lane buffers stand at the foot of their slots with their pins turned toward the centre, where
-# their own lane logic and the deskew lie.
+# Both tiers of lane buffers stand at the foot of the core, near their pins, and leave a band along
+# the north edge for the lane words on their way to the deskew in the centre.
 set core_top [expr {$core_margin + $core_height}]
 set foot [expr {$core_margin + $macro_halo}]
 set placed {}
@@ -72,8 +76,9 @@ foreach inst [[ord::get_db_block] getInsts] {
       puts "ERROR FLOORPLAN: lane buffer $name has no lane number"
       exit 1
     }
-    lassign [dict get $sections rx$lane] west east
-    if {$lane < 8} {
+    lassign [lane_place $lane] slot end tier
+    lassign [dict get $sections $slot] west east
+    if {$end eq "west"} {
       set x [snap_up [expr {$core_margin + $west + $macro_halo}] $site_width]
       set orientation MY
     } else {
@@ -81,7 +86,7 @@ foreach inst [[ord::get_db_block] getInsts] {
       set orientation R0
     }
     # Macro pins lie on M4 at 0.288 um steps from 0.06, so each origin goes onto the 0.048 um M4 grid.
-    set y [snap_up $foot 0.048]
+    set y [snap_up [expr {$foot + $tier * $tier_height}] 0.048]
   } elseif {[regexp {(context|descriptor)_(lo|hi)} $name -> pair half]} {
     # Both macros of a pair face the centre, so the outer one's buses cross only the inner one.
     lassign [dict get $sections $pair] west east
@@ -93,9 +98,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     } else {
       set x [snap_up [expr {$core_margin + $west + $macro_halo}] $site_width]
     }
-    set low [snap_up $foot 0.048]
-    set high [snap_down [expr {$core_top - $macro_halo - $height}] 0.048]
-    set y [expr {min(max([snap_down [expr {$core_margin + ($core_height - $height) / 2}] 0.048], $low), $high)}]
+    set y [snap_up $core_margin 0.048]
   } elseif {$master eq "fakeram_256x64"} {
     lassign [dict get $sections centre] west east
     set x [snap [expr {$core_margin + ($west + $east - $width) / 2}] $site_width]
@@ -114,7 +117,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "placed [llength $placed] macros"
 
 # MACRO FIT
-# Every macro with its halo must lie inside the core and clear of every other.
+# Every macro must lie inside the core, and its halo clear of every other macro's.
 set core [[ord::get_db_block] getCoreArea]
 set halo [ord::microns_to_dbu $macro_halo]
 set boxes {}
@@ -123,8 +126,8 @@ foreach name $placed {
   set grown [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   lassign $grown x1 y1 x2 y2
-  if {$x1 < [$core xMin] || $y1 < [$core yMin] || $x2 > [$core xMax] || $y2 > [$core yMax]} {
-    puts "ERROR FLOORPLAN: $name with its halo leaves the core"
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    puts "ERROR FLOORPLAN: $name leaves the core"
     exit 1
   }
   foreach {other other_box} $boxes {

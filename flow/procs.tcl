@@ -1,28 +1,42 @@
 # Sections of the strip from west to east, in microns from the core's west edge. The macro pairs
 # stand at the two ends, so that no lane word has to cross a column, where only M6 runs east to
-# west. The lane slots share what the pairs and the centre leave.
+# west. Between them lie four lane slots, the centre and four more slots. Each slot holds the
+# buffers of two lanes, one above the other, and its south edge carries both lanes' pins, the
+# lower-numbered lane on the west half.
 proc strip_sections {core_width} {
   global macro_halo pair_channel centre_width
   set column [[ord::get_db] findMaster fakeram_256x128]
   set column_width [ord::dbu_to_microns [$column getWidth]]
   set pair [expr {2 * ($column_width + 2 * $macro_halo) + $pair_channel}]
-  set slot [expr {($core_width - 2 * $pair - $centre_width) / 16.0}]
+  set slot [expr {($core_width - 2 * $pair - $centre_width) / 8.0}]
   set sections {}
   set x 0.0
   lappend sections context [list $x [expr {$x + $pair}]]
   set x [expr {$x + $pair}]
-  for {set lane 0} {$lane < 8} {incr lane} {
-    lappend sections rx$lane [list $x [expr {$x + $slot}]]
-    set x [expr {$x + $slot}]
-  }
-  lappend sections centre [list $x [expr {$x + $centre_width}]]
-  set x [expr {$x + $centre_width}]
-  for {set lane 8} {$lane < 16} {incr lane} {
-    lappend sections rx$lane [list $x [expr {$x + $slot}]]
+  foreach first {0 2 4 6 centre 8 10 12 14} {
+    if {$first eq "centre"} {
+      lappend sections centre [list $x [expr {$x + $centre_width}]]
+      set x [expr {$x + $centre_width}]
+      continue
+    }
+    set half [expr {$x + $slot / 2}]
+    lappend sections slot[expr {$first / 2}] [list $x [expr {$x + $slot}]]
+    lappend sections rx$first [list $x $half]
+    lappend sections rx[expr {$first + 1}] [list $half [expr {$x + $slot}]]
     set x [expr {$x + $slot}]
   }
   lappend sections descriptor [list $x [expr {$x + $pair}]]
   return $sections
+}
+
+# Lane buffers stand at the outer end of their slot, west of the centre at the west end and east of
+# it at the east end, with their pins toward the centre. The lane whose pins lie on that side of the
+# slot takes the lower tier.
+proc lane_place {lane} {
+  set slot [expr {$lane / 2}]
+  set west [expr {$lane < 8}]
+  set tier [expr {($lane % 2 == 0) == $west ? 0 : 1}]
+  return [list slot$slot [expr {$west ? "west" : "east"}] $tier]
 }
 
 proc snap {value grid} {
