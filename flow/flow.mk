@@ -65,4 +65,4 @@ $(FLOW_DIR)/final/layout.png: $(FLOW_DIR)/final/$(TOP).odb flow/picture.tcl
 # FLOORPLAN AND SCAN CHECK
 check_floorplan: $(FLOW_DIR)/place/$(TOP).odb
 	@$(PNR) $(PNR_OPTIONS) $(PNR_THREADS) scripts/check_floorplan.tcl > $(FLOW_DIR)/place/check_floorplan.log 2>&1; \
-	status=$$?; grep -e '^ok' -e '^FAIL' -e 'CHECK' $(FLOW_DIR)/place/check_floorplan.log; exit $$status
+	status=$$?; grep -e '^ok' -e '^open' -e '^FAIL' -e 'CHECK' $(FLOW_DIR)/place/check_floorplan.log; exit $$status
