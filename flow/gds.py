@@ -49,7 +49,11 @@ def main():
         print("ERROR GDS: no layout for " + ", ".join(missing), file=sys.stderr)
         return 1
 
-    layout.write(args.out)
+    # The writer stamps the time of writing into the library header unless told not to, and the
+    # same layout would then never give the same file twice.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"wrote {args.out}: top {top.name}, {len(used)} cells, "
           f"{sum(1 for _ in top.each_inst())} instances")
     return 0
