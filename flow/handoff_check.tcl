@@ -32,8 +32,36 @@ if {$check in {func shift}} {
   set block [ord::get_db_block]
   puts "netlist $netlist: [llength [$block getInsts]] instances, [llength [$block getBTerms]] ports"
 
+  # Parasitics
+  # In the logical netlist a driver without parasitics is allowed only where its net has no load,
+  # such as an unused read data bit of a macro. The physical netlist adds the supply nets.
   read_spef $folder/$design.spef
+  sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  puts -nonewline $annotation
+  set unannotated 0
+  foreach line [split $annotation \n] {
+    if {$check ne "func" || ![string match " *" $line]} {
+      continue
+    }
+    set name [string trim $line]
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$split + 1}] end]]}]
+    if {$iterm eq "NULL"} {
+      lappend failures "unannotated driver $name is not in the netlist"
+      continue
+    }
+    incr unannotated
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend failures "driver $name has a load but no parasitics"
+    }
+  }
+  if {$check eq "func"} {
+    puts "parasitics: $unannotated drivers unannotated"
+  }
   read_sdc $folder/$design.$check.sdc
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
