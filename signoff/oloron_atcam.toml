@@ -122,3 +122,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement, and the RTL only declares the ports"
+
+# HAND-OFF VIEWS
+# The committed abstract, timing views and constraints must equal those that make handoff writes
+# from the routed layout, and make views copies them over after each layout change.
+[[rebuilt]]
+committed = "views/oloron_atcam.lef"
+built = "build/handoff/oloron_atcam.lef"
+
+[[rebuilt]]
+committed = "views/oloron_atcam_slow.lib"
+built = "build/handoff/oloron_atcam_slow.lib"
+
+[[rebuilt]]
+committed = "views/oloron_atcam_fast.lib"
+built = "build/handoff/oloron_atcam_fast.lib"
+
+[[rebuilt]]
+committed = "views/oloron_atcam_typical.lib"
+built = "build/handoff/oloron_atcam_typical.lib"
+
+[[rebuilt]]
+committed = "views/oloron_atcam.func.sdc"
+built = "build/handoff/oloron_atcam.func.sdc"
+
+[[rebuilt]]
+committed = "views/oloron_atcam.shift.sdc"
+built = "build/handoff/oloron_atcam.shift.sdc"
