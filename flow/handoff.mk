@@ -9,7 +9,7 @@ HANDOFF_RUN = FLOW_BUILD=$(HANDOFF_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) $(PN
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .pg.v .spef \
   $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
 
-.PHONY: handoff views
+.PHONY: handoff views release_record
 
 handoff: $(HANDOFF_DIR)/checked
 
@@ -79,3 +79,7 @@ views: $(HANDOFF_DIR)/checked
 	  cp $(HANDOFF_DIR)/$$view $(VIEWS_DIR)/$$view; \
 	done
 	@ls -l $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
+
+# RELEASE RECORD
+release_record: $(HANDOFF_DIR)/checked
+	scripts/release_record.sh runs/release.rst $(HANDOFF_BUILD)/final/inputs.sha $(HANDOFF_VIEWS)
