@@ -56,11 +56,13 @@ cat > "$record" <<EOF
 Release record
 ==============
 
-These are the hand-off views of \`\`oloron_atcam\`\` that \`\`make handoff\`\` built
-at commit $commit, from the routed layout whose final stage has the input
-hash $layout. Each view was read back by the checks of \`\`make handoff\`\`.
-Those marked as committed are also kept in \`\`views/\`\` and equal the built
-ones. \`\`make release_record\`\` writes this file.
+These are the hand-off views of \`\`oloron_atcam\`\` as \`\`make handoff\`\` built
+them and read each one back. Those marked as committed are also kept in
+\`\`views/\`\` and equal the built ones. \`\`make release_record\`\` writes this
+file.
+
+:commit: $commit
+:layout: input hash of the final stage $layout
 
 .. list-table::
    :header-rows: 1
