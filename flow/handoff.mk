@@ -60,7 +60,7 @@ $(HANDOFF_DIR)/checked: $(HANDOFF_VIEWS) flow/handoff_check.tcl flow/handoff_gds
 	  if [ -n "$$warnings" ]; then \
 	    echo "$$warnings"; echo "ERROR HANDOFF $$check: warnings in $$log"; exit 1; \
 	  fi; \
-	  grep -h -e '^netlist' -e '^parasitics' -e '^worst slack' -e '^tns' -e '^LEF' -e 'view: [0-9]* ports' -e '^handoff' $$log; \
+	  grep -h -e '^netlist' -e '^parasitics' -e '^reset synchronizers' -e '^worst slack' -e '^tns' -e '^LEF' -e 'view: [0-9]* ports' -e '^handoff' $$log; \
 	done
 	@touch $@
 

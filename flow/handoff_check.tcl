@@ -67,6 +67,22 @@ if {$check in {func shift}} {
   report_tns -max -digits 1
   report_checks -path_delay max -path_group core_clk -format end -digits 1
 
+  # Reset synchronizers in shift
+  # The shift constraints cut hold from each reset port to the first stage of its own domain's
+  # synchronizer, inside one clock. That holds only while test mode keeps the second stage from
+  # every register, so no timing path may start there.
+  if {$check eq "shift"} {
+    set second_stages [get_cells -hierarchical *reset_sync*.u_sync.stage2_q*]
+    set paths [find_timing_paths -from $second_stages -unconstrained -group_path_count 100 -endpoint_path_count 1]
+    puts "reset synchronizers: [llength $second_stages] second stages, [llength $paths] paths from them"
+    if {[llength $second_stages] != 19} {
+      lappend failures "[llength $second_stages] reset synchronizers found, 19 expected"
+    }
+    foreach path [lrange $paths 0 4] {
+      lappend failures "shift path from reset synchronizer [get_full_name [get_property $path startpoint]]"
+    }
+  }
+
   if {$check eq "func"} {
     set masters {}
     foreach inst [$block getInsts] {
