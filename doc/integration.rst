@@ -5,7 +5,122 @@ Oloron-ATCAM is a single flat block, ``oloron_atcam``, placed once in the
 switch as a long strip between the link PHY to the south and the ingress
 pipeline to the north. These notes give what the chip must provide around
 it. The ports, registers and link format are in the interface specification,
-and the reasons and sizes are in the plan.
+and the reasons and sizes are in the plan. The views that integration
+receives, and their limits, are in the hand-off notes.
+
+Figures that depend on the layout are marked [L]. They come from the routed
+layout of the release record (final-stage input hash 62bd3267) and must be
+taken again from the views whenever the layout changes.
+
+Outline and pins
+----------------
+
+The block is 400.41 x 92.34 um [L], with its origin at the lower left corner.
+It may be placed R0, R180, MX or MY, never turned by 90 degrees, since the
+gates of the kit all run one way. Its core is 396.09 x 88.02 um [L]. The abstract blocks M1 to M7 over the
+whole outline, so the chip may route over it only on M8 and M9.
+
+Signal pins are 24 nm wide and 0.5 um deep, on M5 along the north and south
+edges and on M4 along the west edge. The east edge has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 46 30
+
+   * - edge
+     - layer
+     - pins
+     - position [L]
+   * - north
+     - M5
+     - ``lkp_valid``, ``lkp_ready``, ``lkp_key``, ``lkp_profile``,
+       ``lkp_tag``
+     - x 164.8 to 199.9 um
+   * - north
+     - M5
+     - ``core_rst_n``, ``core_clk``
+     - x 200.1 and 200.3 um
+   * - north
+     - M5
+     - ``res_valid``, ``res_ready``, ``res_tag``, ``res_hit``,
+       ``res_error``, ``res_result``, ``res_priority``
+     - x 200.5 to 211.8 um
+   * - south
+     - M5
+     - the RX and TX lanes, with their clocks and resets (below)
+     - x 59.9 to 340.5 um
+   * - west
+     - M4
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_frame``,
+       ``ring_out_valid``, ``ring_out_frame``
+     - y 35.1 to 89.9 um
+   * - west
+     - M4
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - y 2.4 to 34.6 um
+
+The lanes sit on the south edge in the PHY's lane order, west to east RX 0
+to 7, TX 0 and 1, RX 8 to 15. Each lane's data, control and reset pins form
+one group, and its clock pin lies in the middle of that group. Lane n of the
+far end must arrive on lane n of the block.
+
+.. list-table:: South edge [L]
+   :header-rows: 1
+
+   * - lane
+     - data, control and reset pins, x in um
+     - clock pin, x in um
+   * - RX 0
+     - 59.9 to 74.2
+     - 67.1
+   * - RX 1
+     - 74.4 to 88.7
+     - 81.6
+   * - RX 2
+     - 89.0 to 103.2
+     - 96.1
+   * - RX 3
+     - 103.5 to 117.8
+     - 110.6
+   * - RX 4
+     - 117.9 to 132.3
+     - 125.1
+   * - RX 5
+     - 132.5 to 146.7
+     - 139.6
+   * - RX 6
+     - 147.0 to 161.3
+     - 154.1
+   * - RX 7
+     - 161.5 to 175.8
+     - 168.6
+   * - TX 0 and 1
+     - 176.1 to 224.3 (TX 0 west of the clock, TX 1 east)
+     - 200.4
+   * - RX 8
+     - 224.6 to 238.9
+     - 231.8
+   * - RX 9
+     - 239.1 to 253.4
+     - 246.3
+   * - RX 10
+     - 253.6 to 267.9
+     - 260.8
+   * - RX 11
+     - 268.1 to 282.4
+     - 275.3
+   * - RX 12
+     - 282.7 to 296.9
+     - 289.8
+   * - RX 13
+     - 297.2 to 311.5
+     - 304.3
+   * - RX 14
+     - 311.7 to 326.0
+     - 318.8
+   * - RX 15
+     - 326.2 to 340.5
+     - 333.4
 
 Clocks
 ------
@@ -32,9 +147,126 @@ Clocks
      - configuration ring
 
 The clocks are asynchronous to each other, and the block needs no phase
-relation between any two of them. In scan shift the PHY drives every lane
-clock pin from the 100 MHz test clock, and the chip drives ``core_clk``,
-``tx_clk`` and ``ring_clk`` from it too.
+relation between any two of them.
+
+The block's clock trees are built and routed. The insertion delays below run
+from each clock pin to the block's register and macro clock pins, as the
+final stage reports them with the 5% derates (early on the shortest, late on
+the longest). Without derates the core tree spans 165.4 to 198.2 ps at SS.
+
+.. list-table:: Insertion delay [L]
+   :header-rows: 1
+
+   * - clock
+     - SS, ps
+     - FF, ps
+   * - ``core_clk``
+     - 157.2 to 208.1
+     - 99.7 to 135.6
+   * - ``rx_clk_0``
+     - 63.1 to 78.9
+     - 39.4 to 49.6
+   * - ``rx_clk_1``
+     - 61.8 to 77.5
+     - 38.4 to 48.5
+   * - ``rx_clk_2``
+     - 66.2 to 86.9
+     - 41.0 to 55.7
+   * - ``rx_clk_3``
+     - 63.3 to 81.0
+     - 39.5 to 51.4
+   * - ``rx_clk_4``
+     - 66.4 to 82.3
+     - 41.4 to 51.2
+   * - ``rx_clk_5``
+     - 71.0 to 86.5
+     - 44.4 to 54.8
+   * - ``rx_clk_6``
+     - 77.2 to 96.4
+     - 49.2 to 60.2
+   * - ``rx_clk_7``
+     - 83.4 to 99.9
+     - 52.2 to 62.2
+   * - ``rx_clk_8``
+     - 68.4 to 82.8
+     - 42.3 to 51.6
+   * - ``rx_clk_9``
+     - 69.5 to 85.8
+     - 43.1 to 53.8
+   * - ``rx_clk_10``
+     - 68.8 to 86.4
+     - 42.4 to 55.2
+   * - ``rx_clk_11``
+     - 67.3 to 83.9
+     - 42.1 to 53.3
+   * - ``rx_clk_12``
+     - 68.6 to 90.6
+     - 41.9 to 58.3
+   * - ``rx_clk_13``
+     - 64.8 to 87.5
+     - 40.5 to 56.9
+   * - ``rx_clk_14``
+     - 66.1 to 85.4
+     - 41.1 to 53.6
+   * - ``rx_clk_15``
+     - 65.3 to 86.7
+     - 39.6 to 55.5
+   * - ``tx_clk``
+     - 80.7 to 96.9
+     - 49.8 to 60.9
+   * - ``ring_clk``
+     - 86.5 to 101.8
+     - 54.1 to 63.3
+
+What the chip must balance depends on the port:
+
+- The lookup, result, ring and scan budgets count from the mean clock
+  arrival at the block's registers. The chip's registers on those ports
+  must therefore be clocked as late, relative to the block's clock pin, as
+  that mean arrival: about 187 ps after the ``core_clk`` pin and 96 ps after
+  the ``ring_clk`` pin at SS, without derates [L]. A top clock that arrives earlier or later moves
+  the 270 ps or 5 ns budget by the difference.
+- The RX and TX lanes are timed at the pin. The PHY launches and captures
+  against the lane clock as it reaches the block's pin, and needs no
+  balancing with the block's trees. The lane trees are kept short (100 ps or
+  less at SS) so that the RX hold of 60 ps at the pin is met inside the
+  block at FF.
+
+The timing views carry these insertion delays in their arcs, so a top timed
+with them sees the same figures.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+     - reference
+   * - ``lkp_*``, ``res_*``
+     - 270 ps input and output delay
+     - core_clk, mean register arrival
+   * - ``rx_data``, ``rx_ctrl``
+     - valid 560 ps after the lane's own clock, held 60 ps
+     - ``rx_clk[n]`` at the pin
+   * - ``tx_data``, ``tx_ctrl``
+     - 560 ps output delay
+     - ``tx_clk`` at the pin
+   * - ``ring_*``
+     - 5 ns input and output delay
+     - ring_clk, mean register arrival
+   * - ``scan_in[n]``, ``scan_out[n]``
+     - 200 ps input and output delay
+     - the chain's clock, mean register arrival
+   * - reset ports, in shift only
+     - 50 ps input delay
+     - the domain's clock, mean register arrival
+
+Each lane's data must be launched and timed against its own clock as it
+arrives at the block's pin. Every input is timed with a ``BUFx4_ASAP7_75t_R``
+driving it and every output with a 4 fF load. The hand-off notes list every
+constraint with its reason.
 
 Resets
 ------
@@ -43,7 +275,33 @@ Every domain has its own active-low reset: ``core_rst_n``, ``rx_rst_n[n]``,
 ``tx_rst_n`` and ``ring_rst_n``. The block synchronizes each one on its own
 clock for assertion and release, so a reset acts only while that clock runs.
 Each reset must be held low for at least four cycles of a running clock of its
-domain. The domains may be reset in any order and alone.
+domain. The domains may be reset in any order and alone. The interface
+specification, Resets, gives the full behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset alone
+     - what it does
+   * - ``core_rst_n``
+     - Ends every lookup in flight with no result and returns every core
+       register to its reset value, so ENABLE is clear and the block must be
+       configured again. The descriptor memory keeps its contents.
+       ``lkp_ready`` and ``res_valid`` stay low until ENABLE is set again. A
+       ring request waits until the core leaves reset.
+   * - ``rx_rst_n[n]``
+     - Stops lane n, clears both halves of its buffer pointers together and
+       takes the link down. Lookups in flight end with ``res_error``. The
+       link recovers by itself, and no configuration is needed.
+   * - ``tx_rst_n``
+     - Empties the TX buffer on both sides, sends idles and takes the link
+       down, with the same effect on lookups. The lanes start again with
+       marker index 0.
+   * - ``ring_rst_n``
+     - Drops the frame and the transaction that the ring node holds. A
+       transaction the core has already taken completes there, and its
+       response is lost. No register changes.
 
 At power-up we expect this sequence:
 
@@ -60,13 +318,6 @@ At power-up we expect this sequence:
 link comes up by itself once the far end sends markers, after the drain
 interval that the interface specification states, about 5.5 us from the end
 of an RX or TX reset.
-
-A core reset returns every register to its reset value and clears ENABLE, so
-steps 3 and 4 must be repeated after it. The descriptor memory keeps its
-contents. A ring request that reaches the block during a core reset waits
-until the core leaves reset. An RX or TX reset needs no configuration. It
-takes the link down, every lookup in flight ends with ``res_error``, and the
-link recovers on its own.
 
 Configuration values
 --------------------
@@ -92,10 +343,7 @@ response before it sends the next request to this node.
 Link PHY and far end
 --------------------
 
-The RX lanes, TX lanes and their clocks sit on the south edge in the PHY's
-lane order, west to east RX 0 to 7, TX 0 and 1, RX 8 to 15, with each lane's
-clock pin in the middle of its data pins. The PHY and the far end must
-guarantee the following.
+The PHY and the far end must guarantee the following.
 
 - Markers on all 16 RX lanes at the same block index, every 2,050 blocks, with
   the lane number and an index that counts up by one. The far end's receiver
@@ -116,64 +364,106 @@ guarantee the following.
 A break of any of these rules takes the link down, and LINK_ERRORS,
 TAG_ERRORS or LANE_STATUS shows which kind it was.
 
-Port timing
------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - budget outside the block
-     - reference
-   * - ``lkp_*``, ``res_*``
-     - 270 ps input and output delay
-     - core_clk, mean clock arrival
-   * - ``rx_data``, ``rx_ctrl``
-     - valid 560 ps after the lane's own clock, held 60 ps
-     - ``rx_clk[n]`` at the pin
-   * - ``tx_data``, ``tx_ctrl``
-     - 560 ps output delay
-     - ``tx_clk`` at the pin
-   * - ``ring_*``
-     - 5 ns input and output delay
-     - ring_clk
-
-Each lane's data must be launched and timed against its own clock as it
-arrives at the block's pin. The block's own lane trees are short (100 ps or
-less at SS) so that the 60 ps hold is met at FF. The drivers and loads that the
-block is timed with are given in the plan, Interface timing.
-
 Scan
 ----
 
 ``test_mode`` and ``scan_en`` are low in functional operation. In scan shift
-both are high, every clock pin carries the 100 MHz test clock, and the reset
-ports act directly, since ``test_mode`` bypasses the reset synchronizers.
-``scan_en`` is also the clock gates' test enable.
+both are high, and the PHY and the chip drive every clock pin of the block
+from the 100 MHz test clock, each lane clock pin included. The reset ports
+then act directly on their domains' registers, since ``test_mode`` bypasses
+the reset synchronizers, and the tester must hold them steady while the
+chains shift. ``scan_en`` is also the clock gates' test enable.
 
-.. list-table::
+There are 32 chains, each inside one clock domain and shifted by that
+domain's clock pin through ``scan_in[n]`` and ``scan_out[n]``. The chains
+invert, because the scan flop has only an inverted output. Synchronizer flops
+are in no chain.
+
+.. list-table:: Chains [L]
    :header-rows: 1
 
    * - chains
      - clock pin
+     - flops per chain
    * - 0 to 15
      - ``rx_clk[n]``, chain n
+     - 145
    * - 16
      - ``tx_clk``
+     - 164
    * - 17
      - ``ring_clk``
+     - 108
    * - 18 to 31
      - ``core_clk``
+     - 694 (chains 18, 20, 22, 25, 27, 29) or 695
 
-Each chain is shifted by its own domain's clock pin through ``scan_in[n]``
-and ``scan_out[n]``. The chains invert, because the scan flop has only an
-inverted output. Only the ``func`` and ``shift`` modes are constrained.
+The 12,316 flops [L] were shifted through every chain in a simulation of the
+routed netlist. Only the ``func`` and ``shift`` modes are constrained, so
+capture timing is not covered by the views.
 
 Power
 -----
 
 Supplies are VDD and VSS, and the block is timed at 0.63 V at the slow corner.
-The supply pins are the block's M7 straps, and nothing of the block lies above
-M7. The static IR drop of 2% per rail is the block's own share, measured from
-its M7 pins. The chip's grid must bring its own drop to those pins within its
-own budget, since the two add.
+The supply pins are the block's M7 straps, 73 of each net, 0.544 um wide and
+5.4 um apart, running north to south from y 2.15 to 90.19 um [L]. Inside, the
+rails run on M1 and M2, straps on M5 and M6, and every macro has M5 straps of
+its own. Nothing of the block lies above M7, so the chip's grid reaches the
+block on M8 and must connect to every M7 strap.
+
+The static IR drop of 2% per rail is the block's own share, measured from its
+M7 pins. It was 1.49% on VDD and 1.45% on VSS in run route_second. That figure
+assumes the macro powers of the statement of work (2 mW for each lane buffer,
+6 mW for each 256x128 and 4 mW for the 256x64), to which the sign-off command
+adds each macro's power from its Liberty view, and the cell activity of the
+workload bench run. The whole block draws about 208 mW there. Both figures
+rest on the macros' typical-only models and are estimates. The chip's grid
+must bring its own drop to the M7 pins within its own budget, since the two
+add.
+
+Macro views
+-----------
+
+The 21 SRAM macros (fakeregfile_64x64, fakeram_256x128 and fakeram_256x64 of
+the kit) have a typical Liberty view only, and the GDS holds them as empty
+cells, since the kit has only their abstracts. Every timing figure on a
+macro path, at SS and FF alike, therefore rests on the typical view with a
+10% derate and is an estimate. The macros' layouts must be merged into the
+GDS at the top, and the block's DRC and LVS do not cover them.
+
+What the timing views leave out
+-------------------------------
+
+- Shift timing. The Liberty views are made in func only. A top that times
+  shift needs the netlist, the SPEF and the shift constraints.
+- The exceptions that end on a pin, which are the bound and the hold cut
+  from each reset port to its first synchronizer stage. The reset arcs are
+  therefore tighter than the constraints ask.
+- Corner parasitics. One SPEF serves every corner, because the kit has one
+  set of extraction rules.
+- The block's own derates are inside its setup, hold and period arcs. A top
+  that derates cells should leave this cell's checks out.
+- The flat constraints name register clock pins of this netlist, so they
+  must be written again with every layout.
+
+Open items
+----------
+
+The design is not signed off. One row stands open in the pending list of the
+sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - figure and cause
+   * - ``utilization_start``
+     - 47.3% at the first floorplan against 62%. The 84 um macro columns set
+       the core height, since the cells take 6,432 um2 where the plan
+       expected 10,400.
+
+Integration should also know that ``TABLES`` stays 2, where the statement of
+work asked for the value nearest 80,000 cells, and that the layout figures
+above will change with the floorplan that follows.
