@@ -6,7 +6,7 @@ them and read each one back. Those marked as committed are also kept in
 ``views/`` and equal the built ones. ``make release_record`` writes this
 file.
 
-:commit: 50e00c3efe9e079fe325c3f1bd49822f81c46dfb
+:commit: 3ab3f978ab35b264b8819d976d6e4ca60c56765d
 :layout: input hash of the final stage 62bd32671aedd0bc402611095798bc769741d829bb1d985f6b28e36589a0e663
 
 .. list-table::
