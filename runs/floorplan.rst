@@ -1,7 +1,104 @@
 Floorplan, pins, power grid, scan and placement
 ===============================================
 
-This record covers the layout stages from the floorplan to a placed and
+The present outline starts at 62% utilization. It replaced a first outline
+at 4.5:1 that started at 47.3%, whose record follows the next section.
+
+Outline at 62% at the start
+---------------------------
+
+The 256x128 macros stand upright as 84 um columns. Each column now stands
+against the core's north and south edges, where it needs no halo, because no
+row lies beyond it and the macro's pins and supply bars are reached from its
+sides and from M5 above. The lowest core of whole row pairs that holds a column
+is 84.24 um high. The width then follows from the synthesized areas at 62%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cell area C and macro area M (synthesis at commit 127aab0)
+     - 6,432.0 um2 and 10,065.4 um2
+   * - core height, 84 um column in whole row pairs of 0.54 um
+     - 84.24 um
+   * - core width, (C + M) / 0.62 / 84.24, down to the site grid
+     - 315.85 um
+   * - utilization at the start
+     - 62.0%
+   * - aspect ratio
+     - 3.75:1 (open, ``signoff/pending`` row aspect_ratio)
+   * - die, W x H, with the 2.16 um margin
+     - 320.17 x 88.56 um, 28,354 um2 (goal at most 28,600 um2)
+
+At 84.24 um a 4.5:1 core would be 379 um wide and start at 51.7%, so the two
+targets cannot both hold while the columns stand upright. We keep 62% and
+list the aspect ratio as open.
+
+The floorplan script stops when a core is lower than a column. With a core
+height of 80 um set for a trial:
+
+.. code-block:: text
+
+   core height 80.00 um given in the settings
+   ERROR FLOORPLAN: core height 80.00 um is below the 84.0 um macro column
+
+The old strip needed about 360 um (two pairs of 57.64 um, the centre of 48.6
+um and 16 lane slots of at least 12.36 um). At 315.85 um the lane buffers
+stand in two tiers. Each of eight slots holds the buffers of two lanes, one
+above the other at the slot's outer end, with their pins toward the centre.
+The slot's south edge carries both lanes' pins in the PHY's order, so the lane
+on the slot's outer half takes the lower buffer and the other lane's data
+climbs 32 um beside it. The band above the upper tier (20 um) and the
+channel beside each pair of buffers (6.7 um) carry the lane words to the
+deskew in the centre. The pairs keep their places at the strip's ends, and the
+reorder buffer stays under the result pins.
+
+Each arrangement was judged on the same netlist (commit 127aab0) by a
+placement and a whole-design trial route (global and detailed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrangement
+     - start utilization
+     - global route overflow
+     - trial route violations
+     - core_clk WNS at placement
+   * - first outline, 4.5:1, one tier of 16 slots (first layout's netlist)
+     - 47.3%
+     - 1,243
+     - 0
+     - +28.4 ps
+   * - A: 62%, two tiers, slots of 19.1 um, centre 48.6 um
+     - 62.0%
+     - 395 (264 on M6)
+     - 0
+     - +42.3 ps
+   * - B: as A with a centre of 64.8 um and slots of 17.1 um
+     - 62.0%
+     - 156
+     - 0
+     - +27.9 ps
+
+In A the overflow lies between x = 120 and 200 um, around the reorder buffer,
+where the lane words converge on the deskew and cross on M2, M4 and M6 (the
+tightest gcells three tracks over). The detailed router cleared it without a
+violation. B's wider centre eased that crossing but lengthened the lane words'
+path to the context pair's readers, and the worst core_clk path, from
+``pass_seq``'s expected-tag table into the FIFO head, lost 14 ps. We took A,
+since overflow of that size routes clean and setup is the scarcer margin.
+
+Taken through the clock trees, routing and fill on the same netlist (run
+route_62a), A met every check of the sign-off command that ran on it
+(structure, placement, macros, grid, routing, slack, electrical, IR drop and
+clocks): setup +31.3 ps at SS, hold +9.7 ps at FF, IR drop 1.47%, core_clk
+insertion 189 ps with 28.6 ps of skew. Hold repair inserted 4,666 buffers.
+
+First outline
+-------------
+
+This part covers the first layout's stages from the floorplan to a placed and
 repaired design, with a trial route. Each stage is a script in ``flow/`` with
 its settings in ``flow/config.tcl``, and ``make place`` runs them in order.
 A stage runs again only when the content of its scripts or of the stage before
@@ -9,8 +106,8 @@ it changes. The figures below come from ``build/synth/oloron_atcam.v``, the
 first synthesis of the integrated RTL at TABLES = 2 (42,522 cells, 12,958 of
 them registers).
 
-Outline
--------
+Outline of the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline follows from the synthesized areas at 62% and 4.5:1, with the
 column condition of the plan on top. The 256x128 macros may not be turned by

@@ -17,3 +17,6 @@ checks_routed,2026-12-22,4f4d6d6,own checks,2,,,,,,,,"scan shift, reset, SLVT 6.
 mutants_2,2026-12-22,0034d7b,mutants,2,,,,,,,,"26 of 30 in all modules (bar met), 17 of 20 in control logic; mutant 23 caught by the lane reset that ends before a marker"
 signoff_pass,2026-12-22,0034d7b,whole sign-off,2,42179,18423.1,21.7,0.0,5.8,0,0,"SIGNOFF PASS: 29 passed, record within 2% of runs/signoff.csv; own utilization check still fails"
 ci_clone_final,2026-12-22,b904c3e,CI,2,,,21.7,0.0,5.8,0,0,".ci/run in a clean clone: 11 passed, 0 failed in 23 min 28 s, mutants check passing"
+place_62a,2026-12-22,3e8f8fc,placement and trial route,2,,,42.3,0.0,,395,0,"62% at the start, two lane tiers, centre 48.6 um; trial route of the whole design clean"
+place_62b,2026-12-22,3e8f8fc,placement and trial route,2,,,27.9,0.0,,156,0,"as place_62a with a centre of 64.8 um; not taken"
+route_62a,2026-12-22,3e8f8fc,routed and filled,2,55661,18566.9,31.3,0.0,9.7,0,0,"sign-off checks structure to clocks pass; IR 1.47%; 4,666 hold buffers; die 28,354 um2"
