@@ -170,7 +170,7 @@
       "+test=backpressure",
       "+test=passes",
       "+test=profile_write",
-      "+test=bad_tag",
+      "+test=far_end_faults",
       "+test=model_cases"
     ]
   },

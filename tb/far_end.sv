@@ -61,6 +61,14 @@ module far_end (
   int  stale_table = 0;
   int  stale_dropped = -1;
 
+  // LOST RESPONSES
+  // The next request of table lose_table is taken as if its valid bit were clear, and the next bucket
+  // of table void_table leaves with the valid bit of its header clear. Each applies once.
+  int  lose_table = -1;
+  int  void_table = -1;
+  int  requests_lost = 0;
+  int  buckets_voided = 0;
+
   // LANE CLOCKS
   bit  lane_silent [16] = '{default: 1'b0};
   int  lane_edges [16] = '{default: 0};
@@ -187,13 +195,19 @@ module far_end (
     end
     slot = bucket_at(request.address);
     slot[63:0] = {1'b1, request.tag, 43'h0};
-    buckets_sent++;
-    sent_log.push_back(slot);
-    departure.tag = request.tag;
-    departure.time_ns = $realtime;
-    departure.group = group_count;
-    departure.slot_b = group_position == 1;
-    departures.push_back(departure);
+    if (int'(request.tag[11:10]) == void_table) begin
+      slot[63] = 1'b0;
+      void_table = -1;
+      buckets_voided++;
+    end else begin
+      buckets_sent++;
+      sent_log.push_back(slot);
+      departure.tag = request.tag;
+      departure.time_ns = $realtime;
+      departure.group = group_count;
+      departure.slot_b = group_position == 1;
+      departures.push_back(departure);
+    end
     if (pending_limit != 0 && queue.size() == 0) begin
       credit_limit = pending_limit;
       pending_limit = 0;
@@ -356,7 +370,12 @@ module far_end (
             request.tag = lane_block[l][62:43];
             request.address = lane_block[l][31:0];
             request.ready_time = $realtime + latency_ns;
-            queue.push_back(request);
+            if (int'(request.tag[11:10]) == lose_table) begin
+              lose_table = -1;
+              requests_lost++;
+            end else begin
+              queue.push_back(request);
+            end
             requests_received++;
             arrival.tag = request.tag;
             arrival.address = request.address;

@@ -10,12 +10,15 @@ module oloron_atcam_tb;
   localparam real TX_PERIOD = 1.2423;
   localparam real FAR_END_LATENCY = 24.0;
   localparam int  MARKER_SPACING = 2050;
+  localparam int  TIMEOUT_RESET = 2048;
+  localparam int  TIMEOUT_MARGIN = 48;
 
   // REGISTERS
   localparam bit [15:0] ID = 16'h0000;
   localparam bit [15:0] CONTROL = 16'h0001;
   localparam bit [15:0] STATUS = 16'h0002;
   localparam bit [15:0] CREDIT = 16'h0003;
+  localparam bit [15:0] RESPONSE_TIMEOUT = 16'h0004;
   localparam bit [15:0] LANE_STATUS = 16'h0010;
   localparam bit [15:0] LINK_DOWNS = 16'h0020;
   localparam bit [15:0] ALIGNS = 16'h0021;
@@ -494,7 +497,7 @@ module oloron_atcam_tb;
         fail($sformatf("ALIGNS stayed at %0d across a disruption", value));
       end
     end
-    expect_register(TAG_ERRORS, '1, (test == "bad_tag" || test == "model_cases") ? 1 : 0, "TAG_ERRORS");
+    expect_register(TAG_ERRORS, '1, (test == "far_end_faults" || test == "model_cases") ? 1 : 0, "TAG_ERRORS");
   endtask
 
   task automatic read_id();
@@ -818,7 +821,8 @@ module oloron_atcam_tb;
     end
   endtask
 
-  task automatic test_bad_tag();
+  // FAR-END FAULTS
+  task automatic bad_tag();
     start_traffic(100);
     #1000;
     u_far_end.corrupt_next = 1'b1;
@@ -827,6 +831,93 @@ module oloron_atcam_tb;
     wait_recovery();
     #600;
     drain_results(4000.0);
+  endtask
+
+  // One single-pass lookup is alone in flight. The far end loses its last request, or sends its last
+  // bucket with the header's valid bit clear, and then only markers, idles and empty slots. The
+  // response time-out restarts at the header of the bucket before, so the lookup must end with
+  // res_error between timeout and timeout + TIMEOUT_MARGIN core cycles after that bucket leaves the
+  // far end. The margin covers the lane skew, the RX path and the result path. The same key is then
+  // looked up again once the link is back.
+  task automatic lost_response(bit bucket, int timeout);
+    string  name;
+    key_t   key;
+    int     link_downs;
+    int     base;
+    int     sent;
+    int     first;
+    int     lost;
+    longint left_cycle;
+    longint cycles;
+    real    limit;
+
+    name = bucket ? "lost bucket" : "lost request";
+    if (tables < 2) begin
+      fail($sformatf("%s: written for TABLES of 2 or more, the design has %0d", name, tables));
+      return;
+    end
+    u_source.offering = 1'b0;
+    drain_results(4000.0);
+    read_register(LINK_DOWNS, link_downs);
+    key = u_source.pool_key(12);
+    base = u_far_end.requests_received;
+    sent = u_far_end.buckets_sent;
+    lost = u_far_end.requests_lost + u_far_end.buckets_voided;
+    if (bucket) begin
+      u_far_end.void_table = tables - 1;
+    end else begin
+      u_far_end.lose_table = tables - 1;
+    end
+    first = u_scoreboard.serial;
+    u_source.queue_lookup(key, 6'd1);
+    wait_requests(base + tables, name);
+    u_scoreboard.disruption_begin(drain_ns);
+
+    limit = $realtime + 2000.0;
+    while (u_far_end.buckets_sent < sent + tables - 1 && $realtime < limit) begin
+      @(posedge core_clk);
+    end
+    left_cycle = core_cycles;
+    while (!u_scoreboard.ended_by_error(first) && !u_scoreboard.returned_result(first) &&
+           core_cycles - left_cycle <= longint'(timeout + TIMEOUT_MARGIN)) begin
+      @(posedge core_clk);
+    end
+    cycles = core_cycles - left_cycle;
+    lost = u_far_end.requests_lost + u_far_end.buckets_voided - lost;
+    if (u_far_end.buckets_sent != sent + tables - 1 || lost != 1) begin
+      fail($sformatf("%s: the far end sent %0d of %0d buckets and lost %0d", name, u_far_end.buckets_sent - sent,
+                     tables, lost));
+    end
+    if (!u_scoreboard.ended_by_error(first)) begin
+      fail($sformatf("%s: the lookup did not end with res_error within %0d core cycles", name,
+                     timeout + TIMEOUT_MARGIN));
+      finish_run();
+      return;
+    end
+    $display("%s: res_error %0d core cycles after the last bucket left the far end, time-out %0d", name, cycles,
+             timeout);
+    if (cycles < timeout) begin
+      fail($sformatf("%s: res_error after %0d core cycles, before the time-out of %0d", name, cycles, timeout));
+    end
+
+    first = u_scoreboard.serial;
+    u_source.queue_lookup(key, 6'd1);
+    wait_recovery();
+    drain_results(2000.0);
+    if (!u_scoreboard.returned_result(first)) begin
+      fail($sformatf("%s: the lookup after recovery did not return its result", name));
+    end
+    expect_register(LINK_DOWNS, '1, link_downs + 1, $sformatf("%s: LINK_DOWNS", name));
+  endtask
+
+  // A wrong tag, then a lost request at the reset value of the time-out, then a lost bucket at a
+  // programmed one.
+  task automatic test_far_end_faults();
+    bad_tag();
+    lost_response(1'b0, TIMEOUT_RESET);
+    config_write(RESPONSE_TIMEOUT, 32'd1000);
+    lost_response(1'b1, 1000);
+    config_write(RESPONSE_TIMEOUT, TIMEOUT_RESET);
     check_counters();
   endtask
 
@@ -1445,7 +1536,7 @@ module oloron_atcam_tb;
     u_far_end.start(ppm, FAR_END_LATENCY, 180.0);
     beat_period = u_far_end.beat_period;
     drain_ns = (MARKER_SPACING + 2 * CREDIT_LIMIT) * beat_period;
-    clean_link = !(test == "reset_rx" || test == "reset_tx" || test == "bad_tag" || test == "model_cases");
+    clean_link = !(test == "reset_rx" || test == "reset_tx" || test == "far_end_faults" || test == "model_cases");
     $display("test %s, far end at %0d ppm, core period %0.4f ns", test, ppm, core_period);
     clocks_running = 1'b1;
 
@@ -1478,18 +1569,18 @@ module oloron_atcam_tb;
     read_baselines();
 
     case (test)
-      "workload":      test_workload();
-      "skew":          test_skew();
-      "reset_core":    test_reset_core();
-      "reset_rx":      test_reset_lane(1'b0);
-      "reset_tx":      test_reset_lane(1'b1);
-      "reset_ring":    test_reset_ring();
-      "backpressure":  test_backpressure();
-      "passes":        test_passes();
-      "profile_write": test_profile_write();
-      "bad_tag":       test_bad_tag();
-      "model_cases":   test_model_cases();
-      default:         fail($sformatf("unknown test %s", test));
+      "workload":       test_workload();
+      "skew":           test_skew();
+      "reset_core":     test_reset_core();
+      "reset_rx":       test_reset_lane(1'b0);
+      "reset_tx":       test_reset_lane(1'b1);
+      "reset_ring":     test_reset_ring();
+      "backpressure":   test_backpressure();
+      "passes":         test_passes();
+      "profile_write":  test_profile_write();
+      "far_end_faults": test_far_end_faults();
+      "model_cases":    test_model_cases();
+      default:          fail($sformatf("unknown test %s", test));
     endcase
     u_scoreboard.final_checks();
     u_ring.check_quiet();
