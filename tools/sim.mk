@@ -18,7 +18,7 @@ BENCH_BUILD_OPTIONS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --times
 
 # RUNS
 BENCH_RUNS := workload skew-plus skew-minus reset-core reset-rx reset-tx reset-ring backpressure passes \
-  profile-write bad-tag model-cases
+  profile-write far-end-faults model-cases
 BENCH_ARGS_workload := +test=workload
 BENCH_ARGS_skew-plus := +test=skew +ppm=200
 BENCH_ARGS_skew-minus := +test=skew +ppm=-200
@@ -29,7 +29,7 @@ BENCH_ARGS_reset-ring := +test=reset_ring
 BENCH_ARGS_backpressure := +test=backpressure
 BENCH_ARGS_passes := +test=passes
 BENCH_ARGS_profile-write := +test=profile_write
-BENCH_ARGS_bad-tag := +test=bad_tag
+BENCH_ARGS_far-end-faults := +test=far_end_faults
 BENCH_ARGS_model-cases := +test=model_cases
 
 .PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
