@@ -78,6 +78,10 @@ Configuration values
   value 64 covers 119 ns, of which the block's own share is about 11 ns plus
   the lane skew.
 - CREDIT_LIMIT must not exceed the depth of the far end's request queue.
+- RESPONSE_TIMEOUT must exceed the longest response of the PHY and the far
+  end. At the reset value of 2,048 core cycles the PHY in both directions and
+  the far end's SRAM may take up to 1.09 us between them, with a full queue
+  and the largest lane skew.
 
 Configuration ring
 ------------------
@@ -112,9 +116,12 @@ guarantee the following.
 - After the block aligns, every bucket still owed for requests sent before a
   link down arrives within the drain interval of 2,050 + 2 x CREDIT_LIMIT
   beats.
+- While requests are outstanding, the next bucket header arrives within the
+  response time-out (RESPONSE_TIMEOUT + 2 core cycles) of the last one, or of
+  the first request sent while none was outstanding.
 
 A break of any of these rules takes the link down, and LINK_ERRORS,
-TAG_ERRORS or LANE_STATUS shows which kind it was.
+TAG_ERRORS, TIMEOUTS or LANE_STATUS shows which kind it was.
 
 Port timing
 -----------

@@ -387,6 +387,24 @@ interval after the link is aligned (see below). The epoch cannot guard the
 merge on its own, because a core reset restarts the epoch and the context
 numbers.
 
+Response time-out
+~~~~~~~~~~~~~~~~~
+
+A lost request or a lost bucket header would leave its tag at the head of the
+FIFO for good, and the lookup would never end. So the block counts core
+cycles while the FIFO holds tags. The count restarts at every bucket header
+and stays at 0 while the FIFO is empty. A header that finds tags expected
+either pops the head or takes the link down, so the count always belongs to
+the tag at the head. When no header has arrived for RESPONSE_TIMEOUT + 2 core
+cycles since the last header, or since the push into an empty FIFO, the link
+goes down and TIMEOUTS counts it.
+
+The reset value of RESPONSE_TIMEOUT is 2,048 cycles (1.39 us). Of that, the
+block, the lane skew of 32 blocks and a full far-end queue of 128 buckets
+take at most 436 cycles, which leaves 1,612 cycles (1.09 us) for the PHY in
+both directions and the far end's SRAM. A far end that needs more must have
+RESPONSE_TIMEOUT raised before lookups start. The plan derives these figures.
+
 Link up, link down and drain
 ----------------------------
 
@@ -401,6 +419,8 @@ then on the 16 buffers are read in lockstep. The link goes down on any of:
   indices or a wrong lane number, a marker that is not 2,050 blocks after the
   previous one);
 - a header that disagrees with the expected tag;
+- no header for RESPONSE_TIMEOUT + 2 cycles while tags are expected (the
+  response time-out above);
 - an escalation that finds the request pipeline stalled by a full TX buffer,
   which the TX lanes' rate rules out unless the TX side has stopped;
 - the end of a core reset, after which the link is hunted and drained as
@@ -537,6 +557,12 @@ are in the core domain and reset by the core reset.
      - 64
      - bits 7 to 0, ``TABLES`` to 128; a write outside that range is
        clamped to it, so that a pass always fits
+   * - 0x0004
+     - RESPONSE_TIMEOUT
+     - RW
+     - 2048
+     - bits 15 to 0, the response time-out in core cycles. A value below the
+       worst response time takes the link down in normal traffic.
    * - 0x0010 + n
      - LANE_STATUS n
      - RW
@@ -583,6 +609,11 @@ are in the core domain and reset by the core reset.
      - RO
      - 0
      - buckets merged
+   * - 0x0028
+     - TIMEOUTS
+     - RO
+     - 0
+     - response time-outs that took the link down
    * - 0x0030 + t
      - TABLE_BASE t
      - RW

@@ -128,7 +128,7 @@ Units and pipeline
    * - ``pass_seq``
      - core
      - context store, pass merge, escalation, expected-tag FIFO, epoch,
-       credits, link-down flush and drain
+       credits, response time-out, link-down flush and drain
    * - ``hash_issue``
      - core
      - key masking and one seeded hash pipeline per table, escalations ahead
@@ -325,6 +325,55 @@ covers its latency.
 The marker hunt before alignment takes up to one marker interval plus the
 skew, 2,082 blocks or 2.59 us, so ``lkp_ready`` rises within about 5.5 us of a
 link down.
+
+Response time-out
+-----------------
+
+A request or a bucket header can be lost on the link with every marker and
+slot still in order. Its tag then stays at the head of the expected-tag FIFO,
+and the lookup would never end. ``pass_seq`` therefore counts the cycles
+since the last bucket header, or since the push into an empty FIFO, and takes
+the link down through the usual flush when the count passes RESPONSE_TIMEOUT.
+Every lookup in flight then ends with ``res_error`` and the link recovers as
+after any other fault. The count is 16 bits wide and its compare is
+registered, so it adds one flop to the OR that forms the link down and
+nothing to the tag check.
+
+The time-out must exceed the longest wait that a correct far end can cause.
+We bound that wait as if the head's request still had a full far-end queue
+ahead of it, so the figure also holds for a far end or PHY that returns its
+queue in bursts.
+
+.. list-table:: Longest wait for the head's bucket, besides the far end's SRAM and the PHY
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - contribution
+     - core cycles
+     - total
+   * - the block's own share of the round trip (see above), about 11 ns
+     - 16
+     - 16
+   * - lane skew, 32 blocks at -200 ppm
+     - 59
+     - 75
+   * - a full far-end queue ahead, 128 buckets at 2.751 cycles
+     - 352
+     - 427
+   * - a marker, the gap before it and a slot B header, 4 beats
+     - 7
+     - 434
+   * - restart and registered compare
+     - 2
+     - 436
+
+The 200 ppm offset changes the total by less than one cycle. At the reset
+value of 2,048 cycles (1.39 us) the PHY in both directions and the far end's
+SRAM may take 1,612 cycles, 1.09 us. A far end that needs more than about
+190 ns already costs throughput at the largest CREDIT_LIMIT, so the reset
+value leaves more than five times that. The largest value, 65,535 cycles,
+covers 44 us. After a loss, ``lkp_ready`` rises within the time-out, the
+hunt and the drain, about 6.8 us at the reset values.
 
 Reissue loop
 ------------

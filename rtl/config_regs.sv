@@ -34,12 +34,14 @@ module config_regs #(
   input  logic                   ev_lookup,
   input  logic                   ev_result,
   input  logic                   ev_bucket,
+  input  logic                   ev_timeout,
   input  logic                   align_event,
   input  logic                   link_error_event,
 
   // CONFIGURATION
   output logic                   cfg_enable,
   output logic [7:0]             cfg_credit_limit,
+  output logic [15:0]            cfg_timeout,
   output logic [191:0]           cfg_profile,
   output logic [TABLES*32-1:0]   cfg_table_base,
   output logic [TABLES*5-1:0]    cfg_table_size,
@@ -57,14 +59,16 @@ module config_regs #(
   localparam int LOOKUPS     = 5;
   localparam int RESULTS     = 6;
   localparam int BUCKETS     = 7;
+  localparam int TIMEOUTS    = 8;
 
   logic        enable_q;
   logic [7:0]  credit_limit_q;
+  logic [15:0] response_timeout_q;
   logic [2:0]  profile_q [64];
   logic [31:0] table_base_q [TABLES];
   logic [4:0]  table_size_q [TABLES];
-  logic [31:0] counter_q [8];
-  logic [7:0]  events;
+  logic [31:0] counter_q [9];
+  logic [8:0]  events;
   logic [15:0] lane_status_clear_q;
   logic        done_q;
   logic [31:0] rdata_q;
@@ -76,8 +80,10 @@ module config_regs #(
   logic       is_control;
   logic       is_status;
   logic       is_credit;
+  logic       is_timeout;
   logic       is_lane;
   logic       is_counter;
+  logic       is_timeouts;
   logic       is_base;
   logic       is_size;
   logic       is_profile;
@@ -90,8 +96,10 @@ module config_regs #(
   assign is_control  = low_page & (reg_addr[6:0] == 7'h01);
   assign is_status   = low_page & (reg_addr[6:0] == 7'h02);
   assign is_credit   = low_page & (reg_addr[6:0] == 7'h03);
+  assign is_timeout  = low_page & (reg_addr[6:0] == 7'h04);
   assign is_lane     = low_page & (reg_addr[6:4] == 3'h1);
   assign is_counter  = low_page & (reg_addr[6:3] == 4'h4);
+  assign is_timeouts = low_page & (reg_addr[6:0] == 7'h28);
   assign is_base     = low_page & (reg_addr[6:2] == 5'h0C) & (32'(table_index) < TABLES);
   assign is_size     = low_page & (reg_addr[6:2] == 5'h0D) & (32'(table_index) < TABLES);
   assign is_profile  = low_page & reg_addr[6];
@@ -101,9 +109,9 @@ module config_regs #(
   logic read_only;
   logic refused;
 
-  assign known     = is_id | is_control | is_status | is_credit | is_lane | is_counter
-                   | is_base | is_size | is_profile;
-  assign read_only = is_id | is_status | is_counter;
+  assign known     = is_id | is_control | is_status | is_credit | is_timeout | is_lane | is_counter
+                   | is_timeouts | is_base | is_size | is_profile;
+  assign read_only = is_id | is_status | is_counter | is_timeouts;
   assign refused   = ~is_desc & (~known | (reg_write & read_only));
   assign desc_req  = reg_req & is_desc;
 
@@ -115,8 +123,10 @@ module config_regs #(
   logic       hit_control_q;
   logic       hit_status_q;
   logic       hit_credit_q;
+  logic       hit_timeout_q;
   logic       hit_lane_q;
   logic       hit_counter_q;
+  logic       hit_timeouts_q;
   logic       hit_base_q;
   logic       hit_size_q;
   logic       hit_profile_q;
@@ -133,15 +143,17 @@ module config_regs #(
 
   always_ff @(posedge clk) begin
     if (reg_req) begin
-      hit_id_q      <= is_id;
-      hit_control_q <= is_control;
-      hit_status_q  <= is_status;
-      hit_credit_q  <= is_credit;
-      hit_lane_q    <= is_lane;
-      hit_counter_q <= is_counter;
-      hit_base_q    <= is_base;
-      hit_size_q    <= is_size;
-      hit_profile_q <= is_profile;
+      hit_id_q       <= is_id;
+      hit_control_q  <= is_control;
+      hit_status_q   <= is_status;
+      hit_credit_q   <= is_credit;
+      hit_timeout_q  <= is_timeout;
+      hit_lane_q     <= is_lane;
+      hit_counter_q  <= is_counter;
+      hit_timeouts_q <= is_timeouts;
+      hit_base_q     <= is_base;
+      hit_size_q     <= is_size;
+      hit_profile_q  <= is_profile;
       refused_q      <= refused;
     end
   end
@@ -174,15 +186,17 @@ module config_regs #(
     end
   end
 
-  assign read_value = ({32{hit_id_q}}      & ID_VALUE)
-                    | ({32{hit_control_q}} & {31'd0, enable_q})
-                    | ({32{hit_status_q}}  & status_value)
-                    | ({32{hit_credit_q}}  & {24'd0, credit_limit_q})
-                    | ({32{hit_lane_q}}    & lane_value)
-                    | ({32{hit_counter_q}} & counter_q[reg_addr[2:0]])
-                    | ({32{hit_base_q}}    & base_value)
-                    | ({32{hit_size_q}}    & size_value)
-                    | ({32{hit_profile_q}} & {29'd0, profile_q[reg_addr[5:0]]});
+  assign read_value = ({32{hit_id_q}}       & ID_VALUE)
+                    | ({32{hit_control_q}}  & {31'd0, enable_q})
+                    | ({32{hit_status_q}}   & status_value)
+                    | ({32{hit_credit_q}}   & {24'd0, credit_limit_q})
+                    | ({32{hit_timeout_q}}  & {16'd0, response_timeout_q})
+                    | ({32{hit_lane_q}}     & lane_value)
+                    | ({32{hit_counter_q}}  & counter_q[reg_addr[2:0]])
+                    | ({32{hit_timeouts_q}} & counter_q[TIMEOUTS])
+                    | ({32{hit_base_q}}     & base_value)
+                    | ({32{hit_size_q}}     & size_value)
+                    | ({32{hit_profile_q}}  & {29'd0, profile_q[reg_addr[5:0]]});
 
   // Words 5 + t of absent tables are stored but read as zero.
   logic [31:0] desc_value;
@@ -232,8 +246,9 @@ module config_regs #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      enable_q       <= 1'b0;
-      credit_limit_q <= 8'd64;
+      enable_q           <= 1'b0;
+      credit_limit_q     <= 8'd64;
+      response_timeout_q <= 16'd2048;
     end
     else begin
       if (write_ok & hit_control_q) begin
@@ -241,6 +256,9 @@ module config_regs #(
       end
       if (write_ok & hit_credit_q) begin
         credit_limit_q <= credit_clamped;
+      end
+      if (write_ok & hit_timeout_q) begin
+        response_timeout_q <= reg_wdata[15:0];
       end
     end
   end
@@ -299,9 +317,10 @@ module config_regs #(
   assign events[LOOKUPS]     = ev_lookup;
   assign events[RESULTS]     = ev_result;
   assign events[BUCKETS]     = ev_bucket;
+  assign events[TIMEOUTS]    = ev_timeout;
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 8; c++) begin
+    for (int c = 0; c < 9; c++) begin
       if (reset | clear_counters) begin
         counter_q[c] <= '0;
       end
@@ -314,6 +333,7 @@ module config_regs #(
   // OUTPUTS
   assign cfg_enable        = enable_q;
   assign cfg_credit_limit  = credit_limit_q;
+  assign cfg_timeout       = response_timeout_q;
   assign lane_status_clear = lane_status_clear_q;
 
   always_comb begin

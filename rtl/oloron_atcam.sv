@@ -58,6 +58,7 @@ module oloron_atcam #(
   logic                   ev_link_down;
   logic                   ev_tag_error;
   logic                   ev_stale_drop;
+  logic                   ev_timeout;
   logic                   ev_lookup;
   logic                   ev_result;
   logic                   ev_bucket;
@@ -198,6 +199,7 @@ module oloron_atcam #(
   logic [31:0]            desc_ring_rdata;
   logic                   cfg_enable;
   logic [7:0]             cfg_credit_limit;
+  logic [15:0]            cfg_timeout;
   logic [191:0]           cfg_profile;
   logic [TABLES*32-1:0]   cfg_table_base;
   logic [TABLES*5-1:0]    cfg_table_size;
@@ -255,10 +257,12 @@ module oloron_atcam #(
     .ev_lookup         (ev_lookup),
     .ev_result         (ev_result),
     .ev_bucket         (ev_bucket),
+    .ev_timeout        (ev_timeout),
     .align_event       (align_event),
     .link_error_event  (link_error_event),
     .cfg_enable        (cfg_enable),
     .cfg_credit_limit  (cfg_credit_limit),
+    .cfg_timeout       (cfg_timeout),
     .cfg_profile       (cfg_profile),
     .cfg_table_base    (cfg_table_base),
     .cfg_table_size    (cfg_table_size),
@@ -414,6 +418,7 @@ module oloron_atcam #(
     .relink                   (relink),
     .tx_fault                 (tx_fault),
     .cfg_credit_limit         (cfg_credit_limit),
+    .cfg_timeout              (cfg_timeout),
     .cfg_profile              (cfg_profile),
     .compare_key              (compare_key),
     .base_hit                 (base_hit),
@@ -462,6 +467,7 @@ module oloron_atcam #(
     .ev_link_down             (ev_link_down),
     .ev_tag_error             (ev_tag_error),
     .ev_stale_drop            (ev_stale_drop),
+    .ev_timeout               (ev_timeout),
     .ev_bucket                (ev_bucket)
   );
 

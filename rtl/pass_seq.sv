@@ -18,6 +18,7 @@ module pass_seq #(
 
   // CONFIGURATION
   input  logic [7:0]    cfg_credit_limit,
+  input  logic [15:0]   cfg_timeout,
   input  logic [191:0]  cfg_profile,
 
   // COMPARE
@@ -78,6 +79,7 @@ module pass_seq #(
   output logic          ev_link_down,
   output logic          ev_tag_error,
   output logic          ev_stale_drop,
+  output logic          ev_timeout,
   output logic          ev_bucket
 );
 
@@ -113,9 +115,11 @@ module pass_seq #(
   logic [1:0]  epoch_q;
   logic [11:0] drain_count;
   logic [11:0] drain_beats;
+  logic        response_late;
 
   assign drain_beats = 12'd2050 + {3'b000, cfg_credit_limit, 1'b0};
-  assign link_down = link_up_q & (link_fault | tx_fault | tag_error_q | issue_overflow | ~link_aligned);
+  assign link_down = link_up_q & (link_fault | tx_fault | tag_error_q | issue_overflow | response_late
+                   | ~link_aligned);
 
   // After a link down the count waits until deskew has dropped the old alignment.
   always_ff @(posedge clk) begin
@@ -260,6 +264,25 @@ module pass_seq #(
 
   assign ev_tag_error = head_mismatch;
   assign ev_stale_drop = head_valid & ~head_merge & ~head_mismatch;
+
+  // RESPONSE TIME-OUT
+  // The wait restarts at every header and is held while the FIFO is empty. A header that finds tags
+  // expected either pops the head or takes the link down, so the count always belongs to the head.
+  // The flag stays up in the cycle after the link down, which is why the event is gated by link up.
+  logic [15:0] response_wait;
+
+  always_ff @(posedge clk) begin
+    if (core_reset || fifo_empty || head_valid) begin
+      response_wait <= '0;
+      response_late <= 1'b0;
+    end
+    else begin
+      response_wait <= response_wait + 16'd1;
+      response_late <= response_wait >= cfg_timeout;
+    end
+  end
+
+  assign ev_timeout = response_late & link_up_q;
 
   // CONTEXT READ AND DESCRIPTOR PREFETCH
   // Both start on the header of a pass's first bucket, before the tag check settles, because

@@ -28,6 +28,7 @@ module oloron_atcam_tb;
   localparam bit [15:0] LOOKUPS = 16'h0025;
   localparam bit [15:0] RESULTS = 16'h0026;
   localparam bit [15:0] BUCKETS = 16'h0027;
+  localparam bit [15:0] TIMEOUTS = 16'h0028;
   localparam bit [15:0] TABLE_BASE = 16'h0030;
   localparam bit [15:0] TABLE_SIZE = 16'h0034;
   localparam bit [15:0] PROFILE = 16'h0040;
@@ -498,6 +499,7 @@ module oloron_atcam_tb;
       end
     end
     expect_register(TAG_ERRORS, '1, (test == "far_end_faults" || test == "model_cases") ? 1 : 0, "TAG_ERRORS");
+    expect_register(TIMEOUTS, '1, (test == "far_end_faults") ? 2 : 0, "TIMEOUTS");
   endtask
 
   task automatic read_id();
@@ -612,6 +614,7 @@ module oloron_atcam_tb;
     // first ring access after the reset, and reset values
     u_ring.read(CREDIT, data);
     if (data != 32'd64) fail($sformatf("CREDIT_LIMIT after core reset reads %0d", data));
+    expect_register(RESPONSE_TIMEOUT, '1, TIMEOUT_RESET, "RESPONSE_TIMEOUT after core reset");
     expect_register(CONTROL, '1, 0, "CONTROL after core reset");
     expect_register(LOOKUPS, '1, 0, "LOOKUPS after core reset");
     expect_register(PROFILE + 16'd4, '1, 0, "PROFILE 4 after core reset");
@@ -843,6 +846,7 @@ module oloron_atcam_tb;
     string  name;
     key_t   key;
     int     link_downs;
+    int     timeouts;
     int     base;
     int     sent;
     int     first;
@@ -859,6 +863,7 @@ module oloron_atcam_tb;
     u_source.offering = 1'b0;
     drain_results(4000.0);
     read_register(LINK_DOWNS, link_downs);
+    read_register(TIMEOUTS, timeouts);
     key = u_source.pool_key(12);
     base = u_far_end.requests_received;
     sent = u_far_end.buckets_sent;
@@ -908,6 +913,7 @@ module oloron_atcam_tb;
       fail($sformatf("%s: the lookup after recovery did not return its result", name));
     end
     expect_register(LINK_DOWNS, '1, link_downs + 1, $sformatf("%s: LINK_DOWNS", name));
+    expect_register(TIMEOUTS, '1, timeouts + 1, $sformatf("%s: TIMEOUTS", name));
   endtask
 
   // A wrong tag, then a lost request at the reset value of the time-out, then a lost bucket at a
@@ -930,6 +936,10 @@ module oloron_atcam_tb;
     descriptor_t kept;
     descriptor_t written;
     start_traffic(60);
+
+    // the time-out field takes bits 15 to 0 of a write
+    config_write(RESPONSE_TIMEOUT, 32'hFFFF9C40);
+    expect_register(RESPONSE_TIMEOUT, '1, 32'h9C40, "RESPONSE_TIMEOUT written with FFFF9C40");
 
     // ring traffic to spare profiles
     for (int f = 40; f < 52; f++) begin
@@ -975,6 +985,7 @@ module oloron_atcam_tb;
     end
     expect_register(CONTROL, '1, 1, "CONTROL after ring reset");
     expect_register(CREDIT, '1, CREDIT_LIMIT, "CREDIT_LIMIT after ring reset");
+    expect_register(RESPONSE_TIMEOUT, '1, 32'h9C40, "RESPONSE_TIMEOUT after ring reset");
     for (int t = 0; t < tables; t++) begin
       expect_register(TABLE_BASE + 16'(t), '1, 32'h10000 * (t + 1), "TABLE_BASE after ring reset");
       expect_register(TABLE_SIZE + 16'(t), '1, 32'(table_size_code(t)), "TABLE_SIZE after ring reset");
@@ -1175,6 +1186,9 @@ module oloron_atcam_tb;
       end
     end
 
+    // The far end holds the old requests for up to a marker interval, longer than the response
+    // time-out at its reset value, so the time-out is set to its largest value until the core reset.
+    config_write(RESPONSE_TIMEOUT, 32'hFFFF);
     u_far_end.hold_until = 1.0e12;
     base = u_far_end.requests_received;
     u_source.queue_lookup(old_key[0], 6'd1);
