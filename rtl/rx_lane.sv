@@ -168,14 +168,16 @@ module rx_lane #(
   // ---------------------------------------------------------------------------------------------
 
   sram_64x64 u_buffer (
-    .write_clk  (rx_clk),
-    .write      (write_block),
-    .write_addr (write_pointer_q[5:0]),
-    .write_data (block_data_q),
-    .read_clk   (core_clk),
-    .read       (read_block),
-    .read_addr  (read_pointer_q[5:0]),
-    .read_data  (buffer_data)
+    .write_clk   (rx_clk),
+    .write_reset (rx_reset),
+    .write       (write_block),
+    .write_addr  (write_pointer_q[5:0]),
+    .write_data  (block_data_q),
+    .read_clk    (core_clk),
+    .read_reset  (core_reset),
+    .read        (read_block),
+    .read_addr   (read_pointer_q[5:0]),
+    .read_data   (buffer_data)
   );
 
   // ---------------------------------------------------------------------------------------------
@@ -389,22 +391,26 @@ module rx_lane #(
 
   // Each pointer moves at most one Gray step a clock, except when the pair is cleared with both
   // sides stopped. The checks start once the binary and Gray copies agree, which a random power-up
-  // state need not satisfy before the first clear.
-  write_gray_step: assert property (@(posedge rx_clk)
+  // state need not satisfy before the first clear. Every check is off while its domain's reset is
+  // unknown or asserted.
+  write_gray_step: assert property (@(posedge rx_clk) disable iff (rx_reset !== 1'b0)
     !$past(clear_request_rx) && $past(write_gray_q == to_gray(write_pointer_q))
     |-> $countones(write_gray_q ^ $past(write_gray_q)) <= 1);
-  read_gray_step: assert property (@(posedge core_clk)
+  read_gray_step: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     !$past(pair_clear) && $past(shown_gray_q == to_gray(read_pointer_q) || rewind)
     |-> $countones(shown_gray_q ^ $past(shown_gray_q)) <= 1);
 
   // Reads only below the synchronized write pointer, writes only below the synchronized read
   // pointer.
-  read_when_available: assert property (@(posedge core_clk) read_block |-> available_q);
+  read_when_available: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    read_block |-> available_q);
   lockstep_read_when_available: assert property (@(posedge core_clk)
     disable iff (core_reset !== 1'b0) (read && !hunt && running) |-> available_q);
-  no_write_when_full: assert property (@(posedge rx_clk) write_block |-> !full);
-  rewind_alone: assert property (@(posedge core_clk) rewind |-> !read_block);
-  occupancy_in_range: assert property (@(posedge core_clk)
+  no_write_when_full: assert property (@(posedge rx_clk) disable iff (rx_reset !== 1'b0)
+    write_block |-> !full);
+  rewind_alone: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    rewind |-> !read_block);
+  occupancy_in_range: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     running && $past(running) |-> occupancy_q <= 7'd64);
 
 endmodule

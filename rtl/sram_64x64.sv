@@ -1,10 +1,12 @@
 // Two-clock 64-word by 64-bit register file for a lane's elastic buffer.
 module sram_64x64 (
   input  logic        write_clk,
+  input  logic        write_reset,    // checks only
   input  logic        write,
   input  logic [5:0]  write_addr,
   input  logic [63:0] write_data,
   input  logic        read_clk,
+  input  logic        read_reset,     // checks only
   input  logic        read,
   input  logic [5:0]  read_addr,
   output logic [63:0] read_data
@@ -23,10 +25,15 @@ module sram_64x64 (
   );
 
   // PORT USE
-  // Enables are unknown only until the reset synchronizers have filled, and never again after.
-  write_known: assert property (@(posedge write_clk) !$isunknown($past(write)) |-> !$isunknown(write));
-  write_addr_known: assert property (@(posedge write_clk) write |-> !$isunknown(write_addr));
-  read_known: assert property (@(posedge read_clk) !$isunknown($past(read)) |-> !$isunknown(read));
-  read_addr_known: assert property (@(posedge read_clk) read |-> !$isunknown(read_addr));
+  // Enables are unknown only until the reset synchronizers have filled, and never again after. The
+  // checks are off while the port's domain reset is unknown or asserted.
+  write_known: assert property (@(posedge write_clk) disable iff (write_reset !== 1'b0)
+    !$isunknown($past(write)) |-> !$isunknown(write));
+  write_addr_known: assert property (@(posedge write_clk) disable iff (write_reset !== 1'b0)
+    write |-> !$isunknown(write_addr));
+  read_known: assert property (@(posedge read_clk) disable iff (read_reset !== 1'b0)
+    !$isunknown($past(read)) |-> !$isunknown(read));
+  read_addr_known: assert property (@(posedge read_clk) disable iff (read_reset !== 1'b0)
+    read |-> !$isunknown(read_addr));
 
 endmodule
