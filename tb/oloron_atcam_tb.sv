@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module oloron_atcam_tb;
+module oloron_atcam_tb #(
+  parameter int TABLES = 2
+);
 
   import atcam_model::*;
 
@@ -70,7 +72,7 @@ module oloron_atcam_tb;
   logic [39:0]   request_tag;
   logic [63:0]   request_address;
 
-  oloron_atcam dut (
+  oloron_atcam #(.TABLES(TABLES)) dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .lkp_valid      (lkp_valid),
@@ -1003,7 +1005,7 @@ module oloron_atcam_tb;
   endtask
 
   // MODEL CASES
-  // Each case replays a counterexample of the protocol models at the ports, at TABLES = 2. Keys come
+  // Each case replays a counterexample of the protocol models at the ports, at any TABLES. Keys come
   // from their own seed, and entries placed for them sit in the buckets their passes read.
   bit [63:0] case_seed = 64'hCA5E0001;
 
@@ -1206,15 +1208,16 @@ module oloron_atcam_tb;
     end
   endtask
 
-  // M2: with CREDIT_LIMIT 3 the second pass waits for a bucket of the first.
+  // M2: with CREDIT_LIMIT one short of two passes (3 at TABLES = 2) the second pass waits for a bucket
+  // of the first.
   task automatic case_credit_three();
     int base;
     int sent;
     int first;
 
-    config_write(CREDIT, 32'd3);
-    expect_register(CREDIT, '1, 3, "M2: CREDIT_LIMIT");
-    u_far_end.set_credit_limit(3);
+    config_write(CREDIT, 2 * tables - 1);
+    expect_register(CREDIT, '1, 2 * tables - 1, "M2: CREDIT_LIMIT");
+    u_far_end.set_credit_limit(2 * tables - 1);
     base = u_far_end.requests_received;
     sent = u_far_end.departures.size();
     first = u_scoreboard.serial;
@@ -1266,7 +1269,7 @@ module oloron_atcam_tb;
   task automatic case_shared_beat();
     key_t      first_key;
     key_t      second_key;
-    bit [31:0] right [2];
+    bit [31:0] right [MAX_TABLES];
     int        context_slot;
     int        base;
     int        sent;
@@ -1277,7 +1280,7 @@ module oloron_atcam_tb;
 
     first_key = first_pass_miss(2);
     second_key = u_source.pool_key(9);
-    for (int t = 0; t < 2; t++) begin
+    for (int t = 0; t < tables; t++) begin
       right[t] = pass_address(first_key, 2, 1, t);
       if (right[t] == pass_address(second_key, 2, 1, t) || right[t] == pass_address(second_key, 4, 1, t) ||
           right[t] == pass_address(first_key, 4, 1, t)) begin
@@ -1292,13 +1295,13 @@ module oloron_atcam_tb;
     first = u_scoreboard.serial;
     u_source.queue_lookup(first_key, 6'd2);
     u_source.queue_lookup(second_key, 6'd4);
-    wait_requests(base + 4, "P1");
+    wait_requests(base + 2 * tables, "P1");
     u_far_end.pad_at = u_far_end.buckets_sent;
-    u_far_end.pad_count = 1;
+    u_far_end.pad_count = (tables - 1) % 2;
     u_far_end.hold_until = 0.0;
     drain_results(2000.0);
 
-    last_bucket = departure_of(sent, context_slot, 1, 0);
+    last_bucket = departure_of(sent, context_slot, tables - 1, 0);
     next_bucket = departure_of(sent, (context_slot + 1) % 256, 0, 0);
     if (last_bucket < 0 || next_bucket < 0 || u_far_end.departures[last_bucket].slot_b ||
         !u_far_end.departures[next_bucket].slot_b ||
@@ -1316,8 +1319,8 @@ module oloron_atcam_tb;
         end
       end
     end
-    if (found != 2) begin
-      fail($sformatf("P1: %0d second-pass requests of lookup 0, expected 2", found));
+    if (found != tables) begin
+      fail($sformatf("P1: %0d second-pass requests of lookup 0, expected %0d", found, tables));
     end
     for (int i = 0; i < 2; i++) begin
       if (!u_scoreboard.returned_result(first + i)) begin
@@ -1339,7 +1342,8 @@ module oloron_atcam_tb;
     int       first;
     int       last_bucket;
     int       next_bucket;
-    int       group_step;
+    int       last_index;
+    int       next_index;
 
     first_key = case_key();
     place_entry(pass_address(first_key, 6, 0, 0), 1, make_entry(first_key, '1, 24'hE20000 + 24'(gap), 16'd9, 1'b1));
@@ -1356,18 +1360,20 @@ module oloron_atcam_tb;
     first = u_scoreboard.serial;
     u_source.queue_lookup(first_key, 6'd6);
     u_source.queue_lookup(u_source.pool_key(17 + gap), 6'd4);
-    wait_requests(base + 4, "P2");
-    u_far_end.pad_at = u_far_end.buckets_sent + 2;
+    wait_requests(base + 2 * tables, "P2");
+    u_far_end.pad_at = u_far_end.buckets_sent + tables;
     u_far_end.pad_count = gap;
     u_far_end.hold_until = 0.0;
     drain_results(2000.0);
 
-    last_bucket = departure_of(sent, context_slot, 1, 0);
+    last_bucket = departure_of(sent, context_slot, tables - 1, 0);
     next_bucket = departure_of(sent, (context_slot + 1) % 256, 0, 0);
-    group_step = (gap == 2) ? 2 : 1;
-    if (last_bucket < 0 || next_bucket < 0 || !u_far_end.departures[last_bucket].slot_b ||
-        u_far_end.departures[next_bucket].slot_b != (gap == 1) ||
-        u_far_end.departures[next_bucket].group - u_far_end.departures[last_bucket].group != group_step) begin
+    last_index = tables - 1;
+    next_index = tables + gap;
+    if (last_bucket < 0 || next_bucket < 0 || u_far_end.departures[last_bucket].slot_b != (last_index % 2 == 1) ||
+        u_far_end.departures[next_bucket].slot_b != (next_index % 2 == 1) ||
+        u_far_end.departures[next_bucket].group - u_far_end.departures[last_bucket].group !=
+          next_index / 2 - last_index / 2) begin
       fail($sformatf("P2: the far end did not place lookup 1's first bucket %0d slots after lookup 0's last", gap));
     end
     for (int i = 0; i < 2; i++) begin
@@ -1379,10 +1385,6 @@ module oloron_atcam_tb;
 
   task automatic test_model_cases();
     int gaps [5] = '{0, 0, 0, 1, 2};
-    if (tables != 2) begin
-      fail($sformatf("the model cases are written for TABLES = 2, the design has %0d", tables));
-      return;
-    end
     case_core_reset_drain();
     read_baselines();
     case_stale_epoch();
@@ -1392,7 +1394,97 @@ module oloron_atcam_tb;
     foreach (gaps[i]) begin
       case_escalation_write(gaps[i]);
     end
+    for (int round = 0; round < 3; round++) begin
+      case_pass_register(round);
+    end
     check_counters();
+  endtask
+
+  // RESULTS AT THE PORTS
+  // Runs that judge a result against a rule of their own take it from here, not from the model.
+  typedef struct {
+    bit [15:0] tag;
+    bit        hit;
+    bit        error;
+    bit [23:0] result;
+    bit [15:0] rank;
+  } port_result_t;
+
+  port_result_t port_results [$];
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && res_valid === 1'b1 && res_ready) begin
+      port_results.push_back('{tag: res_tag, hit: res_hit, error: res_error, result: res_result,
+                               rank: res_priority});
+    end
+  end
+
+  // P3: lookup 0 hits in its first pass and misses in its second. Its last second-pass bucket comes in
+  // slot A and lookup 1's first bucket in slot B of the same group, so lookup 1's header reloads the
+  // pass register one beat before lookup 0's merge. Lookup 0 keeps its first-pass hit only if that
+  // merge took its own running best.
+  task automatic case_pass_register(int round);
+    key_t     first_key;
+    outcome_t right;
+    outcome_t wrong;
+    int       context_slot;
+    int       base;
+    int       sent;
+    int       first;
+    int       last_bucket;
+    int       next_bucket;
+
+    do begin
+      first_key = case_key();
+    end while (pass_address(first_key, 6, 0, 0) == pass_address(first_key, 6, 1, 0));
+    place_entry(pass_address(first_key, 6, 0, 0), 1, make_entry(first_key, '1, 24'hF30000 + 24'(round), 16'd5, 1'b1));
+    right = pass_outcome(first_key, descriptor_now(4 * 6 + 1), pass_outcome(first_key, descriptor_now(4 * 6), '0));
+    wrong = pass_outcome(first_key, descriptor_now(4 * 6 + 1), '0);
+    if (right == wrong || !right.hit) begin
+      fail("P3: lookup 0's second pass alone gives its right result");
+    end
+
+    u_far_end.hold_until = 1.0e12;
+    context_slot = u_scoreboard.accepted % 256;
+    base = u_far_end.requests_received;
+    sent = u_far_end.departures.size();
+    first = u_scoreboard.serial;
+    u_source.queue_lookup(first_key, 6'd6);
+    wait_requests(base + tables, "P3");
+    u_far_end.hold_until = 0.0;
+    while (u_far_end.buckets_sent < sent + tables) begin
+      @(posedge core_clk);
+    end
+    u_far_end.hold_until = 1.0e12;
+    wait_requests(base + 2 * tables, "P3");
+    u_source.queue_lookup(u_source.pool_key(25 + round), 6'd1);
+    wait_requests(base + 3 * tables, "P3");
+    #(FAR_END_LATENCY + 2.0);
+    port_results.delete();
+    u_far_end.pad_at = u_far_end.buckets_sent;
+    u_far_end.pad_count = (tables - 1) % 2;
+    u_far_end.hold_until = 0.0;
+    drain_results(2000.0);
+
+    last_bucket = departure_of(sent, context_slot, tables - 1, 1);
+    next_bucket = departure_of(sent, (context_slot + 1) % 256, 0, 0);
+    if (last_bucket < 0 || next_bucket < 0 || u_far_end.departures[last_bucket].slot_b ||
+        !u_far_end.departures[next_bucket].slot_b ||
+        u_far_end.departures[last_bucket].group != u_far_end.departures[next_bucket].group) begin
+      fail("P3: the far end did not place the two buckets in one group");
+    end
+    if (port_results.size() != 2) begin
+      fail($sformatf("P3: %0d results at the port, expected 2", port_results.size()));
+    end else if (port_results[0].error || port_results[0].hit != right.hit ||
+                 port_results[0].result != right.result || port_results[0].rank != right.rank) begin
+      fail($sformatf("P3: lookup 0 returned hit %0d result %h priority %0d, its first-pass hit is %h priority %0d",
+                     port_results[0].hit, port_results[0].result, port_results[0].rank, right.result, right.rank));
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (!u_scoreboard.returned_result(first + i)) begin
+        fail($sformatf("P3: lookup %0d did not return its result", i));
+      end
+    end
   endtask
 
   // MAIN
