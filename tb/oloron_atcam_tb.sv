@@ -1487,6 +1487,164 @@ module oloron_atcam_tb #(
     end
   endtask
 
+  // RING PARITY
+  // Node accesses answered since power-up, counted at the ring output. A busy refusal never reaches
+  // the core and is left out.
+  int node_answers = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n && ring_out_valid === 1'b1 && ring_out_frame[51:48] == 4'd0 &&
+        (ring_out_frame[53:52] == 2'd2 || (ring_out_frame[53:52] == 2'd3 && ring_out_frame[31:0] == 32'd2))) begin
+      node_answers++;
+    end
+  end
+
+  // One read of ID is added where needed, so that the write that follows leaves the count odd or even.
+  function automatic string parity_name(bit odd);
+    if (odd) begin
+      return "odd";
+    end
+    return "even";
+  endfunction
+
+  task automatic last_write_at_parity(bit odd, bit [15:0] address, bit [31:0] data);
+    bit [31:0] id;
+    if (((node_answers + 1) % 2 == 1) != odd) begin
+      u_ring.read(ID, id);
+    end
+    config_write(address, data);
+    @(posedge ring_clk);
+    if ((node_answers % 2 == 1) != odd) begin
+      fail($sformatf("ring parity: %0d accesses answered, wanted an %s count", node_answers, parity_name(odd)));
+    end
+    $display("ring parity: reset after %0d node accesses", node_answers);
+  endtask
+
+  // A ring reset alone with the ring idle. The last access before it is a CLEAR, which a repeated or
+  // phantom write would show as counters back at 0. The first frame after the reset reads LOOKUPS.
+  task automatic ring_parity_ring(bit odd);
+    bit [31:0] data;
+    last_write_at_parity(odd, CONTROL, 32'h3);
+    u_scoreboard.counters_cleared();
+    for (int i = 0; i < 3 + odd; i++) begin
+      u_source.queue_lookup(u_source.pool_key(i * 7 + odd), 6'(u_source.profiles[i % 3]));
+    end
+    drain_results(2000.0);
+
+    @(posedge ring_clk);
+    #(RING_PERIOD * 0.3);
+    ring_rst_n = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    #(RING_PERIOD * 0.4);
+    ring_rst_n = 1'b1;
+    u_ring.read_first_after_reset(LOOKUPS, data);
+    if (data != 32'(u_scoreboard.accepted_since_clear)) begin
+      fail($sformatf("ring reset after an %s count: LOOKUPS reads %0d, %0d accepted since the CLEAR",
+                     parity_name(odd), data, u_scoreboard.accepted_since_clear));
+    end
+    expect_register(RESULTS, '1, u_scoreboard.results_since_clear, "RESULTS after ring reset");
+    expect_register(CONTROL, '1, 1, "CONTROL after ring reset");
+    check_kept_registers("ring reset");
+    u_ring.check_quiet();
+  endtask
+
+  // A core reset alone with the ring idle. The last access before it is a write that the reset
+  // undoes, so a repeated write would show. The first frame after the reset is offered so that the
+  // node samples it at the first ring edge after core_rst_n rises, lead ns after the release.
+  task automatic ring_parity_core(bit odd, real lead);
+    bit [1:0]  kind;
+    bit [31:0] data;
+    bit        ok;
+    if (odd) begin
+      last_write_at_parity(odd, PROFILE + 16'd50, 32'h5);
+    end else begin
+      last_write_at_parity(odd, CREDIT, 32'd100);
+    end
+    u_far_end.set_credit_limit(odd ? 64 : 100);
+
+    @(posedge core_clk);
+    #(core_period * 0.37);
+    core_rst_n = 1'b0;
+    repeat (40) @(posedge core_clk);
+    @(posedge ring_clk);
+    #(u_ring.DRIVE_DELAY);
+    fork
+      begin
+        if (odd) begin
+          u_ring.transact_now(2'd0, PROFILE + 16'd50, 32'h0, kind, data, ok);
+        end else begin
+          note_write(PROFILE + 16'd51, 32'h6);
+          u_ring.transact_now(2'd1, PROFILE + 16'd51, 32'h6, kind, data, ok);
+          u_scoreboard.event_done();
+        end
+      end
+      begin
+        #(RING_PERIOD - u_ring.DRIVE_DELAY - lead);
+        core_rst_n = 1'b1;
+      end
+    join
+    u_far_end.set_credit_limit(64);
+    if (!ok || kind != 2'd2 || data != (odd ? 32'h0 : 32'h6)) begin
+      fail($sformatf("first ring access after a core reset (%s count): ok %0d kind %0d data %h", parity_name(odd),
+                     ok, kind, data));
+    end
+
+    expect_register(PROFILE + 16'd50, '1, 0, "PROFILE 50 after core reset");
+    expect_register(PROFILE + 16'd51, '1, odd ? 0 : 6, "PROFILE 51 after core reset");
+    expect_register(CREDIT, '1, 64, "CREDIT_LIMIT after core reset");
+    expect_register(CONTROL, '1, 0, "CONTROL after core reset");
+    for (int t = 0; t < tables; t++) begin
+      expect_register(TABLE_BASE + 16'(t), '1, 0, "TABLE_BASE after core reset");
+      expect_register(TABLE_SIZE + 16'(t), '1, 0, "TABLE_SIZE after core reset");
+    end
+    for (int f = 1; f < 5; f++) begin
+      expect_register(PROFILE + 16'(f), '1, 0, "PROFILE after core reset");
+    end
+    check_descriptors("core reset");
+    u_ring.check_quiet();
+  endtask
+
+  task automatic check_kept_registers(string after);
+    expect_register(CREDIT, '1, CREDIT_LIMIT, {"CREDIT_LIMIT after ", after});
+    for (int t = 0; t < tables; t++) begin
+      expect_register(TABLE_BASE + 16'(t), '1, 32'h10000 * (t + 1), {"TABLE_BASE after ", after});
+      expect_register(TABLE_SIZE + 16'(t), '1, 32'(table_size_code(t)), {"TABLE_SIZE after ", after});
+    end
+    for (int f = 1; f < 5; f++) begin
+      expect_register(PROFILE + 16'(f), '1, 32'(profile_code[f]), {"PROFILE after ", after});
+    end
+    check_descriptors(after);
+  endtask
+
+  task automatic check_descriptors(string after);
+    descriptor_t kept;
+    for (int a = 4; a < 6; a++) begin
+      kept = descriptor_now(a);
+      for (int w = 0; w < 8; w++) begin
+        expect_register(DESCRIPTOR + 16'(8 * a + w), '1, (w < 5 + tables) ? kept[32*w +: 32] : 32'h0,
+                        {"descriptor after ", after});
+      end
+    end
+  endtask
+
+  // Ring reset and core reset, each after an odd and an even number of node accesses, then
+  // lookups again.
+  task automatic test_ring_parity();
+    ring_parity_ring(1'b1);
+    ring_parity_ring(1'b0);
+    ring_parity_core(1'b1, 0.5);
+    ring_parity_core(1'b0, 6.0);
+
+    configure_registers();
+    enable();
+    wait_link_up(12000.0);
+    read_baselines();
+    start_traffic(100);
+    #600;
+    drain_results(4000.0);
+    check_counters();
+  endtask
+
   // MAIN
   initial begin : main
     bit [1:0]  reply_kind;
@@ -1581,6 +1739,7 @@ module oloron_atcam_tb #(
       "profile_write": test_profile_write();
       "bad_tag":       test_bad_tag();
       "model_cases":   test_model_cases();
+      "ring_parity":   test_ring_parity();
       default:         fail($sformatf("unknown test %s", test));
     endcase
     u_scoreboard.final_checks();

@@ -176,6 +176,25 @@ module ring_master (
     end
   endtask
 
+  // The frame is driven at once and sampled at the next ring edge, so that an access can be placed
+  // against the release of another domain's reset.
+  task automatic transact_now(bit [1:0] kind, bit [15:0] address, bit [31:0] data, output bit [1:0] reply_kind,
+                              output bit [31:0] reply_data, output bit ok);
+    bit [53:0] found;
+    check_quiet();
+    transactions++;
+    ring_in_valid = 1'b1;
+    ring_in_frame = frame(kind, 4'd0, address, data);
+    @(posedge ring_clk);
+    #(DRIVE_DELAY);
+    ring_in_valid = 1'b0;
+    ring_in_frame = '0;
+    expect_frame({2'b10, 4'hF, 16'hFFFF, 32'h0}, frame(RESPONSE, 4'd0, address, 32'h0), TIMEOUT_CYCLES,
+                 found, ok);
+    reply_kind = found[53:52];
+    reply_data = found[31:0];
+  endtask
+
   // PROTOCOL CASES
   // A request for a node further on passes with its hop count decremented, a response passes
   // unchanged, a second request while one is in progress is refused as busy, and unknown addresses
