@@ -1645,6 +1645,142 @@ module oloron_atcam_tb #(
     check_counters();
   endtask
 
+  // PRIORITY TIES
+  // Each case places its entries in the buckets that one lookup reads, after clearing every entry
+  // of those buckets, and names the entry that the tie rule makes the result: the highest priority,
+  // and among equals the earliest pass, then table, then entry.
+  typedef struct {
+    int        pass;
+    int        table_index;
+    int        entry;
+    bit [15:0] rank;
+    bit        valid;
+    bit        matching;
+  } placement_t;
+
+  bit [63:0] tie_seed = 64'h71E50001;
+
+  task automatic tie_case(string name, int f, int passes, placement_t placements [$], int winner);
+    key_t       key;
+    key_t       value;
+    key_t       care;
+    bit         distinct;
+    bit [23:0]  result;
+    bit [23:0]  wanted;
+    verdict_t   verdict;
+    int         first;
+
+    do begin
+      tie_seed = step(tie_seed);
+      key = key_from(mix64(tie_seed));
+      distinct = 1'b1;
+      for (int p = 1; p < passes; p++) begin
+        for (int q = 0; q < p; q++) begin
+          for (int t = 0; t < tables; t++) begin
+            if (pass_address(key, f, p, t) == pass_address(key, f, q, t)) begin
+              distinct = 1'b0;
+            end
+          end
+        end
+      end
+    end while (!distinct);
+
+    for (int p = 0; p < passes; p++) begin
+      for (int t = 0; t < tables; t++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          place_entry(pass_address(key, f, p, t), e, '0);
+        end
+      end
+    end
+
+    // matching entries differ from the key in bits the mask leaves out, the others in a compared bit
+    care = ~key_t'(16'hF000);
+    foreach (placements[i]) begin
+      result = 24'hC00000 + 24'(tie_seed[7:0]) * 24'h100 + 24'(i);
+      value = placements[i].matching ? key ^ key_t'((i + 1) << 12) : key ^ key_t'(1 << (20 + i));
+      place_entry(pass_address(key, f, placements[i].pass, placements[i].table_index), placements[i].entry,
+                  make_entry(value, care, result, placements[i].rank, placements[i].valid));
+      if (i == winner) begin
+        wanted = result;
+      end
+    end
+
+    verdict = lookup_now(key, 6'(f));
+    if (verdict.outcome != outcome_t'{hit: 1'b1, result: wanted, rank: placements[winner].rank}) begin
+      fail($sformatf("%s: the reference model gives result %h priority %0d, the rule %h priority %0d", name,
+                     verdict.outcome.result, verdict.outcome.rank, wanted, placements[winner].rank));
+    end
+
+    port_results.delete();
+    first = u_scoreboard.serial;
+    u_source.queue_lookup(key, 6'(f));
+    drain_results(2000.0);
+    if (port_results.size() != 1) begin
+      fail($sformatf("%s: %0d results at the port, expected 1", name, port_results.size()));
+    end else if (port_results[0].error || !port_results[0].hit || port_results[0].result != wanted ||
+                 port_results[0].rank != placements[winner].rank) begin
+      fail($sformatf("%s: res_hit %0d res_error %0d res_result %h res_priority %0d, the rule gives %h priority %0d",
+                     name, port_results[0].hit, port_results[0].error, port_results[0].result,
+                     port_results[0].rank, wanted, placements[winner].rank));
+    end else begin
+      $display("%s: result %h priority %0d as the rule gives", name, port_results[0].result, port_results[0].rank);
+    end
+    if (!u_scoreboard.returned_result(first)) begin
+      fail($sformatf("%s: no result", name));
+    end
+  endtask
+
+  task automatic test_priority_ties();
+    placement_t list [$];
+    int         last;
+    last = tables - 1;
+
+    // two passes and four passes, no stop-on-hit
+    config_write(PROFILE + 16'd6, 32'h1);
+    config_write(PROFILE + 16'd7, 32'h3);
+    for (int p = 0; p < 4; p++) begin
+      write_descriptor(6, p, make_descriptor(6, p, 0));
+      write_descriptor(7, p, make_descriptor(7, p, 0));
+    end
+    #100;
+
+    // (a) two entries of one bucket: entry 0 is invalid and entry 2 does not match, both higher
+    list = '{'{0, 0, 0, 16'd9, 1'b0, 1'b1}, '{0, 0, 1, 16'd7, 1'b1, 1'b1}, '{0, 0, 2, 16'd8, 1'b1, 1'b0},
+             '{0, 0, 3, 16'd7, 1'b1, 1'b1}};
+    tie_case("tie of entries 1 and 3", 1, 1, list, 1);
+    list = '{'{0, last, 3, 16'd0, 1'b1, 1'b1}, '{0, last, 2, 16'd0, 1'b1, 1'b1}};
+    tie_case("tie of entries 2 and 3 at priority 0", 1, 1, list, 1);
+    list = '{'{0, 0, 3, 16'hFFFF, 1'b1, 1'b1}, '{0, 0, 1, 16'hFFFF, 1'b1, 1'b1}, '{0, 0, 2, 16'hFFFF, 1'b1, 1'b1},
+             '{0, 0, 0, 16'hFFFF, 1'b1, 1'b1}};
+    tie_case("tie of four entries at priority 0xFFFF", 1, 1, list, 3);
+
+    // (b) two tables of one pass: the earlier table wins with the higher entry number
+    if (tables > 1) begin
+      list = '{'{0, 0, 3, 16'd300, 1'b1, 1'b1}, '{0, last, 0, 16'd300, 1'b1, 1'b1}};
+      tie_case("tie of tables 0 and last", 1, 1, list, 0);
+      list = '{'{0, 0, 1, 16'd0, 1'b1, 1'b1}, '{0, last, 0, 16'd0, 1'b1, 1'b1}};
+      tie_case("tie of tables 0 and last at priority 0", 1, 1, list, 0);
+      list = '{'{0, 0, 0, 16'd299, 1'b1, 1'b1}};
+      for (int t = 1; t < tables; t++) begin
+        list.push_back('{0, t, 3 - t, 16'd300, 1'b1, 1'b1});
+      end
+      tie_case("table 0 lower, later tables tied", 1, 1, list, 1);
+    end
+
+    // (c) two passes: the earlier pass wins, and a strictly higher later pass replaces
+    list = '{'{0, last, 3, 16'd40, 1'b1, 1'b1}, '{1, 0, 0, 16'd40, 1'b1, 1'b1}};
+    tie_case("tie of passes 0 and 1", 6, 2, list, 0);
+    list = '{'{0, 0, 2, 16'd0, 1'b1, 1'b1}, '{1, 0, 0, 16'd0, 1'b1, 1'b1}};
+    tie_case("tie of passes 0 and 1 at priority 0", 6, 2, list, 0);
+    list = '{'{0, 0, 0, 16'd40, 1'b1, 1'b1}, '{1, last, 3, 16'd41, 1'b1, 1'b1}};
+    tie_case("pass 1 one higher than pass 0", 6, 2, list, 1);
+    list = '{'{1, last, 3, 16'd12, 1'b1, 1'b1}, '{2, 0, 0, 16'd11, 1'b1, 1'b1}, '{3, 0, 0, 16'd12, 1'b1, 1'b1},
+             '{2, last, 1, 16'd12, 1'b0, 1'b1}};
+    tie_case("tie of passes 1 and 3 over a lower pass 2", 7, 4, list, 0);
+
+    check_counters();
+  endtask
+
   // MAIN
   initial begin : main
     bit [1:0]  reply_kind;
@@ -1740,6 +1876,7 @@ module oloron_atcam_tb #(
       "bad_tag":       test_bad_tag();
       "model_cases":   test_model_cases();
       "ring_parity":   test_ring_parity();
+      "priority_ties": test_priority_ties();
       default:         fail($sformatf("unknown test %s", test));
     endcase
     u_scoreboard.final_checks();
