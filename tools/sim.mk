@@ -18,7 +18,7 @@ BENCH_BUILD_OPTIONS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --times
 
 # RUNS
 BENCH_RUNS := workload skew-plus skew-minus reset-core reset-rx reset-tx reset-ring backpressure passes \
-  profile-write bad-tag model-cases
+  profile-write bad-tag model-cases ring-parity priority-ties
 BENCH_ARGS_workload := +test=workload
 BENCH_ARGS_skew-plus := +test=skew +ppm=200
 BENCH_ARGS_skew-minus := +test=skew +ppm=-200
@@ -31,6 +31,8 @@ BENCH_ARGS_passes := +test=passes
 BENCH_ARGS_profile-write := +test=profile_write
 BENCH_ARGS_bad-tag := +test=bad_tag
 BENCH_ARGS_model-cases := +test=model_cases
+BENCH_ARGS_ring-parity := +test=ring_parity
+BENCH_ARGS_priority-ties := +test=priority_ties
 
 .PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
 
@@ -38,7 +40,7 @@ bench-build: $(BENCH_DIR)/V$(BENCH_TOP)
 
 $(BENCH_DIR)/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MACROS) design.json
 	@mkdir -p $(BENCH_DIR)
-	$(SIM) verilate $(BENCH_BUILD_OPTIONS) -Mdir $(BENCH_DIR) $(addprefix -v ,$(BENCH_KIT_CELLS)) $(BENCH_MACROS) $(BENCH_RTL) \
+	$(SIM) verilate $(BENCH_BUILD_OPTIONS) $(BENCH_PARAMETERS) -Mdir $(BENCH_DIR) $(addprefix -v ,$(BENCH_KIT_CELLS)) $(BENCH_MACROS) $(BENCH_RTL) \
 	  $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
 # A run passes only when it exits cleanly, reports no error, and its last line is BENCH PASS. The
@@ -57,3 +59,24 @@ bench: $(BENCH_DIR)/V$(BENCH_TOP)
 	for run in $(BENCH_RUNS); do $(MAKE) --no-print-directory bench-$$run || failed="$$failed $$run"; done; \
 	echo "bench wall time $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
 	if [ -n "$$failed" ]; then echo "bench failed:$$failed"; exit 1; fi
+
+# OTHER TABLES VALUES
+# The design is built once more at TABLES 1 and 3, each into its own folder, and the runs whose traffic
+# or placement depends on the number of tables are repeated there.
+BENCH_TABLES := 1 3
+BENCH_TABLES_RUNS := workload passes model-cases priority-ties
+
+.PHONY: bench-tables
+
+bench-tables:
+	@failed=""; \
+	for tables in $(BENCH_TABLES); do \
+	  echo "TABLES = $$tables"; \
+	  $(MAKE) --no-print-directory bench-build BENCH_DIR=build/bench_t$$tables BENCH_PARAMETERS=-GTABLES=$$tables || \
+	    { failed="$$failed t$$tables:build"; continue; }; \
+	  for run in $(BENCH_TABLES_RUNS); do \
+	    $(MAKE) --no-print-directory bench-$$run BENCH_DIR=build/bench_t$$tables BENCH_PARAMETERS=-GTABLES=$$tables || \
+	      failed="$$failed t$$tables:$$run"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-tables failed:$$failed"; exit 1; fi
