@@ -171,7 +171,9 @@
       "+test=passes",
       "+test=profile_write",
       "+test=bad_tag",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=ring_parity",
+      "+test=priority_ties"
     ]
   },
   "spec": "doc/interface.rst",
