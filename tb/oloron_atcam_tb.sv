@@ -1,8 +1,6 @@
 `timescale 1ns/1ps
 
-module oloron_atcam_tb #(
-  parameter int TABLES = 2
-);
+module oloron_atcam_tb;
 
   import atcam_model::*;
 
@@ -72,7 +70,12 @@ module oloron_atcam_tb #(
   logic [39:0]   request_tag;
   logic [63:0]   request_address;
 
-  oloron_atcam #(.TABLES(TABLES)) dut (
+  // A netlist has no parameter, so the table count is set only where a build asks for another one.
+`ifdef BENCH_TABLES
+  oloron_atcam #(.TABLES(`BENCH_TABLES)) dut (
+`else
+  oloron_atcam dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .lkp_valid      (lkp_valid),
