@@ -72,10 +72,10 @@ bench-tables:
 	@failed=""; \
 	for tables in $(BENCH_TABLES); do \
 	  echo "TABLES = $$tables"; \
-	  $(MAKE) --no-print-directory bench-build BENCH_DIR=build/bench_t$$tables BENCH_PARAMETERS=-GTABLES=$$tables || \
+	  $(MAKE) --no-print-directory bench-build BENCH_DIR=build/bench_t$$tables BENCH_PARAMETERS=+define+BENCH_TABLES=$$tables || \
 	    { failed="$$failed t$$tables:build"; continue; }; \
 	  for run in $(BENCH_TABLES_RUNS); do \
-	    $(MAKE) --no-print-directory bench-$$run BENCH_DIR=build/bench_t$$tables BENCH_PARAMETERS=-GTABLES=$$tables || \
+	    $(MAKE) --no-print-directory bench-$$run BENCH_DIR=build/bench_t$$tables BENCH_PARAMETERS=+define+BENCH_TABLES=$$tables || \
 	      failed="$$failed t$$tables:$$run"; \
 	  done; \
 	done; \
