@@ -80,3 +80,7 @@ bench-tables:
 	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench-tables failed:$$failed"; exit 1; fi
+
+# HASH SPREAD
+# The reference model's bucket address for each query of the hash spread script.
+HASH_SIM = $(SIM) sim --threads 1 --build-threads 2 --top hash_spread_tb
