@@ -106,3 +106,10 @@ ci:
 .PHONY: readme_picture
 readme_picture: build/final/layout.png
 	convert build/final/layout.png -resize 1000x -colors 64 doc/layout.png
+
+# HASH SPREAD
+# Bucket loads and shared buckets across tables for the 5-tuple keys of tests/cases, with every
+# address of the script checked against the reference model first.
+.PHONY: hash_spread
+hash_spread:
+	@SIMULATE="$(HASH_SIM)" python3 scripts/hash_spread.py tests/cases/hash_keys.txt build/hash
