@@ -96,9 +96,15 @@ safe.
   memory.
 
 The ring crosses into the core by a four-phase request and acknowledge
-handshake that is idle while the request is low. Each side's reset is
-synchronized into the other side's half, so a reset of either side loses at
-most the transaction in progress and never starts one.
+handshake that is idle while the request is low. A reset reaches the other
+side only through these two lines, each behind its two-flop synchronizer. A
+ring reset drops the request, and a transaction that the core has already
+taken completes there with its response lost. A core reset raises the
+acknowledge with an abort flag unless a response is already waiting, and the
+ring side then raises its request again once the core is idle, so the
+transaction is performed after the reset. Neither reset starts a transaction,
+and since both lines are low between transactions, the number of transactions
+before a reset does not matter.
 
 Units and pipeline
 ------------------
