@@ -5,8 +5,8 @@ Before design work, the plan was read against the statement of work by
 engineers who had no part in it. They worked concrete cases through it and
 recomputed its budgets, and each fault below is shown by its failing case.
 The plan was changed for every row. Rows R1 to R12 come from the first review.
-Rows S1 to S3 come from a second review after the plan changed, and rows F1
-to F5 from our own models, runs and checks. S3 replaces
+Rows S1 to S6 come from a second review after the plan changed, and rows F1
+to F7 from our own models, runs and checks. S3 replaces
 the plan's asynchronous reset assertion and with it the first fix of R5, and
 S1 replaces the fix of R10.
 
@@ -64,11 +64,12 @@ S1 replaces the fix of R10.
        and the core runs a phantom write of 0 to register 0. A core reset
        clears ack, and the last write is repeated.
      - high
-     - A four-phase handshake, idle while the request is low, with each
-       side's reset synchronized into the other side's half.
+     - A four-phase handshake, idle while the request is low. A ring reset
+       drops the request, and a core reset raises the acknowledge with an
+       abort, each seen by the other side through its synchronizer (S5).
      - Bench runs reset_ring and reset_core during ring traffic, each with a
        ring access in the first cycle after the reset and the registers read
-       back.
+       back. Bench run ring_parity.
    * - R5
      - ``core_rst_n`` falls 300 ps after an edge. ``lkp_ready`` stays high to
        the next edge, and a lookup is accepted while ``admit`` is in reset. A
@@ -92,8 +93,9 @@ S1 replaces the fix of R10.
      - The tag lives in the context. The reorder buffer is written once at
        completion and read once at retirement, 73% at TABLES = 1. Every macro
        port has a budget in the plan at TABLES 1, 2 and 3.
-     - Bench run workload (at TABLES = 2). Assertion on macro port conflicts.
-       TABLES 1 and 3 rest on the plan's budget.
+     - Bench run workload at TABLES = 2, and at TABLES = 1 in
+       ``make bench-tables``. Assertion on macro port conflicts. TABLES = 3
+       fails for another reason (F6).
    * - R7
      - Both requests of a TABLES = 2 pass are written in one cycle, and the TX
        write pointer goes from 2 to 4 (Gray 011 to 110, two bits). A tx_clk
@@ -192,6 +194,36 @@ S1 replaces the fix of R10.
        reset paths, with a maximum delay on each reset input. The sign-off
        crossing check's reset entry, which fails if a raw reset reaches
        anything but a synchronizer (row F4).
+   * - S5
+     - R4 worked against the RTL. A design in which a core reset makes the
+       core perform its last captured access once more, as a toggle
+       handshake does after an odd count, passed every other bench run (with
+       the node's own assertions taken out), because no run
+       chose the count of ring transactions before a reset or made its last
+       write one that the reset undoes. The plan also said that each side's
+       reset is synchronized into the other side's half, which the RTL does
+       not do.
+     - medium
+     - None in the RTL, which uses the four-phase handshake only. The plan
+       now says how a reset reaches the other side, through the request or
+       the acknowledge. A run resets each side alone after an odd and an
+       even count, with a last write that a repeat would show.
+     - Bench run ring_parity, seen to fail on that design (PROFILE 50 reads
+       5 after the core reset, CREDIT_LIMIT 100) and on one whose ring reset
+       raises the request (LOOKUPS reads 0 after a repeated CLEAR).
+   * - S6
+     - Equal-priority hits at the ports. Ties were judged only against the
+       reference model, which shares the bench's reading of the rule, and
+       its own compare check. No run placed a tie in one bucket, across
+       tables or across passes, at priority 0 or 0xFFFF, and checked the
+       port against the rule of the interface specification.
+     - medium
+     - None in the RTL, which follows the rule: the lower entry, then the
+       earlier table, then the earlier pass wins a tie, and only a strictly
+       higher priority replaces the best.
+     - Bench run priority_ties, at TABLES 1, 2 and 3. Seen to fail with the
+       compare's tie order reversed and with the merge replacing on equal
+       priority.
    * - F1
      - The protocol model: the far end returns a bucket of the last lookup in
        a burst with its epoch bits changed. Under the plan's rule the bucket
@@ -242,6 +274,30 @@ S1 replaces the fix of R10.
        PHY and the ingress pipeline and is kept. The utilization target stays
        open, and the plan records the measured size.
      - The floorplan check script, which prints the start utilization.
+
+   * - F6
+     - TABLES = 3, sustained lookups with CREDIT_LIMIT 128. A pass of three
+       requests takes two TX beats, 3.7 core cycles, while a lookup can be
+       admitted every 2 cycles, and the credits allow 42 passes against 8 TX
+       buffer entries and 3 hash stages. The buffer fills, the next
+       escalation finds the request pipeline stalled, and the link goes down
+       within 250 ns of traffic, ending every lookup in flight with
+       ``res_error``.
+     - high at TABLES = 3
+     - Open. The design is built at TABLES = 2, where a pass takes one TX
+       beat. The runs pass at TABLES = 3 with CREDIT_LIMIT 33, 36 or 45.
+     - Bench runs workload and passes of ``make bench-tables``, which fail
+       at TABLES = 3.
+   * - F7
+     - The hash with prefix masks. Every table hashes the same linear fold
+       and adds its seed after it, so a pair of keys that shares a bucket in
+       one table shares it in the next about four times as often as
+       independent hashes would, and in all three tables 3 to 160 times as
+       often. Keys with equal folds share a bucket in every table.
+     - low
+     - None. Each table alone spreads keys as a random hash does. A fold of
+       each table's own would change the RTL and the specification.
+     - The hash spread record, ``make hash_spread``.
 
 The review also listed figures that the plan had left open (the bucket field
 layout, the hash, the ring frame format and the far-end latency). All but the
