@@ -261,9 +261,10 @@ above, and each is replayed at the ports by the top-level testbench.
    * - M2
      - CREDIT_LIMIT 3, TABLES 2, credit checked per request. Two lookups
        issued a pass each, and the far end held 4 requests.
-     - Run model_cases: CREDIT_LIMIT 3 and two lookups offered back to back. The far-end model
-       checks that it never holds more than 3 requests, and the second pass
-       waits for the first pass's buckets.
+     - Run model_cases: CREDIT_LIMIT one short of two passes (3 at TABLES 2)
+       and two lookups offered back to back. The far-end model checks that it
+       never holds more than the limit, and the second pass waits for the
+       first pass's buckets.
    * - M3
      - CREDIT_LIMIT 1, TABLES 2. No pass could be issued and the first lookup
        stayed in flight.
@@ -303,7 +304,9 @@ above, and each is replayed at the ports by the top-level testbench.
        in slot B, in consecutive cycles. The pass register was reloaded with
        lookup 2's context before lookup 1's merge, and lookup 1 completed
        without its pass 0 hit.
-     - Not run: it needs a TABLES 1 build, and the bench runs at TABLES 2. Lookup 1 hits in pass 0 and misses in pass 1, with
-       lookup 2's first slot in the same group right behind lookup 1's pass 1
-       slot and beats in consecutive cycles. Expect lookup 1's result to be
-       its pass 0 hit.
+     - Run model_cases, at TABLES 1 in ``make bench-tables`` and also at 2
+       and 3. Lookup 1 hits in pass 0 and misses in pass 1, with lookup 2's
+       first slot in slot B of the group whose slot A holds lookup 1's last
+       pass 1 bucket. Expect lookup 1's result at the port to be its pass 0
+       hit. The beat spacing in core cycles is what the clock phases give,
+       over three rounds.

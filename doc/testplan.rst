@@ -25,9 +25,10 @@ Every run checks the following.
 - The first TX block after every TX reset, sampled at the fourth tx_clk edge
   after tx_rst_n rises, is a marker with index 0 on both lanes.
 
-Each run has a watchdog and ends with a pass or fail line. All runs together
-take under 40 seconds of wall time in the simulator that sign-off uses, and
-the same runs are repeated on the synthesized and final netlists.
+Each run has a watchdog and ends with a pass or fail line. All fourteen runs
+together take about 45 seconds of wall time in the simulator that sign-off
+uses (43 s measured, the longest run 7 s), and the same runs are repeated on
+the synthesized and final netlists.
 
 Bench runs
 ----------
@@ -134,9 +135,61 @@ own scripts.
      - The counterexamples of the protocol models, replayed at the ports (see
        below).
      - R2, R3, R9
+   * - ``+test=ring_parity``
+     - With the ring idle, a ring reset alone and a core reset alone, each
+       after an odd and after an even number of accesses answered by the
+       node. The last access before a ring reset is a CLEAR, and the first
+       frame after it, at the third ring edge, reads LOOKUPS, which a
+       repeated or phantom CLEAR would show as 0. The last access before a
+       core reset writes PROFILE 50 or CREDIT_LIMIT, which the reset undoes.
+       The first frame after it is sampled at the first ring edge after
+       core_rst_n rises, 0.5 ns after the release once (a read) and 6 ns
+       after once (a write). Every register and two descriptors are read
+       back, no unexpected frame may appear, and lookups run again at the
+       end.
+     - R4, S5
+   * - ``+test=priority_ties``
+     - Up to ten directed lookups whose buckets are cleared and then given
+       equal-priority hits: two and four entries of one bucket, two and
+       three tables of one pass, passes 0 and 1, and passes 1 and 3 over a
+       lower pass 2, at priorities 0, 7, 40, 300 and 0xFFFF. Invalid and
+       non-matching entries of higher priority sit beside them, and two
+       lookups check that a strictly higher later table or pass replaces the
+       best. Each result at the port (``res_hit``, ``res_result``,
+       ``res_priority``) is compared with the entry that the tie rule of the
+       interface specification names, and the reference model must agree.
+     - S6
 
-The bench runs the design as built, at TABLES = 2. TABLES 1 and 3 are covered by
-synthesis and by the plan's budgets, not by simulation.
+The bench runs the design as built, at TABLES = 2. ``make bench-tables`` builds
+it again at TABLES 1 and 3 (``build/bench_t1``, ``build/bench_t3``, with the
+define BENCH_TABLES) and repeats workload, passes, model_cases and
+priority_ties there, in about 30 seconds with both builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TABLES
+     - workload
+     - passes
+     - model_cases
+     - priority_ties
+   * - 1
+     - pass, 2.752 cycles per bucket
+     - pass
+     - pass
+     - pass
+   * - 3
+     - fails
+     - fails
+     - pass
+     - pass
+
+At TABLES = 3 workload and passes are listed misses (review row F6). A pass
+of three requests takes two TX beats, 3.7 core cycles, a lookup can be
+admitted every 2 cycles, and CREDIT_LIMIT 128 allows 42 lookups in flight. The
+8-entry TX buffer fills within 250 ns of traffic, the next escalation finds
+the request pipeline stalled, and the link goes down with every lookup in
+flight ending in ``res_error``. With CREDIT_LIMIT 33, 36 or 45 both runs pass.
 
 Protocol model cases
 --------------------
@@ -173,9 +226,10 @@ give a result other than the right one, so that it can fail.
        one, lookups 2 to 4 not ending with ``res_error``, wrong or missing
        results after recovery.
    * - M2
-     - CREDIT_LIMIT 3, two single-pass lookups back to back.
-     - The far end holding more than 3 requests, or the second pass reaching
-       the far end before any bucket of the first has left it.
+     - CREDIT_LIMIT one short of two passes (3 at TABLES = 2), two
+       single-pass lookups back to back.
+     - The far end holding more requests than the limit, or the second pass
+       reaching the far end before any bucket of the first has left it.
    * - M3
      - A ring write of 1 to CREDIT_LIMIT, then a two-pass lookup that
        escalates and a single-pass one.
@@ -195,8 +249,20 @@ give a result other than the right one, so that it can fail.
        last with 0, 1 or 2 empty slots between them, five times in all.
      - Lookup 0's result, which is its first-pass hit only if the second
        pass merged with the best written back at the escalation.
+   * - P3
+     - Lookup 0 (two passes, no stop-on-hit) hits in its first pass and
+       misses in its second. The far end holds its second pass and lookup
+       1's first, then sends them so that lookup 0's last second-pass bucket
+       is slot A and lookup 1's first slot B of one group. Three times, at
+       every TABLES.
+     - Lookup 0's result at the port, which keeps its first-pass hit only if
+       the merge took lookup 0's own running best, not the pass register
+       reloaded by lookup 1's header.
 
-P3 needs TABLES = 1 and does not apply to the design as built at TABLES = 2.
+The slots of P1, P2 and P3 are placed from the table count, so the cases run
+at TABLES 1, 2 and 3. P3 is the TABLES = 1 counterexample of the pipeline
+model. At the ports the spacing of the two beats in core cycles (one or two)
+cannot be chosen, so the three rounds take what the clock phases give.
 
 At TABLES = 2 the ports cannot bring the header read of P2 onto the cycle of
 the escalation write. The nearest placement, lookup 1's first header in the
