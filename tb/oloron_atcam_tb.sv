@@ -74,7 +74,12 @@ module oloron_atcam_tb;
   logic [39:0]   request_tag;
   logic [63:0]   request_address;
 
+  // A netlist has no parameter, so the table count is set only where a build asks for another one.
+`ifdef BENCH_TABLES
+  oloron_atcam #(.TABLES(`BENCH_TABLES)) dut (
+`else
   oloron_atcam dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .lkp_valid      (lkp_valid),
@@ -1105,7 +1110,7 @@ module oloron_atcam_tb;
   endtask
 
   // MODEL CASES
-  // Each case replays a counterexample of the protocol models at the ports, at TABLES = 2. Keys come
+  // Each case replays a counterexample of the protocol models at the ports, at any TABLES. Keys come
   // from their own seed, and entries placed for them sit in the buckets their passes read.
   bit [63:0] case_seed = 64'hCA5E0001;
 
@@ -1311,15 +1316,16 @@ module oloron_atcam_tb;
     end
   endtask
 
-  // M2: with CREDIT_LIMIT 3 the second pass waits for a bucket of the first.
+  // M2: with CREDIT_LIMIT one short of two passes (3 at TABLES = 2) the second pass waits for a bucket
+  // of the first.
   task automatic case_credit_three();
     int base;
     int sent;
     int first;
 
-    config_write(CREDIT, 32'd3);
-    expect_register(CREDIT, '1, 3, "M2: CREDIT_LIMIT");
-    u_far_end.set_credit_limit(3);
+    config_write(CREDIT, 2 * tables - 1);
+    expect_register(CREDIT, '1, 2 * tables - 1, "M2: CREDIT_LIMIT");
+    u_far_end.set_credit_limit(2 * tables - 1);
     base = u_far_end.requests_received;
     sent = u_far_end.departures.size();
     first = u_scoreboard.serial;
@@ -1371,7 +1377,7 @@ module oloron_atcam_tb;
   task automatic case_shared_beat();
     key_t      first_key;
     key_t      second_key;
-    bit [31:0] right [2];
+    bit [31:0] right [MAX_TABLES];
     int        context_slot;
     int        base;
     int        sent;
@@ -1382,7 +1388,7 @@ module oloron_atcam_tb;
 
     first_key = first_pass_miss(2);
     second_key = u_source.pool_key(9);
-    for (int t = 0; t < 2; t++) begin
+    for (int t = 0; t < tables; t++) begin
       right[t] = pass_address(first_key, 2, 1, t);
       if (right[t] == pass_address(second_key, 2, 1, t) || right[t] == pass_address(second_key, 4, 1, t) ||
           right[t] == pass_address(first_key, 4, 1, t)) begin
@@ -1397,13 +1403,13 @@ module oloron_atcam_tb;
     first = u_scoreboard.serial;
     u_source.queue_lookup(first_key, 6'd2);
     u_source.queue_lookup(second_key, 6'd4);
-    wait_requests(base + 4, "P1");
+    wait_requests(base + 2 * tables, "P1");
     u_far_end.pad_at = u_far_end.buckets_sent;
-    u_far_end.pad_count = 1;
+    u_far_end.pad_count = (tables - 1) % 2;
     u_far_end.hold_until = 0.0;
     drain_results(2000.0);
 
-    last_bucket = departure_of(sent, context_slot, 1, 0);
+    last_bucket = departure_of(sent, context_slot, tables - 1, 0);
     next_bucket = departure_of(sent, (context_slot + 1) % 256, 0, 0);
     if (last_bucket < 0 || next_bucket < 0 || u_far_end.departures[last_bucket].slot_b ||
         !u_far_end.departures[next_bucket].slot_b ||
@@ -1421,8 +1427,8 @@ module oloron_atcam_tb;
         end
       end
     end
-    if (found != 2) begin
-      fail($sformatf("P1: %0d second-pass requests of lookup 0, expected 2", found));
+    if (found != tables) begin
+      fail($sformatf("P1: %0d second-pass requests of lookup 0, expected %0d", found, tables));
     end
     for (int i = 0; i < 2; i++) begin
       if (!u_scoreboard.returned_result(first + i)) begin
@@ -1444,7 +1450,8 @@ module oloron_atcam_tb;
     int       first;
     int       last_bucket;
     int       next_bucket;
-    int       group_step;
+    int       last_index;
+    int       next_index;
 
     first_key = case_key();
     place_entry(pass_address(first_key, 6, 0, 0), 1, make_entry(first_key, '1, 24'hE20000 + 24'(gap), 16'd9, 1'b1));
@@ -1461,18 +1468,20 @@ module oloron_atcam_tb;
     first = u_scoreboard.serial;
     u_source.queue_lookup(first_key, 6'd6);
     u_source.queue_lookup(u_source.pool_key(17 + gap), 6'd4);
-    wait_requests(base + 4, "P2");
-    u_far_end.pad_at = u_far_end.buckets_sent + 2;
+    wait_requests(base + 2 * tables, "P2");
+    u_far_end.pad_at = u_far_end.buckets_sent + tables;
     u_far_end.pad_count = gap;
     u_far_end.hold_until = 0.0;
     drain_results(2000.0);
 
-    last_bucket = departure_of(sent, context_slot, 1, 0);
+    last_bucket = departure_of(sent, context_slot, tables - 1, 0);
     next_bucket = departure_of(sent, (context_slot + 1) % 256, 0, 0);
-    group_step = (gap == 2) ? 2 : 1;
-    if (last_bucket < 0 || next_bucket < 0 || !u_far_end.departures[last_bucket].slot_b ||
-        u_far_end.departures[next_bucket].slot_b != (gap == 1) ||
-        u_far_end.departures[next_bucket].group - u_far_end.departures[last_bucket].group != group_step) begin
+    last_index = tables - 1;
+    next_index = tables + gap;
+    if (last_bucket < 0 || next_bucket < 0 || u_far_end.departures[last_bucket].slot_b != (last_index % 2 == 1) ||
+        u_far_end.departures[next_bucket].slot_b != (next_index % 2 == 1) ||
+        u_far_end.departures[next_bucket].group - u_far_end.departures[last_bucket].group !=
+          next_index / 2 - last_index / 2) begin
       fail($sformatf("P2: the far end did not place lookup 1's first bucket %0d slots after lookup 0's last", gap));
     end
     for (int i = 0; i < 2; i++) begin
@@ -1484,10 +1493,6 @@ module oloron_atcam_tb;
 
   task automatic test_model_cases();
     int gaps [5] = '{0, 0, 0, 1, 2};
-    if (tables != 2) begin
-      fail($sformatf("the model cases are written for TABLES = 2, the design has %0d", tables));
-      return;
-    end
     case_core_reset_drain();
     read_baselines();
     case_stale_epoch();
@@ -1497,6 +1502,390 @@ module oloron_atcam_tb;
     foreach (gaps[i]) begin
       case_escalation_write(gaps[i]);
     end
+    for (int round = 0; round < 3; round++) begin
+      case_pass_register(round);
+    end
+    check_counters();
+  endtask
+
+  // RESULTS AT THE PORTS
+  // Runs that judge a result against a rule of their own take it from here, not from the model.
+  typedef struct {
+    bit [15:0] tag;
+    bit        hit;
+    bit        error;
+    bit [23:0] result;
+    bit [15:0] rank;
+  } port_result_t;
+
+  port_result_t port_results [$];
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && res_valid === 1'b1 && res_ready) begin
+      port_results.push_back('{tag: res_tag, hit: res_hit, error: res_error, result: res_result,
+                               rank: res_priority});
+    end
+  end
+
+  // P3: lookup 0 hits in its first pass and misses in its second. Its last second-pass bucket comes in
+  // slot A and lookup 1's first bucket in slot B of the same group, so lookup 1's header reloads the
+  // pass register one beat before lookup 0's merge. Lookup 0 keeps its first-pass hit only if that
+  // merge took its own running best.
+  task automatic case_pass_register(int round);
+    key_t     first_key;
+    outcome_t right;
+    outcome_t wrong;
+    int       context_slot;
+    int       base;
+    int       sent;
+    int       first;
+    int       last_bucket;
+    int       next_bucket;
+
+    do begin
+      first_key = case_key();
+    end while (pass_address(first_key, 6, 0, 0) == pass_address(first_key, 6, 1, 0));
+    place_entry(pass_address(first_key, 6, 0, 0), 1, make_entry(first_key, '1, 24'hF30000 + 24'(round), 16'd5, 1'b1));
+    right = pass_outcome(first_key, descriptor_now(4 * 6 + 1), pass_outcome(first_key, descriptor_now(4 * 6), '0));
+    wrong = pass_outcome(first_key, descriptor_now(4 * 6 + 1), '0);
+    if (right == wrong || !right.hit) begin
+      fail("P3: lookup 0's second pass alone gives its right result");
+    end
+
+    u_far_end.hold_until = 1.0e12;
+    context_slot = u_scoreboard.accepted % 256;
+    base = u_far_end.requests_received;
+    sent = u_far_end.departures.size();
+    first = u_scoreboard.serial;
+    u_source.queue_lookup(first_key, 6'd6);
+    wait_requests(base + tables, "P3");
+    u_far_end.hold_until = 0.0;
+    while (u_far_end.buckets_sent < sent + tables) begin
+      @(posedge core_clk);
+    end
+    u_far_end.hold_until = 1.0e12;
+    wait_requests(base + 2 * tables, "P3");
+    u_source.queue_lookup(u_source.pool_key(25 + round), 6'd1);
+    wait_requests(base + 3 * tables, "P3");
+    #(FAR_END_LATENCY + 2.0);
+    port_results.delete();
+    u_far_end.pad_at = u_far_end.buckets_sent;
+    u_far_end.pad_count = (tables - 1) % 2;
+    u_far_end.hold_until = 0.0;
+    drain_results(2000.0);
+
+    last_bucket = departure_of(sent, context_slot, tables - 1, 1);
+    next_bucket = departure_of(sent, (context_slot + 1) % 256, 0, 0);
+    if (last_bucket < 0 || next_bucket < 0 || u_far_end.departures[last_bucket].slot_b ||
+        !u_far_end.departures[next_bucket].slot_b ||
+        u_far_end.departures[last_bucket].group != u_far_end.departures[next_bucket].group) begin
+      fail("P3: the far end did not place the two buckets in one group");
+    end
+    if (port_results.size() != 2) begin
+      fail($sformatf("P3: %0d results at the port, expected 2", port_results.size()));
+    end else if (port_results[0].error || port_results[0].hit != right.hit ||
+                 port_results[0].result != right.result || port_results[0].rank != right.rank) begin
+      fail($sformatf("P3: lookup 0 returned hit %0d result %h priority %0d, its first-pass hit is %h priority %0d",
+                     port_results[0].hit, port_results[0].result, port_results[0].rank, right.result, right.rank));
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (!u_scoreboard.returned_result(first + i)) begin
+        fail($sformatf("P3: lookup %0d did not return its result", i));
+      end
+    end
+  endtask
+
+  // RING PARITY
+  // Node accesses answered since power-up, counted at the ring output. A busy refusal never reaches
+  // the core and is left out.
+  int node_answers = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n && ring_out_valid === 1'b1 && ring_out_frame[51:48] == 4'd0 &&
+        (ring_out_frame[53:52] == 2'd2 || (ring_out_frame[53:52] == 2'd3 && ring_out_frame[31:0] == 32'd2))) begin
+      node_answers++;
+    end
+  end
+
+  // One read of ID is added where needed, so that the write that follows leaves the count odd or even.
+  function automatic string parity_name(bit odd);
+    if (odd) begin
+      return "odd";
+    end
+    return "even";
+  endfunction
+
+  task automatic last_write_at_parity(bit odd, bit [15:0] address, bit [31:0] data);
+    bit [31:0] id;
+    if (((node_answers + 1) % 2 == 1) != odd) begin
+      u_ring.read(ID, id);
+    end
+    config_write(address, data);
+    @(posedge ring_clk);
+    if ((node_answers % 2 == 1) != odd) begin
+      fail($sformatf("ring parity: %0d accesses answered, wanted an %s count", node_answers, parity_name(odd)));
+    end
+    $display("ring parity: reset after %0d node accesses", node_answers);
+  endtask
+
+  // A ring reset alone with the ring idle. The last access before it is a CLEAR, which a repeated or
+  // phantom write would show as counters back at 0. The first frame after the reset reads LOOKUPS.
+  task automatic ring_parity_ring(bit odd);
+    bit [31:0] data;
+    last_write_at_parity(odd, CONTROL, 32'h3);
+    u_scoreboard.counters_cleared();
+    for (int i = 0; i < 3 + odd; i++) begin
+      u_source.queue_lookup(u_source.pool_key(i * 7 + odd), 6'(u_source.profiles[i % 3]));
+    end
+    drain_results(2000.0);
+
+    @(posedge ring_clk);
+    #(RING_PERIOD * 0.3);
+    ring_rst_n = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    #(RING_PERIOD * 0.4);
+    ring_rst_n = 1'b1;
+    u_ring.read_first_after_reset(LOOKUPS, data);
+    if (data != 32'(u_scoreboard.accepted_since_clear)) begin
+      fail($sformatf("ring reset after an %s count: LOOKUPS reads %0d, %0d accepted since the CLEAR",
+                     parity_name(odd), data, u_scoreboard.accepted_since_clear));
+    end
+    expect_register(RESULTS, '1, u_scoreboard.results_since_clear, "RESULTS after ring reset");
+    expect_register(CONTROL, '1, 1, "CONTROL after ring reset");
+    check_kept_registers("ring reset");
+    u_ring.check_quiet();
+  endtask
+
+  // A core reset alone with the ring idle. The last access before it is a write that the reset
+  // undoes, so a repeated write would show. The first frame after the reset is offered so that the
+  // node samples it at the first ring edge after core_rst_n rises, lead ns after the release.
+  task automatic ring_parity_core(bit odd, real lead);
+    bit [1:0]  kind;
+    bit [31:0] data;
+    bit        ok;
+    if (odd) begin
+      last_write_at_parity(odd, PROFILE + 16'd50, 32'h5);
+    end else begin
+      last_write_at_parity(odd, CREDIT, 32'd100);
+    end
+    u_far_end.set_credit_limit(odd ? 64 : 100);
+
+    @(posedge core_clk);
+    #(core_period * 0.37);
+    core_rst_n = 1'b0;
+    repeat (40) @(posedge core_clk);
+    @(posedge ring_clk);
+    #(u_ring.DRIVE_DELAY);
+    fork
+      begin
+        if (odd) begin
+          u_ring.transact_now(2'd0, PROFILE + 16'd50, 32'h0, kind, data, ok);
+        end else begin
+          note_write(PROFILE + 16'd51, 32'h6);
+          u_ring.transact_now(2'd1, PROFILE + 16'd51, 32'h6, kind, data, ok);
+          u_scoreboard.event_done();
+        end
+      end
+      begin
+        #(RING_PERIOD - u_ring.DRIVE_DELAY - lead);
+        core_rst_n = 1'b1;
+      end
+    join
+    u_far_end.set_credit_limit(64);
+    if (!ok || kind != 2'd2 || data != (odd ? 32'h0 : 32'h6)) begin
+      fail($sformatf("first ring access after a core reset (%s count): ok %0d kind %0d data %h", parity_name(odd),
+                     ok, kind, data));
+    end
+
+    expect_register(PROFILE + 16'd50, '1, 0, "PROFILE 50 after core reset");
+    expect_register(PROFILE + 16'd51, '1, odd ? 0 : 6, "PROFILE 51 after core reset");
+    expect_register(CREDIT, '1, 64, "CREDIT_LIMIT after core reset");
+    expect_register(CONTROL, '1, 0, "CONTROL after core reset");
+    for (int t = 0; t < tables; t++) begin
+      expect_register(TABLE_BASE + 16'(t), '1, 0, "TABLE_BASE after core reset");
+      expect_register(TABLE_SIZE + 16'(t), '1, 0, "TABLE_SIZE after core reset");
+    end
+    for (int f = 1; f < 5; f++) begin
+      expect_register(PROFILE + 16'(f), '1, 0, "PROFILE after core reset");
+    end
+    check_descriptors("core reset");
+    u_ring.check_quiet();
+  endtask
+
+  task automatic check_kept_registers(string after);
+    expect_register(CREDIT, '1, CREDIT_LIMIT, {"CREDIT_LIMIT after ", after});
+    for (int t = 0; t < tables; t++) begin
+      expect_register(TABLE_BASE + 16'(t), '1, 32'h10000 * (t + 1), {"TABLE_BASE after ", after});
+      expect_register(TABLE_SIZE + 16'(t), '1, 32'(table_size_code(t)), {"TABLE_SIZE after ", after});
+    end
+    for (int f = 1; f < 5; f++) begin
+      expect_register(PROFILE + 16'(f), '1, 32'(profile_code[f]), {"PROFILE after ", after});
+    end
+    check_descriptors(after);
+  endtask
+
+  task automatic check_descriptors(string after);
+    descriptor_t kept;
+    for (int a = 4; a < 6; a++) begin
+      kept = descriptor_now(a);
+      for (int w = 0; w < 8; w++) begin
+        expect_register(DESCRIPTOR + 16'(8 * a + w), '1, (w < 5 + tables) ? kept[32*w +: 32] : 32'h0,
+                        {"descriptor after ", after});
+      end
+    end
+  endtask
+
+  // Ring reset and core reset, each after an odd and an even number of node accesses, then
+  // lookups again.
+  task automatic test_ring_parity();
+    ring_parity_ring(1'b1);
+    ring_parity_ring(1'b0);
+    ring_parity_core(1'b1, 0.5);
+    ring_parity_core(1'b0, 6.0);
+
+    configure_registers();
+    enable();
+    wait_link_up(12000.0);
+    read_baselines();
+    start_traffic(100);
+    #600;
+    drain_results(4000.0);
+    check_counters();
+  endtask
+
+  // PRIORITY TIES
+  // Each case places its entries in the buckets that one lookup reads, after clearing every entry
+  // of those buckets, and names the entry that the tie rule makes the result: the highest priority,
+  // and among equals the earliest pass, then table, then entry.
+  typedef struct {
+    int        pass;
+    int        table_index;
+    int        entry;
+    bit [15:0] rank;
+    bit        valid;
+    bit        matching;
+  } placement_t;
+
+  bit [63:0] tie_seed = 64'h71E50001;
+
+  task automatic tie_case(string name, int f, int passes, placement_t placements [$], int winner);
+    key_t       key;
+    key_t       value;
+    key_t       care;
+    bit         distinct;
+    bit [23:0]  result;
+    bit [23:0]  wanted;
+    verdict_t   verdict;
+    int         first;
+
+    do begin
+      tie_seed = step(tie_seed);
+      key = key_from(mix64(tie_seed));
+      distinct = 1'b1;
+      for (int p = 1; p < passes; p++) begin
+        for (int q = 0; q < p; q++) begin
+          for (int t = 0; t < tables; t++) begin
+            if (pass_address(key, f, p, t) == pass_address(key, f, q, t)) begin
+              distinct = 1'b0;
+            end
+          end
+        end
+      end
+    end while (!distinct);
+
+    for (int p = 0; p < passes; p++) begin
+      for (int t = 0; t < tables; t++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          place_entry(pass_address(key, f, p, t), e, '0);
+        end
+      end
+    end
+
+    // matching entries differ from the key in bits the mask leaves out, the others in a compared bit
+    care = ~key_t'(16'hF000);
+    foreach (placements[i]) begin
+      result = 24'hC00000 + 24'(tie_seed[7:0]) * 24'h100 + 24'(i);
+      value = placements[i].matching ? key ^ key_t'((i + 1) << 12) : key ^ key_t'(1 << (20 + i));
+      place_entry(pass_address(key, f, placements[i].pass, placements[i].table_index), placements[i].entry,
+                  make_entry(value, care, result, placements[i].rank, placements[i].valid));
+      if (i == winner) begin
+        wanted = result;
+      end
+    end
+
+    verdict = lookup_now(key, 6'(f));
+    if (verdict.outcome != outcome_t'{hit: 1'b1, result: wanted, rank: placements[winner].rank}) begin
+      fail($sformatf("%s: the reference model gives result %h priority %0d, the rule %h priority %0d", name,
+                     verdict.outcome.result, verdict.outcome.rank, wanted, placements[winner].rank));
+    end
+
+    port_results.delete();
+    first = u_scoreboard.serial;
+    u_source.queue_lookup(key, 6'(f));
+    drain_results(2000.0);
+    if (port_results.size() != 1) begin
+      fail($sformatf("%s: %0d results at the port, expected 1", name, port_results.size()));
+    end else if (port_results[0].error || !port_results[0].hit || port_results[0].result != wanted ||
+                 port_results[0].rank != placements[winner].rank) begin
+      fail($sformatf("%s: res_hit %0d res_error %0d res_result %h res_priority %0d, the rule gives %h priority %0d",
+                     name, port_results[0].hit, port_results[0].error, port_results[0].result,
+                     port_results[0].rank, wanted, placements[winner].rank));
+    end else begin
+      $display("%s: result %h priority %0d as the rule gives", name, port_results[0].result, port_results[0].rank);
+    end
+    if (!u_scoreboard.returned_result(first)) begin
+      fail($sformatf("%s: no result", name));
+    end
+  endtask
+
+  task automatic test_priority_ties();
+    placement_t list [$];
+    int         last;
+    last = tables - 1;
+
+    // two passes and four passes, no stop-on-hit
+    config_write(PROFILE + 16'd6, 32'h1);
+    config_write(PROFILE + 16'd7, 32'h3);
+    for (int p = 0; p < 4; p++) begin
+      write_descriptor(6, p, make_descriptor(6, p, 0));
+      write_descriptor(7, p, make_descriptor(7, p, 0));
+    end
+    #100;
+
+    // (a) two entries of one bucket: entry 0 is invalid and entry 2 does not match, both higher
+    list = '{'{0, 0, 0, 16'd9, 1'b0, 1'b1}, '{0, 0, 1, 16'd7, 1'b1, 1'b1}, '{0, 0, 2, 16'd8, 1'b1, 1'b0},
+             '{0, 0, 3, 16'd7, 1'b1, 1'b1}};
+    tie_case("tie of entries 1 and 3", 1, 1, list, 1);
+    list = '{'{0, last, 3, 16'd0, 1'b1, 1'b1}, '{0, last, 2, 16'd0, 1'b1, 1'b1}};
+    tie_case("tie of entries 2 and 3 at priority 0", 1, 1, list, 1);
+    list = '{'{0, 0, 3, 16'hFFFF, 1'b1, 1'b1}, '{0, 0, 1, 16'hFFFF, 1'b1, 1'b1}, '{0, 0, 2, 16'hFFFF, 1'b1, 1'b1},
+             '{0, 0, 0, 16'hFFFF, 1'b1, 1'b1}};
+    tie_case("tie of four entries at priority 0xFFFF", 1, 1, list, 3);
+
+    // (b) two tables of one pass: the earlier table wins with the higher entry number
+    if (tables > 1) begin
+      list = '{'{0, 0, 3, 16'd300, 1'b1, 1'b1}, '{0, last, 0, 16'd300, 1'b1, 1'b1}};
+      tie_case("tie of tables 0 and last", 1, 1, list, 0);
+      list = '{'{0, 0, 1, 16'd0, 1'b1, 1'b1}, '{0, last, 0, 16'd0, 1'b1, 1'b1}};
+      tie_case("tie of tables 0 and last at priority 0", 1, 1, list, 0);
+      list = '{'{0, 0, 0, 16'd299, 1'b1, 1'b1}};
+      for (int t = 1; t < tables; t++) begin
+        list.push_back('{0, t, 3 - t, 16'd300, 1'b1, 1'b1});
+      end
+      tie_case("table 0 lower, later tables tied", 1, 1, list, 1);
+    end
+
+    // (c) two passes: the earlier pass wins, and a strictly higher later pass replaces
+    list = '{'{0, last, 3, 16'd40, 1'b1, 1'b1}, '{1, 0, 0, 16'd40, 1'b1, 1'b1}};
+    tie_case("tie of passes 0 and 1", 6, 2, list, 0);
+    list = '{'{0, 0, 2, 16'd0, 1'b1, 1'b1}, '{1, 0, 0, 16'd0, 1'b1, 1'b1}};
+    tie_case("tie of passes 0 and 1 at priority 0", 6, 2, list, 0);
+    list = '{'{0, 0, 0, 16'd40, 1'b1, 1'b1}, '{1, last, 3, 16'd41, 1'b1, 1'b1}};
+    tie_case("pass 1 one higher than pass 0", 6, 2, list, 1);
+    list = '{'{1, last, 3, 16'd12, 1'b1, 1'b1}, '{2, 0, 0, 16'd11, 1'b1, 1'b1}, '{3, 0, 0, 16'd12, 1'b1, 1'b1},
+             '{2, last, 1, 16'd12, 1'b0, 1'b1}};
+    tie_case("tie of passes 1 and 3 over a lower pass 2", 7, 4, list, 0);
+
     check_counters();
   endtask
 
@@ -1594,6 +1983,8 @@ module oloron_atcam_tb;
       "profile_write":  test_profile_write();
       "far_end_faults": test_far_end_faults();
       "model_cases":    test_model_cases();
+      "ring_parity":    test_ring_parity();
+      "priority_ties":  test_priority_ties();
       default:          fail($sformatf("unknown test %s", test));
     endcase
     u_scoreboard.final_checks();
