@@ -13,7 +13,7 @@ $(FLOW_DIR)/$(1)/inputs.sha: $(if $(2),$(FLOW_DIR)/$(2)/$(TOP).odb,$(SYNTH_DIR)/
 $(FLOW_DIR)/$(1)/$(TOP).odb: $(FLOW_DIR)/$(1)/inputs.sha
 	@echo "$(1)"
 	@start=$$$$(date +%s); \
-	FLOW_BUILD=$(FLOW_DIR) $(PNR) $(PNR_OPTIONS) $(PNR_THREADS) -log $(FLOW_DIR)/$(1)/$(1).log flow/$(1).tcl > /dev/null \
+	FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(lastword $(PNR_THREADS)) $(PNR) $(PNR_OPTIONS) $(PNR_THREADS) -log $(FLOW_DIR)/$(1)/$(1).log flow/$(1).tcl > /dev/null \
 	  || { grep -h -e ERROR -e Error $(FLOW_DIR)/$(1)/$(1).log | tail -5; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee $(FLOW_DIR)/$(1)/runtime.txt
 
