@@ -8,41 +8,31 @@ set_dont_use $dont_use
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # UNLOADED BUFFERS
-# Scan stitching takes each scan output off the buffer that tied it low, and that buffer is left
-# driving a net that still bears the port's name. A netlist written from the layout then reads the
-# two as one net with two drivers, so such buffers and the ties behind them are removed.
-set removed 0
-set pending 1
-while {$pending} {
-  set pending 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
+# Scan stitching removes the buffers and ties that it leaves driving nothing. One found here would
+# be read as a second driver of a scan output in a netlist written from the layout.
+set unloaded {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loaded 0
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {![$pin isOutputSignal] || $net eq "NULL"} {
       continue
     }
-    set loaded 0
-    set outputs {}
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {![$pin isOutputSignal] || $net eq "NULL"} {
-        continue
-      }
-      lappend outputs $net
-      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-        set loaded 1
-      }
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+      set loaded 1
     }
-    if {$loaded || [llength $outputs] == 0} {
-      continue
-    }
-    odb::dbInst_destroy $inst
-    foreach net $outputs {
-      odb::dbNet_destroy $net
-    }
-    incr removed
-    set pending 1
+  }
+  if {!$loaded} {
+    lappend unloaded [$inst getName]
   }
 }
-puts "unloaded buffers and ties removed: $removed"
+if {[llength $unloaded] > 0} {
+  puts "ERROR CTS: [llength $unloaded] buffers or ties drive nothing: [lrange $unloaded 0 9]"
+  exit 1
+}
 
 # CLOCK WIRES
 # Clock wires are estimated as on the layer where the tree runs, not at the platform's 51 ohm/um,

@@ -58,6 +58,7 @@ dict unset domains core
 
 # STITCHING
 set scan_en [[$block findBTerm scan_en] getNet]
+set unloaded_removed 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {![dict exists $domains $chain]} {
     puts "ERROR SCAN: chain $chain has no registers"
@@ -89,20 +90,30 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set tied [$port getNet]
   $port disconnect
   $port connect $net
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    set pins [$tied getITerms]
-    if {[llength $pins] == 1} {
-      set tie [[lindex $pins 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
+  puts "chain $chain: [llength $flops] registers"
+
+  # The buffer that held the output low is left driving a net that still bears the port's name,
+  # and a netlist written from the layout reads the two as one net with two drivers. The buffer
+  # and then its tie are removed, each once it drives nothing.
+  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+    set driver [lindex [$tied getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set upstream NULL
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set upstream [$pin getNet]
       }
     }
-    if {[llength [$tied getITerms]] == 0} {
-      odb::dbNet_destroy $tied
-    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $tied
+    incr unloaded_removed
+    set tied $upstream
   }
-  puts "chain $chain: [llength $flops] registers"
 }
+puts "unloaded buffers and ties removed: $unloaded_removed"
 
 # SCAN ENABLE TREE
 # Sinks are gathered in snake order into groups, each behind a buffer at its centre, level by level,
