@@ -88,6 +88,7 @@ estimate_parasitics -placement
 report_stage $folder/reports_tree
 
 # REPAIR
+set existing [instance_names]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -98,6 +99,7 @@ check_placement -verbose
 # REPORTS
 estimate_parasitics -placement
 report_stage $folder/reports
+report_hold_cells $existing $folder/reports/hold_cells.txt
 report_clock_latency -corner slow -digits 1 > $folder/reports/clock_latency_slow.txt
 report_clock_latency -corner fast -digits 1 > $folder/reports/clock_latency_fast.txt
 report_clock_skew -corner slow -digits 1 > $folder/reports/clock_skew_slow.txt

@@ -16,6 +16,7 @@ report_stage $folder/reports_routed
 # REPAIR
 # Repairs work on the global routes, which are brought up to date for the cells they move.
 global_route -start_incremental
+set existing [instance_names]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -27,6 +28,7 @@ global_route -end_incremental -congestion_report_file $folder/congestion_repaire
 # REPORTS
 estimate_parasitics -global_routing
 report_stage $folder/reports
+report_hold_cells $existing $folder/reports/hold_cells.txt
 report_clock_latency -corner slow -digits 1 > $folder/reports/clock_latency_slow.txt
 report_clock_skew -corner slow -digits 1 > $folder/reports/clock_skew_slow.txt
 
