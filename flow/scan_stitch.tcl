@@ -13,6 +13,59 @@ proc snake {insts band} {
   return $order
 }
 
+# The clock gate behind a register's clock pin, or the clock port where no gate stands between.
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Snake order, with the registers of each clock gate kept together. A link from one gated branch to
+# another sees the skew between the branches and the derates on both, with no common path to take
+# back, and most such links missed hold by a few picoseconds. Links within a branch need no padding.
+proc gated_snake {insts band} {
+  set position {}
+  set index 0
+  foreach inst [snake $insts $band] {
+    dict set position $inst [incr index]
+  }
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [clock_gate [$inst findITerm CLK]] $inst
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum 0
+    foreach inst $members {
+      incr sum [dict get $position $inst]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $members]}] [snake $members $band]]
+  }
+  set order {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend order {*}[lindex $item 1]
+  }
+  return $order
+}
+
 set block [ord::get_db_block]
 set band [ord::microns_to_dbu 4.32]
 set domains {}
@@ -70,7 +123,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $input connect $net
   }
-  set flops [snake [dict get $domains $chain] $band]
+  set flops [gated_snake [dict get $domains $chain] $band]
   foreach inst $flops {
     [$inst findITerm SI] connect $net
     [$inst findITerm SE] connect $scan_en
