@@ -71,6 +71,7 @@ set clock_cluster_size 40
 set clock_cluster_diameter 40
 set clock_max_skew 30
 set hold_margin 10
+set hold_cells HB*xp67_ASAP7_75t_* ;# delay cells, barred by the dont_use list but for hold repair
 
 # ROUTING
 set layer_adjustment 0.25

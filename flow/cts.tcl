@@ -88,10 +88,14 @@ estimate_parasitics -placement
 report_stage $folder/reports_tree
 
 # REPAIR
+# Delay cells are freed for hold repair alone, where one takes the place of a chain of buffers.
 set existing [instance_names]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_cells]
+set_hold_only [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
