@@ -1,6 +1,6 @@
 set design oloron_atcam
 set platform $::env(FLOW_HOME)/platforms/asap7
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/$design.v"}]
 set sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
@@ -71,6 +71,7 @@ set clock_cluster_size 40
 set clock_cluster_diameter 40
 set clock_max_skew 30
 set hold_margin 10
+set hold_cells HB*xp67_ASAP7_75t_* ;# delay cells, barred by the dont_use list but for hold repair
 
 # ROUTING
 set layer_adjustment 0.25
