@@ -78,6 +78,11 @@ set layer_adjustment 0.25
 set bottom_routing_layer M2
 set top_routing_layer M7
 
+# ECO
+# Repairs on extracted wires aim a little above zero, for what the router adds to the new wires.
+set eco_setup_margin 0
+set eco_hold_margin 2
+
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
