@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set previous_stage route
+set previous_stage eco
 source flow/open.tcl
 source flow/report.tcl
 set folder $build/final
