@@ -1,8 +1,12 @@
 set ::clock_tree_built 1
-set previous_stage route
+if {![info exists eco_corner]} {
+  set eco_corner slow
+  set eco_stage eco
+  set previous_stage eco_fast
+}
 source flow/open.tcl
 source flow/report.tcl
-set folder $build/eco
+set folder $build/$eco_stage
 file mkdir $folder
 set block [ord::get_db_block]
 set_dont_use $dont_use
@@ -51,6 +55,7 @@ if {$failing} {
   foreach inst [$block getInsts] {
     dict set existing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  set instances_before [instance_names]
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
@@ -58,6 +63,7 @@ if {$failing} {
   set_hold_only [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
   set_dont_use [get_lib_cells $hold_cells]
+  report_hold_cells $instances_before $folder/hold_cells.txt
 
   # LEGALIZATION
   # Only new and resized cells may move. The others are locked around the placer and then set back
@@ -139,8 +145,8 @@ if {$failing} {
   extract_corners $folder
 }
 report_stage $folder/reports
-report_clock_latency -corner slow -digits 1 > $folder/reports/clock_latency_slow.txt
-report_clock_skew -corner slow -digits 1 > $folder/reports/clock_skew_slow.txt
+report_clock_latency -corner $eco_corner -digits 1 > $folder/reports/clock_latency_$eco_corner.txt
+report_clock_skew -corner $eco_corner -digits 1 > $folder/reports/clock_skew_$eco_corner.txt
 set still_failing [violations]
 
 # COMPARISON

@@ -1,7 +1,7 @@
 FLOW_DIR := build
 FLOW_COMMON := flow/config.tcl flow/procs.tcl flow/open.tcl
 
-.PHONY: floorplan pins pdn scan_swap place route_trial cts global_route route eco final gds picture check_floorplan
+.PHONY: floorplan pins pdn scan_swap place route_trial cts global_route route eco_fast eco final gds picture check_floorplan
 
 # Each stage hashes its own scripts with the stamp of the stage before it, so a stage runs again
 # only when the content of something upstream has changed.
@@ -29,7 +29,8 @@ $(eval $(call flow_stage,route_trial,place,flow/route_trial.tcl))
 $(eval $(call flow_stage,cts,place,flow/cts.tcl flow/report.tcl))
 $(eval $(call flow_stage,global_route,cts,flow/global_route.tcl flow/report.tcl))
 $(eval $(call flow_stage,route,global_route,flow/route.tcl flow/report.tcl))
-$(eval $(call flow_stage,eco,route,flow/eco.tcl flow/report.tcl))
+$(eval $(call flow_stage,eco_fast,route,flow/eco_fast.tcl flow/eco.tcl flow/report.tcl))
+$(eval $(call flow_stage,eco,eco_fast,flow/eco.tcl flow/report.tcl))
 $(eval $(call flow_stage,final,eco,flow/final.tcl flow/report.tcl))
 
 $(FLOW_DIR)/place/$(TOP).def: $(FLOW_DIR)/place/$(TOP).odb

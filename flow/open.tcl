@@ -11,6 +11,11 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 
+# An ECO session loads one corner, as sign-off does, because the port budgets' reference register
+# is chosen from the loaded corners' arrivals and differs between one corner and several.
+if {[info exists eco_corner]} {
+  set corner_libs [dict filter $corner_libs key $eco_corner]
+}
 define_corners {*}[dict keys $corner_libs]
 foreach {corner tag} $corner_libs {
   foreach vt $thresholds {

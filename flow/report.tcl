@@ -30,7 +30,12 @@ proc report_stage {folder} {
   foreach clock [all_clocks] {
     lappend groups [get_name $clock]
   }
-  foreach {corner delay check} {slow max setup fast min hold} {
+
+  # An ECO session has one corner loaded, which then gives both checks.
+  global corner_libs
+  set setup_corner [expr {[dict exists $corner_libs slow] ? "slow" : [lindex [dict keys $corner_libs] 0]}]
+  set hold_corner [expr {[dict exists $corner_libs fast] ? "fast" : [lindex [dict keys $corner_libs] 0]}]
+  foreach {corner delay check} [list $setup_corner max setup $hold_corner min hold] {
     foreach group $groups {
       lassign [group_slack $group $delay $corner $folder/ends.txt] worst total failing
       if {$worst ne ""} {
@@ -44,7 +49,7 @@ proc report_stage {folder} {
 
   # WORST PATHS
   set worst [open $folder/worst_by_group.txt w]
-  foreach {corner delay check} {slow max setup fast min hold} {
+  foreach {corner delay check} [list $setup_corner max setup $hold_corner min hold] {
     foreach group $groups {
       foreach path [find_timing_paths -path_group $group -path_delay $delay -corner $corner -group_path_count 1] {
         puts $worst [format "%-10s %-5s %8.1f ps  %s -> %s" $group $check [get_property $path slack] \
@@ -54,10 +59,10 @@ proc report_stage {folder} {
   }
   close $worst
 
-  report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+  report_checks -path_delay max -corner $setup_corner -group_path_count 10 -endpoint_path_count 1 \
     -path_group core_clk -fields {fanout capacitance slew} -digits 1 > $folder/core_clk_paths.txt
-  report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -digits 1 > $folder/worst_paths.txt
-  report_checks -path_delay min -corner fast -group_path_count 10 -format end -digits 1 > $folder/hold_fast.txt
+  report_checks -path_delay max -corner $setup_corner -group_path_count 5 -sort_by_slack -digits 1 > $folder/worst_paths.txt
+  report_checks -path_delay min -corner $hold_corner -group_path_count 10 -format end -digits 1 > $folder/hold_$hold_corner.txt
   report_design_area > $folder/area.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.txt
 }
