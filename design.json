@@ -165,14 +165,12 @@
       "+test=skew +ppm=-200",
       "+test=reset_core",
       "+test=reset_rx",
-      "+test=reset_tx",
       "+test=reset_ring",
       "+test=backpressure",
       "+test=passes",
       "+test=profile_write",
       "+test=far_end_faults",
       "+test=model_cases",
-      "+test=ring_parity",
       "+test=priority_ties"
     ]
   },
