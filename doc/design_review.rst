@@ -8,7 +8,7 @@ The plan was changed for every row. Rows R1 to R12 come from the first review.
 Rows S1 to S6 come from a second review after the plan changed, and rows F1
 to F7 from our own models, runs and checks. S3 replaces
 the plan's asynchronous reset assertion and with it the first fix of R5, and
-S1 replaces the fix of R10.
+S1 replaces the fix of R10. The fix of S4 went into the RTL after the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,7 @@ S1 replaces the fix of R10.
        with the FIFO empty is dropped, and any other mismatch, an old epoch
        included, takes the link down (row F1).
        Credits are the limit less the FIFO occupancy.
-     - Bench run bad_tag. The protocol model.
+     - Bench run far_end_faults. The protocol model.
    * - R4
      - With a toggle handshake, req and ack are both 1 after an odd number of
        ring transactions. A ring reset clears req with its address and data,
@@ -194,6 +194,23 @@ S1 replaces the fix of R10.
        reset paths, with a maximum delay on each reset input. The sign-off
        crossing check's reset entry, which fails if a raw reset reaches
        anything but a synchronizer (row F4).
+   * - S4
+     - One lookup is in flight, and the valid bit of its last request is lost
+       on the TX lanes, or that of its last bucket header on the RX lanes.
+       Correct markers and empty slots follow, and no other traffic. No check
+       sees a fault, the tag stays at the head of the expected-tag FIFO, and
+       the lookup never ends.
+     - high
+     - A response time-out on the FIFO head. The count restarts at every
+       header and is held while the FIFO is empty. When it reaches
+       RESPONSE_TIMEOUT (reset value 2,048 core cycles, above the worst wait
+       of 436 cycles plus the far end's latency) the link goes down through
+       the usual flush, every lookup in flight ends with ``res_error``, and
+       TIMEOUTS counts it.
+     - Bench run far_end_faults, which failed on the design before the fix:
+       a lost request at the reset value, a lost bucket at 1,000 cycles,
+       each ending with ``res_error`` within the time-out plus 48 cycles, and
+       the same lookup right after recovery.
    * - S5
      - R4 worked against the RTL. A design in which a core reset makes the
        core perform its last captured access once more, as a toggle
@@ -235,7 +252,7 @@ S1 replaces the fix of R10.
        must return its queue within the drain interval, since a core reset
        restarts both the epoch and the context numbers.
      - The protocol model (counterexample M1). Bench runs model_cases and
-       bad_tag.
+       far_end_faults.
    * - F2
      - CREDIT_LIMIT 1 at TABLES = 2: a pass needs two credits, so no pass is
        ever issued and every lookup hangs.

@@ -126,11 +126,22 @@ own scripts.
        Each pass uses the whole old or the whole new descriptor, and once a
        lookup sees the new one its later passes do too.
      - R9
-   * - ``+test=bad_tag``
-     - The far end corrupts one tag. The link goes down, TAG_ERRORS counts
+   * - ``+test=far_end_faults``
+     - Three faults of the far end, each followed by recovery. First, in
+       traffic, it corrupts one tag. The link goes down, TAG_ERRORS counts
        it, lookups in flight end with ``res_error``, the link recovers, and
-       later lookups are right.
-     - R2, R3
+       later lookups are right. Then, twice, one single-pass lookup is alone
+       in flight and the far end loses its last response: once the request
+       itself, taken as if its valid bit were clear, with RESPONSE_TIMEOUT at
+       its reset value of 2,048, and once the bucket, sent with the valid bit
+       of its header clear, with RESPONSE_TIMEOUT written to 1,000. Only
+       markers, idles and empty slots follow. The lookup must end with
+       ``res_error`` no sooner than the time-out and no later than the
+       time-out plus 48 core cycles after its other bucket left the far end
+       (the margin covers the lane skew and the RX and result paths; 32 is
+       measured). LINK_DOWNS and TIMEOUTS must each rise by one, and the same
+       key must then return its right result once the link is back.
+     - R2, R3, S4
    * - ``+test=model_cases``
      - The counterexamples of the protocol models, replayed at the ports (see
        below).
