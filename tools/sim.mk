@@ -84,3 +84,28 @@ bench-tables:
 # HASH SPREAD
 # The reference model's bucket address for each query of the hash spread script.
 HASH_SIM = $(SIM) sim --threads 1 --build-threads 2 --top hash_spread_tb
+
+# GATE-LEVEL SKEW RUNS
+# The routed netlist runs the same bench at zero delay, with the kit's cell models and our macro models.
+# The kit ships models of the regular-Vt cells only, so the build copy renames the low and super-low Vt
+# cells to their regular-Vt twins, which have the same function, and drops the fill and tap cells.
+NETLIST ?= build/final/oloron_atcam.v
+BENCH_GATE_DIR ?= build/bench_gate
+BENCH_GATE_RUNS := skew-plus skew-minus
+
+$(BENCH_GATE_DIR)/netlist.v: $(NETLIST)
+	@mkdir -p $(BENCH_GATE_DIR)
+	grep -vE '^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_[A-Z]+ ' $< | sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' > $@
+
+$(BENCH_GATE_DIR)/V$(BENCH_TOP): $(BENCH_GATE_DIR)/netlist.v $(BENCH_SOURCES) $(BENCH_MACROS)
+	$(SIM) verilate $(BENCH_BUILD_OPTIONS) -Mdir $(BENCH_GATE_DIR) $(addprefix -v ,$(BENCH_KIT_CELLS)) $(BENCH_MACROS) \
+	  $(BENCH_GATE_DIR)/netlist.v $(BENCH_SOURCES) > $(BENCH_GATE_DIR)/build.log 2>&1 || { tail -30 $(BENCH_GATE_DIR)/build.log; exit 1; }
+
+.PHONY: bench-gate
+
+bench-gate: $(BENCH_GATE_DIR)/V$(BENCH_TOP)
+	@failed=""; \
+	for run in $(BENCH_GATE_RUNS); do \
+	  $(MAKE) --no-print-directory bench-$$run BENCH_DIR=$(BENCH_GATE_DIR) || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-gate failed:$$failed"; exit 1; fi
