@@ -1,0 +1,54 @@
+Skew acceptance runs
+====================
+
+The acceptance result asks for a testbench run with up to 32 blocks of lane-to-lane skew and the far
+end's clock at +200 ppm and at -200 ppm, with no result lost or reordered and the minimum elastic
+buffer margin reported. We ran both cases on the RTL (``make bench-skew-plus bench-skew-minus``) and
+on the routed netlist (``make bench-gate``).
+
+Setup
+-----
+
+- Lane skews are set per lane from 0 to 32 blocks (lanes 3 and 0 at 0, lanes 5 and 9 at 32), so the
+  spread is exactly 32 blocks. The far end's lane clocks run at 804.9 MHz scaled by the ppm offset,
+  and the core clock stays at 0.6779 ns.
+- The scoreboard pops the oldest open lookup on every result and compares its tag, which is unique
+  per lookup, so a reordered result fails at once. A lost result leaves a lookup open, which the
+  drain and the final checks report.
+- The margin is 64 less the highest high-water mark over the 16 lanes, read over the ring from the
+  LANE_STATUS registers. The mark follows the core's occupancy (synchronized write pointer less read
+  pointer), and in both runs each lane's mark is 35 less its skew, so the figure tracks the real fill.
+- The netlist run uses the routed netlist with the fill and tap cells removed, the kit's cell models
+  and our own macro models, at zero delay. The kit has models of the regular-Vt cells only, so the
+  low and super-low Vt cells are renamed to their regular-Vt twins, which have the same function.
+  Scan ports are held inactive (scan_en and test_mode low).
+
+Results
+-------
+
+======================  =========  ========  ===========  ============
+run                     outcome    results   min margin   run time
+======================  =========  ========  ===========  ============
+RTL, +200 ppm           pass       497       29 blocks    2.2 s
+RTL, -200 ppm           pass       497       29 blocks    2.2 s
+netlist, +200 ppm       pass       497       29 blocks    about 47 s
+netlist, -200 ppm       pass       497       29 blocks    47 s
+======================  =========  ========  ===========  ============
+
+Both runs end with ``SUMMARY test skew: 497 results (398 hits, 99 misses, 0 errors), 1492 requests
+checked, 1492 buckets sent`` and ``BENCH PASS``. The netlist build takes about 1 min 40 s.
+
+The RTL is at commit d96f29c. The netlist is the routed netlist of the layout built from that
+commit's tree (flow inputs hash 388a2f33), and the bench-gate target must be rerun on the released
+layout.
+
+What was not shown
+------------------
+
+- The netlist run is at zero delay, so it shows the function of the crossings (Gray pointers,
+  synchronizers, deskew) through the gates but no timing. Pointer bus spread and synchronizer
+  timing are covered by the Gray bus report on routed parasitics, not here.
+- The zero-delay run cannot show metastability or a wrong sample at a crossing, because every
+  asynchronous edge is resolved in one order by the simulator.
+- We did not yet run the scoreboard on a bad input (a dropped or swapped result) to see it fail,
+  and the skew and ppm were checked by reading the far-end model, not by measuring its clocks.
