@@ -466,8 +466,11 @@ module oloron_atcam_tb;
     u_source.offering = 1'b0;
     ready_percent = 100;
     limit = $realtime + timeout_ns;
+    // The port is sampled after the source's drive delay, since at the edge itself a directed key can
+    // have left the source's queue before lkp_valid rises.
     while ((u_source.directed_key.size() != 0 || lkp_valid || u_scoreboard.order.size() != 0) && $realtime < limit) begin
       @(posedge core_clk);
+      #(2 * u_source.DRIVE_DELAY);
     end
     repeat (4) @(posedge core_clk);
     if (u_scoreboard.order.size() != 0) begin
