@@ -68,3 +68,14 @@ $(FLOW_DIR)/final/layout.png: $(FLOW_DIR)/final/$(TOP).odb flow/picture.tcl
 check_floorplan: $(FLOW_DIR)/place/$(TOP).odb
 	@$(PNR) $(PNR_OPTIONS) $(PNR_THREADS) scripts/check_floorplan.tcl > $(FLOW_DIR)/place/check_floorplan.log 2>&1; \
 	status=$$?; grep -e '^ok' -e '^open' -e '^FAIL' -e 'CHECK' $(FLOW_DIR)/place/check_floorplan.log; exit $$status
+
+# ECO RERUN
+# The slow ECO pass run again on its own database must change nothing.
+.PHONY: eco_recheck
+eco_recheck: $(FLOW_DIR)/eco/$(TOP).odb
+	@mkdir -p $(FLOW_DIR)/eco_recheck
+	@FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(lastword $(PNR_THREADS)) $(PNR) $(PNR_OPTIONS) $(PNR_THREADS) \
+	  -log $(FLOW_DIR)/eco_recheck/eco_recheck.log tests/cases/eco_recheck.tcl > /dev/null \
+	  || { grep -h -e ERROR -e Error $(FLOW_DIR)/eco_recheck/eco_recheck.log | tail -5; exit 1; }
+	@grep '^eco: no change' $(FLOW_DIR)/eco_recheck/eco_recheck.log \
+	  || { echo "ERROR ECO: the rerun on the ECO database changed it"; exit 1; }

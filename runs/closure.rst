@@ -1,0 +1,158 @@
+Closure at 62% starting utilization
+===================================
+
+The layout of commit b14b47b is the first one on the outline at 62%: a core of 316.87 x 84.24 um
+from the upright 84 um macro columns and the synthesized areas, the lane buffers in two tiers, and a
+die of 28,445 um2 against the goal of 28,600 um2. The flow runs from synthesis to GDS in under two
+minutes at eight threads (``make gds``). The sign-off figures below come from the whole sign-off
+run on that layout (run signoff_62, ``runs/signoff.csv``), the flow figures from the stage reports
+of the same build, and the own checks from ``make checks`` on it.
+
+We took the design through every stage on the new outline and read the violations class by class.
+Each class is listed with its worst place, its cause and what was done.
+
+Setup per clock
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock group
+     - worst slack
+     - worst path
+   * - core_clk, sign-off SS
+     - +39.5 ps
+     - ``u_config.credit_limit_q[0]`` to ``u_config.rdata_q[14]``
+   * - core_clk, flow after ECO
+     - +21.2 ps
+     - ``lkp_valid`` to ``u_rob.error_count[8]`` (270 ps input budget)
+   * - rx_clk_0 to 15
+     - +459.9 to +534.6 ps
+     - ``rx_data`` pins to ``block_data_q`` and the write-pointer Gray encoders
+   * - tx_clk
+     - +167.5 ps
+     - ``u_tx_buffer.read_gray_q[2]`` to ``u_tx_lane.data_q[110]``
+   * - ring_clk
+     - +3955 ps
+     - ``ring_in_valid`` to ``u_ring_node.out_frame_q[21]``
+
+No setup path fails at any corner in either mode. The flow reads 18 ps less than sign-off on
+core_clk because it times the ports against a reference register chosen with both corners loaded
+(see hold below). The worst core_clk paths are register reads in the configuration block and the
+lookup port budget, which are short logic over long wires to the result pins.
+
+Hold
+----
+
+The first routed run on the new outline (commit d96f29c, run routed_62) missed hold by 0.2 ps at FF
+in both modes on one endpoint, ``lkp_tag[9]`` to ``u_admit.tag[9]``, while the flow's own report gave
++7.6 ps on the same path. The cause is the port budget's reference: the constraints time the lookup
+ports against the register nearest the mean clock arrival, and that register is chosen from the
+corners that the session has loaded. With slow and fast loaded, the flow took a register whose fast
+arrival is about 7 ps later than the one that sign-off picks with the fast corner alone, so the flow
+repaired the input ports against a budget 7 ps too kind.
+
+The fix is in the ECO stage, which now runs twice on the routed database, once with the fast corner
+alone and once with the slow corner alone, so that each session resolves the port references as
+sign-off does. The fast pass repaired 73 endpoints (hold -2.6 ps to +9.1 ps in its own timing), the
+slow pass 8 slew, capacitance and fan-out violators with 19 cells. Sign-off then reads +3.5 ps at FF
+on the same path, +11.9 ps at TT and +19.9 ps at SS.
+
+Hold cells by endpoint class, counted by the flow's stage reports (cells named ``hold``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - after the tree
+     - global route
+     - ECO fast
+     - ECO slow
+   * - RX inputs, timed from the pin
+     - 370
+     - 1,098
+     - 3
+     - 17
+   * - register file write data (fakeregfile_64x64)
+     - 1,032
+     - 28
+     - 0
+     - 0
+   * - SRAM inputs (256x128 and 256x64)
+     - 247
+     - 67
+     - 1
+     - 0
+   * - core_clk registers and scan shift
+     - 225
+     - 449
+     - 69
+     - 2
+   * - others (ring, RX scan shift)
+     - 6
+     - 12
+     - 0
+     - 0
+   * - total
+     - 1,880
+     - 1,654
+     - 73
+     - 19
+
+The final design holds 3,664 cells named ``hold`` (the stage counts above give 3,626 of them) against
+4,666 on the same outline before the kit's delay cells were freed for hold repair (run route_62a,
+commit 3e8f8fc), 22% fewer. The delay cells (HB1 to HB4) give 15 to 40 ps in one cell where a
+chain of buffers was used before. They are barred from every other repair, so that setup repair
+cannot take them.
+
+The largest class is now the RX inputs. The lane data is timed from the rx_clk pin with a minimum
+input delay of 60 ps, while the capture registers are clocked 66 to 119 ps after the pin at SS, so
+every capture register needs delay on its data. The fix at the cause is a short clock branch for the
+capture registers (one buffer from the pin), which would cut this class to nearly nothing. It was
+not made in this round and stays open. The register file write data is the second class, because
+the macro's pins need hold margin at every corner and sit on one edge.
+
+The hold margin of the flow is 10 ps at the tree and at global route, and 2 ps in the ECO stage. The
+10 ps covers the change from estimated to extracted parasitics after detailed routing, which was 2 to
+8 ps on the repaired paths in this run.
+
+Slew, capacitance and fan-out
+-----------------------------
+
+Eight violators were left after detailed routing at the slow corner, all on long nets to the north
+result pins, where the router's detours raised the load over the estimate. The slow ECO pass buffered
+them. Sign-off's electrical check passes 13 of 13 items.
+
+Congestion and router DRC
+-------------------------
+
+Global routing left an overflow of 338 after its incremental pass around the repaired nets, which its
+rerouting passes cleared, and detailed routing ended with 0 violations. The trial route of the
+arrangement (run place_62a) had 395 overflow, 264 of it on M6 over the lane tiers, which the final
+arrangement's 48.6 um centre kept low. Sign-off's routing, DRC and LVS checks pass.
+
+IR drop
+-------
+
+Static drop is 1.49% on VDD (10.4 mV at a macro clock buffer at 91.9, 30.0 um) and 1.45% on VSS,
+against 2%, with the grid fed over its 59 M7 pin shapes.
+
+Clock skew and insertion
+------------------------
+
+On routed parasitics at SS without derates (``runs/clock_trees.rpt``), core_clk has 10,148 sinks,
+208.8 ps insertion and 37.3 ps skew against 380 and 60 ps. The lane trees insert 76 to 102 ps with
+6 to 12 ps of skew. Sign-off's port skew for core_clk is 16.6 ps at SS against 33.9 ps. The Gray
+buses (``runs/gray_buses.rpt``) spread 155.8 ps at most and launch within 247.5 ps, against 200 and
+600 ps.
+
+What was not done
+-----------------
+
+- The short clock branch for the RX capture registers, which would remove most of the RX input
+  hold cells, was not built.
+- The aspect ratio stays at 3.76:1 against 4.5:1 (``signoff/pending``).
+- In this build both ECO passes had work to do. ``make eco_recheck`` (``tests/cases/eco_recheck.tcl``)
+  runs the slow pass again on the database that it wrote, and printed ``eco: no change (58722 cells,
+  digest c91c3772...)`` in 17 s. The stage's check that a clean design stays unchanged was not seen
+  to fail on an edited design, since no test case edits a cell between its two digests.
