@@ -8,16 +8,19 @@ it. The ports, registers and link format are in the interface specification,
 and the reasons and sizes are in the plan. The views that integration
 receives, and their limits, are in the hand-off notes.
 
-Figures that depend on the layout are marked [L]. They come from the routed
-layout of the release record (final-stage input hash 62bd3267) and must be
-taken again from the views whenever the layout changes.
+Figures that depend on the layout are marked [L]. The outline, the core and
+the scan chains come from the routed layout at 62% starting utilization
+(commit b14b47b). The pin positions, the insertion delays and the strap
+positions, marked [L0], still come from the earlier layout on the 4.5:1
+outline (final-stage input hash 62bd3267) and must be taken again from the
+views before the block is integrated.
 
 Outline and pins
 ----------------
 
-The block is 400.41 x 92.34 um [L], with its origin at the lower left corner.
+The block is 321.19 x 88.56 um [L], with its origin at the lower left corner.
 It may be placed R0, R180, MX or MY, never turned by 90 degrees, since the
-gates of the kit all run one way. Its core is 396.09 x 88.02 um [L]. The abstract blocks M1 to M7 over the
+gates of the kit all run one way. Its core is 316.87 x 84.24 um [L]. The abstract blocks M1 to M7 over the
 whole outline, so the chip may route over it only on M8 and M9.
 
 Signal pins are 24 nm wide and 0.5 um deep, on M5 along the north and south
@@ -30,7 +33,7 @@ edges and on M4 along the west edge. The east edge has none.
    * - edge
      - layer
      - pins
-     - position [L]
+     - position [L0]
    * - north
      - M5
      - ``lkp_valid``, ``lkp_ready``, ``lkp_key``, ``lkp_profile``,
@@ -64,7 +67,7 @@ to 7, TX 0 and 1, RX 8 to 15. Each lane's data, control and reset pins form
 one group, and its clock pin lies in the middle of that group. Lane n of the
 far end must arrive on lane n of the block.
 
-.. list-table:: South edge [L]
+.. list-table:: South edge [L0]
    :header-rows: 1
 
    * - lane
@@ -152,9 +155,9 @@ relation between any two of them.
 The block's clock trees are built and routed. The insertion delays below run
 from each clock pin to the block's register and macro clock pins, as the
 final stage reports them with the 5% derates (early on the shortest, late on
-the longest). Without derates the core tree spans 165.4 to 198.2 ps at SS.
+the longest). Without derates the core tree spans 171.4 to 208.8 ps at SS on the layout at 62% (run route_62).
 
-.. list-table:: Insertion delay [L]
+.. list-table:: Insertion delay [L0]
    :header-rows: 1
 
    * - clock
@@ -224,7 +227,7 @@ What the chip must balance depends on the port:
   arrival at the block's registers. The chip's registers on those ports
   must therefore be clocked as late, relative to the block's clock pin, as
   that mean arrival: about 187 ps after the ``core_clk`` pin and 96 ps after
-  the ``ring_clk`` pin at SS, without derates [L]. A top clock that arrives earlier or later moves
+  the ``ring_clk`` pin at SS, without derates [L0]. A top clock that arrives earlier or later moves
   the 270 ps or 5 ns budget by the difference.
 - The RX and TX lanes are timed at the pin. The PHY launches and captures
   against the lane clock as it reaches the block's pin, and needs no
@@ -403,9 +406,9 @@ are in no chain.
      - 108
    * - 18 to 31
      - ``core_clk``
-     - 694 (chains 18, 20, 22, 25, 27, 29) or 695
+     - 699 (nine chains) or 700 (five chains)
 
-The 12,316 flops [L] were shifted through every chain in a simulation of the
+The 12,383 flops [L] were shifted through every chain in a simulation of the
 routed netlist. Only the ``func`` and ``shift`` modes are constrained, so
 capture timing is not covered by the views.
 
@@ -414,7 +417,7 @@ Power
 
 Supplies are VDD and VSS, and the block is timed at 0.63 V at the slow corner.
 The supply pins are the block's M7 straps, 73 of each net, 0.544 um wide and
-5.4 um apart, running north to south from y 2.15 to 90.19 um [L]. Inside, the
+5.4 um apart, running north to south from y 2.15 to 90.19 um [L0]. Inside, the
 rails run on M1 and M2, straps on M5 and M6, and every macro has M5 straps of
 its own. Nothing of the block lies above M7, so the chip's grid reaches the
 block on M8 and must connect to every M7 strap.
