@@ -138,3 +138,47 @@ Checks on the TABLES = 2 netlist
   design passed the crossing check (9 of 9 items).
 
 Not run: hold (synthesis does not time it), placement and routing figures.
+
+Counts on the RTL with the response time-out
+--------------------------------------------
+
+The three values were synthesized again on the RTL of commit d72f520, which
+adds the response time-out, with ``make synth TABLES=n SYNTH_DIR=build/synth_tn``.
+Cells include the 21 macros, and area is the sum of cell and macro areas.
+WNS and TNS are the netlist's own timing before any repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TABLES
+     - cells
+     - registers
+     - area (um2)
+     - WNS (ps)
+     - TNS (ps)
+   * - 1
+     - 44,591
+     - 13,342
+     - 16,572.2
+     - -70.9
+     - -2,881.7
+   * - 2
+     - 42,531
+     - 13,025
+     - 16,347.8
+     - -58.5
+     - -3,274.5
+   * - 3
+     - 42,516
+     - 13,399
+     - 16,447.7
+     - -78.1
+     - -21,845.3
+
+The short bench runs at the other two values (``make bench-tables``) were run
+on the same commit, and three of eight fail. At TABLES = 1 the model cases
+fail on P2, where the far end does not place a lookup's first bucket one slot
+after the last bucket of the lookup before it. At TABLES = 3 the workload and
+the passes runs end every lookup with ``res_error`` and no link down. The
+causes were not found, so both are listed misses and ``bench-tables`` is not
+in CI.
