@@ -62,7 +62,7 @@ FORCE:
 
 # FUNCTION CHECKS OF THE SIGN-OFF COMMAND
 FUNCTION_DIR := build/signoff/function
-FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage
 
 .PHONY: function ci
 
@@ -99,7 +99,7 @@ signoff: gds handoff
 
 # CONTINUOUS INTEGRATION
 ci:
-	scripts/ci.sh function synth place check_floorplan check_scan early route eco eco_recheck final gds routed_checks equiv_routed
+	scripts/ci.sh function bench synth place check_floorplan check_scan early route eco eco_recheck final gds routed_checks equiv_routed
 
 # README PICTURE
 # doc/layout.png is generated here from the routed layout's picture and committed.

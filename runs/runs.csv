@@ -20,3 +20,9 @@ ci_clone_final,2026-12-22,b904c3e,CI,2,,,21.7,0.0,5.8,0,0,".ci/run in a clean cl
 place_62a,2026-12-22,3e8f8fc,placement and trial route,2,,,42.3,0.0,,395,0,"62% at the start, two lane tiers, centre 48.6 um; trial route of the whole design clean"
 place_62b,2026-12-22,3e8f8fc,placement and trial route,2,,,27.9,0.0,,156,0,"as place_62a with a centre of 64.8 um; not taken"
 route_62a,2026-12-22,3e8f8fc,routed and filled,2,55661,18566.9,31.3,0.0,9.7,0,0,"sign-off checks structure to clocks pass; IR 1.47%; 4,666 hold buffers; die 28,354 um2"
+routed_62,2026-12-22,d96f29c,routed and filled,2,,18500,39.5,0.0,-0.2,0,0,"sign-off checks structure to clocks: hold misses by 0.2 ps at FF on lkp_tag[9] (port reference chosen with both corners loaded in the flow); IR 1.49%"
+route_62,2026-12-22,b14b47b,routed and filled,2,58722,18503,21.2,0.0,10.0,0,0,"ECO once at FF alone (73 cells) and once at SS alone (19 cells); 3,664 hold cells; own checks pass: SLVT 11.1%, core_clk 208.8 ps insertion and 37.3 ps skew, Gray spread 155.8 ps, launch 247.5 ps"
+synth_t1b,2026-12-22,d72f520,synthesis,1,44591,16572.2,-70.9,-2881.7,,,,"RTL with the response time-out; bench-tables: model-cases fails on P2"
+synth_t2b,2026-12-22,d72f520,synthesis,2,42531,16347.8,-58.5,-3274.5,,,,"RTL with the response time-out"
+synth_t3b,2026-12-22,d72f520,synthesis,3,42516,16447.7,-78.1,-21845.3,,,,"RTL with the response time-out; bench-tables: workload and passes end every lookup with res_error"
+signoff_62,2026-12-22,d72f520,whole sign-off,2,42510,8279.3,39.5,0.0,3.5,0,0,"SIGNOFF FAIL: 28 passed, mutants 25 of 30 against 26 (control 17 of 20); coverage 99.4% lines and branches; die 28,445 um2 within 28,600; figures written to runs/signoff.csv with --record"
