@@ -6,8 +6,8 @@ them and read each one back. Those marked as committed are also kept in
 ``views/`` and equal the built ones. ``make release_record`` writes this
 file.
 
-:commit: 3ab3f978ab35b264b8819d976d6e4ca60c56765d
-:layout: input hash of the final stage 62bd32671aedd0bc402611095798bc769741d829bb1d985f6b28e36589a0e663
+:commit: 6c10cb49b4945d9b872be5db091fe5eef2280974
+:layout: input hash of the final stage 283d1460960e2c65ded1c698c5dde253c94bacc8b84f70c3eea6511c4a7bda3f
 
 .. list-table::
    :header-rows: 1
@@ -18,42 +18,42 @@ file.
      - SHA-256
      - committed
    * - ``oloron_atcam.gds``
-     - 105490742
-     - ``0f680d0d4a2bc27430fdc4aca834e90ef6bd3c593918809b11da3c79fc8e6528``
+     - 84749192
+     - ``8c6f270993130a1a54e8db5ba414269d750c369c4aef7a6d322a5a0838884eec``
      - no
    * - ``oloron_atcam.lef``
-     - 250598
-     - ``999bc188152eb1dce83b846d10ac89c1a5239409393f807285a8d1b833b8670c``
+     - 249155
+     - ``c0f54361f2a6748624db93f1f068a6b4f89ac159e9d443ec6f3b852a4fb4e48e``
      - yes
    * - ``oloron_atcam.v``
-     - 7127572
-     - ``829c22020357a685b2c3a6c71c5cabe4b0b20d5767fb78c1bedb48ed685c6359``
+     - 7147245
+     - ``54f2f42abfcfeb88b88eb1d5e6db1ebd3e540c91e8b6f1972d843748f4c20c9d``
      - no
    * - ``oloron_atcam.pg.v``
-     - 35185688
-     - ``aeffe67c25062b37e4f1322b58b054cbda92df70fe87cb17bd9732280f5b2bf2``
+     - 18169778
+     - ``a9e22c8278096e713dfce59dc98ab588661ad8cc2e62cf93e20c9f8c402e2338``
      - no
    * - ``oloron_atcam.spef``
-     - 84495069
-     - ``35a1345323ac9f5a20f5b46796ad0eeaa01d80e1b275bd43f86686d38a9bf16f``
+     - 86500819
+     - ``79690ea6a9631a865b1ecb57f61344974965b47634768aaf560b8d7a57f66b15``
      - no
    * - ``oloron_atcam.func.sdc``
-     - 599962
-     - ``73bee61e9ec84bc96cc2a2549860f7c02fc9c56cef87ffc5cfa7baf998e66d04``
+     - 598670
+     - ``a00fe09ef37369062eda9997bb09f774bd6d21e2cf2799b428d248db1bc703d3``
      - yes
    * - ``oloron_atcam.shift.sdc``
-     - 623214
-     - ``1a848cec9f626733f07d1c7781a9e78704712889cfd44fa9940a7b55712405a3``
+     - 623586
+     - ``e5b42d65bf93a2d5ed494541775f9d9ab4b4dbcdc6c852e326228abc921d8372``
      - yes
    * - ``oloron_atcam_slow.lib``
-     - 4324341
-     - ``755e22ba421b395842a12465012d990fc42371b1cfccd441ebbab9659fb8c111``
+     - 4470680
+     - ``94ac705540bbdf7b10c78e19ceb100e4b63d1f73dd13917c3052f2bfd66bf3a4``
      - yes
    * - ``oloron_atcam_fast.lib``
-     - 4260021
-     - ``ae32d9a95085e0d1500c3ffde49a26c9ac1bf6847e31d8c37e329152b521ce29``
+     - 4332935
+     - ``4023507dd62057b0f2cf3260cb45241ef9f86b58b718d423a3399a997f4d2730``
      - yes
    * - ``oloron_atcam_typical.lib``
-     - 4292878
-     - ``67e94dde81cd8f7f977a63bc047a442ab204fe1c881e4a4e1cef1ecf8e3983af``
+     - 4391857
+     - ``c22587966e8ec3f9443437ba1713e2499e0022d8064e7ce3773e90611d4b7d23``
      - yes
