@@ -118,22 +118,10 @@ if {$failing} {
 }
 
 # ROUTING CHECKS
-set open_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend open_nets [$net getName]
-  }
-}
+set open_nets [open_signal_nets $block]
 set router_violations 0
-if {$failing && [file exists $folder/drc.rpt]} {
-  set channel [open $folder/drc.rpt]
-  set router_violations [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-}
 if {$failing} {
+  set router_violations [router_violations $folder/drc.rpt]
   puts "router violations: $router_violations"
 }
 set wiring_faults [check_wiring]

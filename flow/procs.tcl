@@ -85,3 +85,28 @@ proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# Signal nets with two or more pins and no wires.
+proc open_signal_nets {block} {
+  set open_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open_nets [$net getName]
+    }
+  }
+  return $open_nets
+}
+
+# The router writes its report even when clean, so a missing report is an error.
+proc router_violations {report} {
+  if {![file exists $report]} {
+    error "no router report $report"
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}

@@ -17,21 +17,8 @@ detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer $bottom_routing
 check_antennas -report_file $folder/antenna.rpt
 
 # OPENS
-set open_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend open_nets [$net getName]
-  }
-}
-set violations 0
-if {[file exists $folder/drc.rpt]} {
-  set channel [open $folder/drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-}
+set open_nets [open_signal_nets $block]
+set violations [router_violations $folder/drc.rpt]
 puts "router violations: $violations"
 puts "nets without wires: [llength $open_nets] [lrange $open_nets 0 20]"
 
