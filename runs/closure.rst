@@ -101,9 +101,8 @@ Hold cells by endpoint class, counted by the flow's stage reports (cells named `
 
 The final design holds 3,664 cells named ``hold`` (the stage counts above give 3,626 of them) against
 4,666 on the same outline before the kit's delay cells were freed for hold repair (run route_62a,
-commit 3e8f8fc), 22% fewer. The delay cells (HB1 to HB4) give 15 to 40 ps in one cell where a
-chain of buffers was used before. They are barred from every other repair, so that setup repair
-cannot take them.
+commit 3e8f8fc), 22% fewer. The delay cells are barred from every other repair, so that setup
+repair cannot take them. The delay of each cell was not measured here.
 
 The largest class is now the RX inputs. The lane data is timed from the rx_clk pin with a minimum
 input delay of 60 ps, while the capture registers are clocked 66 to 119 ps after the pin at SS, so
@@ -113,21 +112,22 @@ not made in this round and stays open. The register file write data is the secon
 the macro's pins need hold margin at every corner and sit on one edge.
 
 The hold margin of the flow is 10 ps at the tree and at global route, and 2 ps in the ECO stage. The
-10 ps covers the change from estimated to extracted parasitics after detailed routing, which was 2 to
-8 ps on the repaired paths in this run.
+10 ps is there for the change from estimated to extracted parasitics after detailed routing: the
+worst core_clk hold endpoint came out of routing at +7.6 ps in the flow's own timing, 2.4 ps under
+the target. The spread over the other repaired paths was not measured.
 
 Slew, capacitance and fan-out
 -----------------------------
 
-Eight violators were left after detailed routing at the slow corner, all on long nets to the north
-result pins, where the router's detours raised the load over the estimate. The slow ECO pass buffered
-them. Sign-off's electrical check passes 13 of 13 items.
+Eight slew, capacitance and fan-out violators were left after detailed routing at the slow corner.
+The slow ECO pass repaired them with 19 cells. Which nets they were was not recorded. Sign-off's electrical check passes 13 of 13 items.
 
 Congestion and router DRC
 -------------------------
 
-Global routing left an overflow of 338 after its incremental pass around the repaired nets, which its
-rerouting passes cleared, and detailed routing ended with 0 violations. The trial route of the
+Global routing reported an overflow of 338 after its incremental pass around the repaired nets and
+then rerouted those nets. The final overflow was not read from its log. Detailed routing ended with 0
+violations. The trial route of the
 arrangement (run place_62a) had 395 overflow, 264 of it on M6 over the lane tiers, which the final
 arrangement's 48.6 um centre kept low. Sign-off's routing, DRC and LVS checks pass.
 
@@ -145,6 +145,16 @@ On routed parasitics at SS without derates (``runs/clock_trees.rpt``), core_clk 
 6 to 12 ps of skew. Sign-off's port skew for core_clk is 16.6 ps at SS against 33.9 ps. The Gray
 buses (``runs/gray_buses.rpt``) spread 155.8 ps at most and launch within 247.5 ps, against 200 and
 600 ps.
+
+Sign-off runs
+-------------
+
+The first whole sign-off on layout b14b47b (commit b14b47b, run signoff_62_first) failed the bench,
+coverage, mutants and gatesim checks on one run, priority_ties, while every layout check passed. The
+bench's drain sampled the lookup port at the clock edge, where a directed key could have left the
+source's queue before ``lkp_valid`` rose. The simulator of ``make bench`` ordered the two the other
+way, so the run passed there. The drain now samples after the source's drive delay (commit d72f520).
+The second run (signoff_62) then passed the bench and failed only the mutants check, at 25 of 30.
 
 What was not done
 -----------------

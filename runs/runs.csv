@@ -27,3 +27,5 @@ synth_t2b,2026-12-22,d72f520,synthesis,2,42531,16347.8,-58.5,-3274.5,,,,"RTL wit
 synth_t3b,2026-12-22,d72f520,synthesis,3,42516,16447.7,-78.1,-21845.3,,,,"RTL with the response time-out; bench-tables: workload and passes end every lookup with res_error"
 signoff_62,2026-12-22,d72f520,whole sign-off,2,42510,8279.3,39.5,0.0,3.5,0,0,"SIGNOFF FAIL: 28 passed, mutants 25 of 30 against 26 (control 17 of 20); coverage 99.4% lines and branches; die 28,445 um2 within 28,600; figures written to runs/signoff.csv with --record"
 ci_clone_62,2026-12-22,3acf174,CI,2,,,39.5,0.0,3.5,0,0,".ci/run in a clean clone with an empty HOME: 14 passed, 0 failed in about 26 min; mutants left out while it stands at 25 of 30"
+signoff_62_first,2026-12-22,b14b47b,whole sign-off,2,42510,8279.3,39.5,0.0,3.5,0,0,"SIGNOFF FAIL: 25 passed; bench, coverage, mutants and gatesim fail on priority_ties (drain sampled the port at the edge, a bench race); every layout check passes"
+ci_clone_62_first,2026-12-22,b14b47b,CI,2,,,,,,,,".ci/run in a clean clone: function fails on the same priority_ties race; stopped there"
