@@ -709,13 +709,14 @@ module oloron_atcam_tb;
     if (!u_scoreboard.returned_result(first)) begin
       fail("the lookup offered in the first cycle after the reset did not return its result");
     end
-    if (tx) begin
-      stop_tx_clock();
-    end else begin
+    if (!tx) begin
       held_lane_reset();
       lane_reset_after_marker();
       silent_lane();
     end
+
+    // The sign-off bench runs reset_rx only, so the stopped TX clock is repeated there.
+    stop_tx_clock();
     check_counters();
   endtask
 
