@@ -62,13 +62,13 @@ FORCE:
 
 # FUNCTION CHECKS OF THE SIGN-OFF COMMAND
 FUNCTION_DIR := build/signoff/function
-FUNCTION_CHECKS ?= lock,design,bench,coverage
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function ci
 
 function:
 	mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only $(FUNCTION_CHECKS) --out $(FUNCTION_DIR) > $(FUNCTION_DIR).log 2>&1 || { tail -40 $(FUNCTION_DIR).log; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only $(FUNCTION_CHECKS) --out $(FUNCTION_DIR) > $(FUNCTION_DIR).log 2>&1 || { tail -40 $(FUNCTION_DIR).log; exit 1; }
 	tail -8 $(FUNCTION_DIR).log
 
 # LAYOUT CHECKS OF THE SIGN-OFF COMMAND ON THE ROUTED DESIGN
