@@ -74,6 +74,60 @@ module oloron_atcam_tb;
   logic [39:0]   request_tag;
   logic [63:0]   request_address;
 
+  // SCOREBOARD PROBES
+  // With +probe=drop the scoreboard never sees the 20th result, and with +probe=swap it sees the 20th
+  // after the 21st, in a cycle in which the design is held. Either run must fail.
+  typedef struct packed {
+    logic [15:0] tag;
+    logic        hit;
+    logic        error;
+    logic [23:0] result;
+    logic [15:0] rank;
+  } result_fields_t;
+
+  localparam int PROBE_RESULT = 20;
+
+  string          probe = "";
+  int             handshakes = 0;
+  logic           probe_stall = 1'b0;
+  logic           port_handshake;
+  logic           res_ready_dut;
+  logic           seen_valid;
+  logic           seen_ready;
+  result_fields_t port_result;
+  result_fields_t held_probe;
+  result_fields_t seen_result;
+
+  initial void'($value$plusargs("probe=%s", probe));
+
+  assign res_ready_dut = res_ready & ~probe_stall;
+  assign port_handshake = res_valid === 1'b1 && res_ready_dut;
+  assign port_result = '{tag: res_tag, hit: res_hit, error: res_error, result: res_result, rank: res_priority};
+  assign seen_ready = probe_stall | res_ready_dut;
+  assign seen_result = probe_stall ? held_probe : port_result;
+
+  always_comb begin
+    seen_valid = res_valid;
+    if (probe_stall) begin
+      seen_valid = 1'b1;
+    end else if (port_handshake && handshakes == PROBE_RESULT - 1 && (probe == "drop" || probe == "swap")) begin
+      seen_valid = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    probe_stall <= 1'b0;
+    if (port_handshake) begin
+      handshakes <= handshakes + 1;
+      if (handshakes == PROBE_RESULT - 1) begin
+        held_probe <= port_result;
+      end
+      if (handshakes == PROBE_RESULT && probe == "swap") begin
+        probe_stall <= 1'b1;
+      end
+    end
+  end
+
   // A netlist has no parameter, so the table count is set only where a build asks for another one.
 `ifdef BENCH_TABLES
   oloron_atcam #(.TABLES(`BENCH_TABLES)) dut (
@@ -88,7 +142,7 @@ module oloron_atcam_tb;
     .lkp_profile    (lkp_profile),
     .lkp_tag        (lkp_tag),
     .res_valid      (res_valid),
-    .res_ready      (res_ready),
+    .res_ready      (res_ready_dut),
     .res_tag        (res_tag),
     .res_hit        (res_hit),
     .res_error      (res_error),
@@ -162,13 +216,13 @@ module oloron_atcam_tb;
     .lkp_key         (lkp_key),
     .lkp_profile     (lkp_profile),
     .lkp_tag         (lkp_tag),
-    .res_valid       (res_valid),
-    .res_ready       (res_ready),
-    .res_tag         (res_tag),
-    .res_hit         (res_hit),
-    .res_error       (res_error),
-    .res_result      (res_result),
-    .res_priority    (res_priority),
+    .res_valid       (seen_valid),
+    .res_ready       (seen_ready),
+    .res_tag         (seen_result.tag),
+    .res_hit         (seen_result.hit),
+    .res_error       (seen_result.error),
+    .res_result      (seen_result.result),
+    .res_priority    (seen_result.rank),
     .tx_clk          (tx_clk),
     .request_valid   (request_valid),
     .request_tag     (request_tag),
@@ -1525,7 +1579,7 @@ module oloron_atcam_tb;
   port_result_t port_results [$];
 
   always @(posedge core_clk) begin
-    if (core_rst_n && res_valid === 1'b1 && res_ready) begin
+    if (core_rst_n && res_valid === 1'b1 && res_ready_dut) begin
       port_results.push_back('{tag: res_tag, hit: res_hit, error: res_error, result: res_result,
                                rank: res_priority});
     end
