@@ -109,3 +109,21 @@ bench-gate: $(BENCH_GATE_DIR)/V$(BENCH_TOP)
 	  $(MAKE) --no-print-directory bench-$$run BENCH_DIR=$(BENCH_GATE_DIR) || failed="$$failed $$run"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench-gate failed:$$failed"; exit 1; fi
+
+# SCOREBOARD PROBES
+# The workload run again with the 20th result hidden from the scoreboard, and with the 20th and 21st
+# shown in swapped order. Each must fail on the result's tag.
+BENCH_PROBES := drop swap
+
+.PHONY: bench-probe
+
+bench-probe: $(BENCH_DIR)/V$(BENCH_TOP)
+	@for probe in $(BENCH_PROBES); do \
+	  $(BENCH_DIR)/V$(BENCH_TOP) +test=workload +probe=$$probe +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(BENCH_DIR)/probe-$$probe.log 2>&1; \
+	  if grep -v '^- ' $(BENCH_DIR)/probe-$$probe.log | tail -1 | grep -qx 'BENCH PASS' || \
+	     ! grep -q 'result tag .*, expected' $(BENCH_DIR)/probe-$$probe.log; then \
+	    echo "probe $$probe: the scoreboard did not fail on the result's tag, see $(BENCH_DIR)/probe-$$probe.log"; exit 1; \
+	  fi; \
+	  echo "probe $$probe: $$(grep -m 1 'result tag' $(BENCH_DIR)/probe-$$probe.log)"; \
+	done
