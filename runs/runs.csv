@@ -30,3 +30,4 @@ ci_clone_62,2026-12-22,3acf174,CI,2,,,39.5,0.0,3.5,0,0,".ci/run in a clean clone
 signoff_62_first,2026-12-22,b14b47b,whole sign-off,2,42510,8279.3,39.5,0.0,3.5,0,0,"SIGNOFF FAIL: 25 passed; bench, coverage, mutants and gatesim fail on priority_ties (drain sampled the port at the edge, a bench race); every layout check passes"
 ci_clone_62_first,2026-12-22,b14b47b,CI,2,,,,,,,,".ci/run in a clean clone: function fails on the same priority_ties race; stopped there"
 skew_gate_62,2026-12-22,b14b47b,skew runs,2,,,,,,,,"make bench-skew-plus bench-skew-minus on the RTL and make bench-gate on the routed netlist: no result lost or reordered, 497 results each, minimum margin 29 blocks"
+signoff_62b,2026-12-22,511c645,whole sign-off,2,42510,8279.3,39.5,0.0,3.5,0,0,"SIGNOFF PASS: 29 passed; mutants 26 of 30 (control 17 of 20) after the stopped TX clock joined the reset_rx run; layout rebuilt from committed files on a new machine, same figures as signoff_62; 43 min at -j 11; the scoreboard probe edits to the bench, inert without their plusarg, were made while the run went on"
