@@ -99,7 +99,7 @@ signoff: gds handoff
 
 # CONTINUOUS INTEGRATION
 ci:
-	scripts/ci.sh function bench synth place check_floorplan check_scan early route eco eco_recheck final gds routed_checks equiv_routed
+	scripts/ci.sh function bench bench-probe synth place check_floorplan check_scan early route eco eco_recheck eco_probe final gds routed_checks equiv_routed
 
 # README PICTURE
 # doc/layout.png is generated here from the routed layout's picture and committed.

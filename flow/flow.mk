@@ -70,12 +70,33 @@ check_floorplan: $(FLOW_DIR)/place/$(TOP).odb
 	status=$$?; grep -e '^ok' -e '^open' -e '^FAIL' -e 'CHECK' $(FLOW_DIR)/place/check_floorplan.log; exit $$status
 
 # ECO RERUN
-# The slow ECO pass run again on its own database must change nothing.
-.PHONY: eco_recheck
-eco_recheck: $(FLOW_DIR)/eco/$(TOP).odb
-	@mkdir -p $(FLOW_DIR)/eco_recheck
-	@FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(lastword $(PNR_THREADS)) $(PNR) $(PNR_OPTIONS) $(PNR_THREADS) \
-	  -log $(FLOW_DIR)/eco_recheck/eco_recheck.log tests/cases/eco_recheck.tcl > /dev/null \
-	  || { grep -h -e ERROR -e Error $(FLOW_DIR)/eco_recheck/eco_recheck.log | tail -5; exit 1; }
-	@grep '^eco: no change' $(FLOW_DIR)/eco_recheck/eco_recheck.log \
+# The slow ECO pass run again on its own database must change nothing. The probe below runs the same
+# check on a copy whose worst hold path at the fast corner has lost its buffers, where it must fail.
+ECO_RECHECK_FROM ?= eco
+ECO_RECHECK_CORNER ?= slow
+ECO_RECHECK_STAGE ?= eco_recheck
+
+.PHONY: eco_recheck eco_probe
+eco_recheck: $(FLOW_DIR)/$(ECO_RECHECK_FROM)/$(TOP).odb
+	@mkdir -p $(FLOW_DIR)/$(ECO_RECHECK_STAGE)
+	@FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(lastword $(PNR_THREADS)) ECO_RECHECK_FROM=$(ECO_RECHECK_FROM) \
+	  ECO_RECHECK_CORNER=$(ECO_RECHECK_CORNER) ECO_RECHECK_STAGE=$(ECO_RECHECK_STAGE) \
+	  $(PNR) $(PNR_OPTIONS) $(PNR_THREADS) \
+	  -log $(FLOW_DIR)/$(ECO_RECHECK_STAGE)/$(ECO_RECHECK_STAGE).log tests/cases/eco_recheck.tcl > /dev/null \
+	  || { grep -h -e ERROR -e Error $(FLOW_DIR)/$(ECO_RECHECK_STAGE)/$(ECO_RECHECK_STAGE).log | tail -5; exit 1; }
+	@grep '^eco: no change' $(FLOW_DIR)/$(ECO_RECHECK_STAGE)/$(ECO_RECHECK_STAGE).log \
 	  || { echo "ERROR ECO: the rerun on the ECO database changed it"; exit 1; }
+
+$(FLOW_DIR)/eco_edited/$(TOP).odb: $(FLOW_DIR)/eco/$(TOP).odb tests/cases/eco_edit.tcl
+	@mkdir -p $(FLOW_DIR)/eco_edited
+	@FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(lastword $(PNR_THREADS)) $(PNR) $(PNR_OPTIONS) $(PNR_THREADS) \
+	  -log $(FLOW_DIR)/eco_edited/eco_edited.log tests/cases/eco_edit.tcl > /dev/null \
+	  || { grep -h -e ERROR -e Error $(FLOW_DIR)/eco_edited/eco_edited.log | tail -5; exit 1; }
+
+eco_probe: $(FLOW_DIR)/eco_edited/$(TOP).odb
+	@if $(MAKE) --no-print-directory eco_recheck ECO_RECHECK_FROM=eco_edited ECO_RECHECK_CORNER=fast \
+	  ECO_RECHECK_STAGE=eco_probe; then \
+	  echo "ERROR ECO probe: the rerun passed on a design with buffers taken out"; exit 1; \
+	fi
+	@grep -h -e '^eco: ' -e 'removed' $(FLOW_DIR)/eco_edited/eco_edited.log $(FLOW_DIR)/eco_probe/eco_probe.log
+	@echo "eco probe: the rerun failed on the edited design, as it must"

@@ -1,0 +1,65 @@
+# EDITED ECO DATABASE
+# The buffers of the worst hold path at the fast corner are taken out of the ECO stage's result, and
+# the merged net loses its wires, so that a rerun of the ECO pass has a hold miss to mend.
+set eco_corner fast
+set previous_stage eco
+source flow/open.tcl
+set block [ord::get_db_block]
+file mkdir $build/eco_edited
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_edited/$design.spef
+read_spef -corner fast $build/eco_edited/$design.spef
+puts [format "before: hold %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# The path taken is the worst one at the fast corner that holds a delay cell.
+set buffers {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
+  set start [get_full_name [get_property $path startpoint]]
+  set path_buffers {}
+  set delay_cells 0
+  set data 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_full_name $pin] eq $start} {
+      set data 1
+    }
+    if {!$data || [$pin is_top_level_port]} {
+      continue
+    }
+    set name [get_full_name [$pin instance]]
+    set cell [get_property [get_cells $name] ref_name]
+    if {[regexp {^(BUF|HB)} $cell] && $name ni $path_buffers} {
+      lappend path_buffers $name
+      incr delay_cells [regexp {^HB} $cell]
+    }
+  }
+  if {$delay_cells > 0} {
+    set buffers $path_buffers
+    puts [format "path to %s, hold slack %.1f ps" [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack]]
+    break
+  }
+}
+if {[llength $buffers] == 0} {
+  puts "ERROR probe: the worst hold path has no buffer to take out"
+  exit 1
+}
+
+set nets {}
+foreach name $buffers {
+  foreach pin [[$block findInst $name] getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [$net getName]
+    }
+  }
+}
+remove_buffers {*}$buffers
+puts "removed [llength $buffers] buffers: $buffers"
+foreach name [lsort -unique $nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+write_db $build/eco_edited/$design.odb
