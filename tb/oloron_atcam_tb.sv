@@ -1473,6 +1473,10 @@ module oloron_atcam_tb;
     u_source.queue_lookup(first_key, 6'd6);
     u_source.queue_lookup(u_source.pool_key(17 + gap), 6'd4);
     wait_requests(base + 2 * tables, "P2");
+
+    // Release the far end only once lookup 1's request is due there too. Otherwise a slot with no
+    // bucket ready goes out before the padding and lengthens the gap.
+    #(FAR_END_LATENCY + 2.0);
     u_far_end.pad_at = u_far_end.buckets_sent + tables;
     u_far_end.pad_count = gap;
     u_far_end.hold_until = 0.0;
