@@ -94,8 +94,7 @@ S1 replaces the fix of R10. The fix of S4 went into the RTL after the freeze.
        completion and read once at retirement, 73% at TABLES = 1. Every macro
        port has a budget in the plan at TABLES 1, 2 and 3.
      - Bench run workload at TABLES = 2, and at TABLES = 1 in
-       ``make bench-tables``. Assertion on macro port conflicts. TABLES = 3
-       fails for another reason (F6).
+       ``make bench-tables``. Assertion on macro port conflicts.
    * - R7
      - Both requests of a TABLES = 2 pass are written in one cycle, and the TX
        write pointer goes from 2 to 4 (Gray 011 to 110, two bits). A tx_clk
@@ -301,10 +300,12 @@ S1 replaces the fix of R10. The fix of S4 went into the RTL after the freeze.
        within 250 ns of traffic, ending every lookup in flight with
        ``res_error``.
      - high at TABLES = 3
-     - Open. The design is built at TABLES = 2, where a pass takes one TX
-       beat. The runs pass at TABLES = 3 with CREDIT_LIMIT 33, 36 or 45.
-     - Bench runs workload and passes of ``make bench-tables``, which fail
-       at TABLES = 3.
+     - A new lookup waits while the hash stages and the TX buffer hold more
+       than six passes, a registered condition in ``hash_issue``. The TX
+       path then keeps room for escalations at every TABLES and
+       CREDIT_LIMIT, and a stopped TX clock still takes the link down.
+     - Bench runs workload and passes of ``make bench-tables`` at
+       TABLES = 3, and the stopped TX clock in reset_tx and reset_rx.
    * - F7
      - The hash with prefix masks. Every table hashes the same linear fold
        and adds its seed after it, so a pair of keys that shares a bucket in

@@ -421,8 +421,10 @@ then on the 16 buffers are read in lockstep. The link goes down on any of:
 - a header that disagrees with the expected tag;
 - no header for RESPONSE_TIMEOUT + 2 cycles while tags are expected (the
   response time-out above);
-- an escalation that finds the request pipeline stalled by a full TX buffer,
-  which the TX lanes' rate rules out unless the TX side has stopped;
+- an escalation that finds the request pipeline stalled by a full TX buffer.
+  A new lookup waits while the request pipeline and the TX buffer hold more
+  than six passes, and escalations come more slowly than the TX lanes send
+  them, so this happens only when the TX side has stopped;
 - the end of a core reset, after which the link is hunted and drained as
   after any link down.
 

@@ -415,8 +415,14 @@ at most without contention. We plan 9.
 The context read and the descriptor prefetch are issued on the header of the
 pass's first bucket, at least one cycle before its ``bucket_valid``, so their
 data is waiting in cycles 5 and 6. An escalation wins the descriptor port and
-the issue slot over a new lookup, so admissions cannot stretch the loop. The
-two spare cycles are for wire found at placement, not for new logic. An
+the issue slot over a new lookup, so admissions cannot stretch the loop. A new
+lookup also waits while the three hash stages and the TX buffer hold more than
+six passes. At TABLES = 3 a pass takes two TX beats (3.7 core cycles) against
+one admission every 2 cycles, and without that wait admissions would fill all
+eleven places ahead of an escalation. The count is registered, two cycles old,
+and one more admission can follow it, so an escalation always finds a place
+while the TX lanes run. The two spare cycles are for wire found at placement,
+not for new logic. An
 assertion checks every escalation: the request is written at most 7 cycles
 after the ``bucket_valid`` of the pass's last bucket unless the TX buffer is
 full.

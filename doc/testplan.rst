@@ -190,17 +190,16 @@ priority_ties there, in about 30 seconds with both builds.
      - pass
      - pass
    * - 3
-     - fails
-     - fails
+     - pass, 2.754 cycles per bucket
+     - pass
      - pass
      - pass
 
-At TABLES = 3 workload and passes are listed misses (review row F6). A pass
-of three requests takes two TX beats, 3.7 core cycles, a lookup can be
-admitted every 2 cycles, and CREDIT_LIMIT 128 allows 42 lookups in flight. The
-8-entry TX buffer fills within 250 ns of traffic, the next escalation finds
-the request pipeline stalled, and the link goes down with every lookup in
-flight ending in ``res_error``. With CREDIT_LIMIT 33, 36 or 45 both runs pass.
+At TABLES = 3 a pass of three requests takes two TX beats, 3.7 core cycles,
+while a lookup can be admitted every 2 cycles. Without the admission wait on
+the TX path (review row F6) the TX buffer fills within 250 ns of workload
+traffic, the next escalation finds the request pipeline stalled, and the link
+goes down with every lookup in flight ending in ``res_error``.
 
 Protocol model cases
 --------------------

@@ -35,6 +35,7 @@ module hash_issue #(
   output logic                 txq_write,
   output logic [TABLES*64-1:0] txq_data,
   input  logic                 txq_ready,
+  input  logic [3:0]           txq_used,
   output logic [7:0]           push_context,
   output logic [5:0]           push_profile,
   output logic [1:0]           push_pass
@@ -150,7 +151,28 @@ module hash_issue #(
     end
   end
 
-  assign hash_ready = (~first_valid | second_free) & credit_ok;
+  // TX PATH ROOM
+  // New lookups wait while the three stages and the TX buffer hold more than ADMIT_OCCUPANCY passes,
+  // because at TABLES = 3 a pass takes two TX beats and admissions alone would fill all eleven places.
+  // The count is two cycles old and one more admission can be on its way, so an escalation still finds
+  // three places, more than its rate can use while the TX lanes run.
+  localparam logic [3:0] ADMIT_OCCUPANCY = 4'd6;
+
+  logic [3:0] path_occupancy;
+  logic       path_room;
+
+  assign path_occupancy = txq_used + 4'(first_valid) + 4'(second_valid) + 4'(third_valid);
+
+  always_ff @(posedge clk) begin
+    if (core_reset || link_down) begin
+      path_room <= 1'b0;
+    end
+    else begin
+      path_room <= (path_occupancy <= ADMIT_OCCUPANCY);
+    end
+  end
+
+  assign hash_ready = (~first_valid | second_free) & credit_ok & path_room;
 
   // TABLE PIPELINES
   logic [31:0] address [TABLES];

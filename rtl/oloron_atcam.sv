@@ -206,6 +206,7 @@ module oloron_atcam #(
   logic [15:0]            lane_status_clear;
   logic [255:0]           desc_rd_data;
   logic                   txq_ready;
+  logic [3:0]             txq_used;
   logic                   tx_fault;
   logic                   entry_valid;
   logic [TABLES*64-1:0]   entry_data;
@@ -295,6 +296,7 @@ module oloron_atcam #(
     .txq_write   (txq_write),
     .txq_data    (txq_data),
     .txq_ready   (txq_ready),
+    .txq_used    (txq_used),
     .tx_fault    (tx_fault),
     .entry_valid (entry_valid),
     .entry_data  (entry_data),
@@ -499,6 +501,7 @@ module oloron_atcam #(
     .txq_write        (txq_write),
     .txq_data         (txq_data),
     .txq_ready        (txq_ready),
+    .txq_used         (txq_used),
     .push_context     (push_context),
     .push_profile     (push_profile),
     .push_pass        (push_pass)

@@ -12,6 +12,7 @@ module tx_buffer #(
   input  logic                 txq_write,
   input  logic [TABLES*64-1:0] txq_data,
   output logic                 txq_ready,
+  output logic [3:0]           txq_used,
   output logic                 tx_fault,
 
   // TX SIDE
@@ -40,6 +41,7 @@ module tx_buffer #(
   logic       core_stop_q;       // frozen, asking the TX side to stop
   logic       core_release_q;    // cleared, waiting for the TX side to resume
   logic       ready_q;
+  logic [3:0] used_q;
   logic       fault_q;
 
   // TX side state
@@ -157,15 +159,18 @@ module tx_buffer #(
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       ready_q <= 1'b0;
+      used_q <= 4'd0;
       fault_q <= 1'b0;
     end
     else begin
       ready_q <= core_run & ~tx_request_sync & ~used_next[3];
+      used_q <= used_next;
       fault_q <= ~core_stop_q & tx_request_sync;
     end
   end
 
   assign txq_ready = ready_q;
+  assign txq_used  = used_q;
   assign tx_fault  = fault_q;
 
   // TX POINTER AND PAIR CLEAR
