@@ -90,16 +90,19 @@ equiv_routed: final
 # WHOLE SIGN-OFF
 # Rebuilds the design to GDS, runs every check of the sign-off command, then the project's own.
 .PHONY: signoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff: gds handoff
 	mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full > build/signoff/full.log 2>&1; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1; status=$$?; \
 	  grep -v '^        note' build/signoff/full.log | tail -40; \
 	  $(MAKE) --no-print-directory checks || status=1; \
 	  exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:
-	scripts/ci.sh function bench bench-probe synth place check_floorplan check_scan early route eco eco_recheck eco_probe final gds routed_checks equiv_routed
+	scripts/ci.sh function bench bench-probe bench-tables synth place check_floorplan check_scan early route eco eco_recheck eco_probe final gds routed_checks equiv_routed
 
 # README PICTURE
 # doc/layout.png is generated here from the routed layout's picture and committed.
