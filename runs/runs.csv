@@ -31,3 +31,7 @@ signoff_62_first,2026-12-22,b14b47b,whole sign-off,2,42510,8279.3,39.5,0.0,3.5,0
 ci_clone_62_first,2026-12-22,b14b47b,CI,2,,,,,,,,".ci/run in a clean clone: function fails on the same priority_ties race; stopped there"
 skew_gate_62,2026-12-22,b14b47b,skew runs,2,,,,,,,,"make bench-skew-plus bench-skew-minus on the RTL and make bench-gate on the routed netlist: no result lost or reordered, 497 results each, minimum margin 29 blocks"
 signoff_62b,2026-12-22,511c645,whole sign-off,2,42510,8279.3,39.5,0.0,3.5,0,0,"SIGNOFF PASS: 29 passed; mutants 26 of 30 (control 17 of 20) after the stopped TX clock joined the reset_rx run; layout rebuilt from committed files on a new machine, same figures as signoff_62; 43 min at -j 11; the scoreboard probe edits to the bench, inert without their plusarg, were made while the run went on"
+synth_t1c,2026-12-22,e904cb6,synthesis,1,44147,16584.5,-65.0,-758.6,,,,"RTL with room in the TX path; make synth TABLES=1 SYNTH_DIR=build/synth_t1"
+synth_t2c,2026-12-22,e904cb6,synthesis,2,42074,16320.8,-58.7,-15032.3,,,,"RTL with room in the TX path; make synth"
+synth_t3c,2026-12-22,e904cb6,synthesis,3,42426,16437.9,-158.1,-42255.8,,,,"RTL with room in the TX path; make synth TABLES=3 SYNTH_DIR=build/synth_t3"
+bench_tables_63,2026-12-22,e904cb6,bench,1 and 3,,,,,,,,"make bench-tables: 8 of 8 runs pass; cycles per bucket 2.752 at TABLES 1, 2.754 at TABLES 3"

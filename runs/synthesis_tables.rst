@@ -176,9 +176,62 @@ WNS and TNS are the netlist's own timing before any repair.
      - -21,845.3
 
 The short bench runs at the other two values (``make bench-tables``) were run
-on the same commit, and three of eight fail. At TABLES = 1 the model cases
-fail on P2, where the far end does not place a lookup's first bucket one slot
+on the same commit, and three of eight failed. At TABLES = 1 the model cases
+failed on P2, where the far end did not place a lookup's first bucket one slot
 after the last bucket of the lookup before it. At TABLES = 3 the workload and
-the passes runs end every lookup with ``res_error`` and no link down. The
-causes were not found, so both are listed misses and ``bench-tables`` is not
-in CI.
+the passes runs ended every lookup with ``res_error``.
+
+Counts on the RTL with room in the TX path
+------------------------------------------
+
+Both misses were found and fixed at their cause, and the three values were
+synthesized again on the RTL of commit e904cb6 with the same commands.
+
+- TABLES = 3: admissions filled the three hash stages and the eight-entry TX
+  buffer, because a pass of three requests takes two TX beats (3.7 core
+  cycles) and a lookup can be admitted every two cycles. The next escalation
+  then found the pipeline stalled, which takes the link down by design. New
+  lookups now wait while the stages and the TX buffer hold more than six
+  passes, from a registered count, so escalations always find room unless
+  the TX side has stopped. With that condition held at 1 in a scratch copy,
+  the TABLES = 3 workload fails again.
+- TABLES = 1: a bench fault. The far end was released before lookup 1's
+  request was due there, so an empty slot went out ahead of the padding and
+  lookup 1's bucket came one slot late. The case now waits for the far end's
+  latency first, as case P3 does.
+
+All eight runs of ``make bench-tables`` pass, and the target is in CI. The
+workload gives 2.752 cycles a bucket at TABLES = 1 and 2, and 2.754 at
+TABLES = 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TABLES
+     - cells
+     - registers
+     - area (um2)
+     - WNS (ps)
+     - TNS (ps)
+   * - 1
+     - 44,147
+     - 13,347
+     - 16,584.5
+     - -65.0
+     - -758.6
+   * - 2
+     - 42,074
+     - 13,030
+     - 16,320.8
+     - -58.7
+     - -15,032.3
+   * - 3
+     - 42,426
+     - 13,404
+     - 16,437.9
+     - -158.1
+     - -42,255.8
+
+The netlists' own WNS and TNS come before any repair, with ideal clocks and
+wire loads by fan-out, and move by tens of picoseconds between runs of
+unchanged logic. Only TABLES = 2 is laid out.
