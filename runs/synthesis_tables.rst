@@ -233,5 +233,4 @@ TABLES = 3.
      - -42,255.8
 
 The netlists' own WNS and TNS come before any repair, with ideal clocks and
-wire loads by fan-out, and move by tens of picoseconds between runs of
-unchanged logic. Only TABLES = 2 is laid out.
+wire loads by fan-out. Only TABLES = 2 is laid out.
