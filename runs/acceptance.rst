@@ -43,6 +43,16 @@ commit's tree. ``make bench-gate`` was then run again on the routed netlist of c
 layout of the sign-off run, with the ECO stage's cells in it: both runs passed with 497 results and a
 minimum margin of 29 blocks, and the build and both runs took 1 min 58 s together.
 
+The RTL that holds admissions for room in the TX path (commit e904cb6) was run again: the two RTL
+runs in ``make bench`` and ``make bench-gate`` on the routed netlist of its layout (run route_63)
+passed with 497 results each and a minimum margin of 29 blocks, and the netlist build and both runs
+took 3 min 47 s together on a machine shared with a sign-off run.
+
+``make bench-probe`` runs the workload with the 20th result hidden from the scoreboard, and again
+with the 20th and 21st results shown to it in swapped order. Both runs fail with ``result tag fa83,
+expected 5c4c``, so the scoreboard catches a lost and a reordered result at the first result after
+the fault.
+
 What was not shown
 ------------------
 
@@ -51,5 +61,5 @@ What was not shown
   timing are covered by the Gray bus report on routed parasitics, not here.
 - The zero-delay run cannot show metastability or a wrong sample at a crossing, because every
   asynchronous edge is resolved in one order by the simulator.
-- We did not yet run the scoreboard on a bad input (a dropped or swapped result) to see it fail,
-  and the skew and ppm were checked by reading the far-end model, not by measuring its clocks.
+- The skew and ppm were checked by reading the far-end model, not by measuring its clocks.
+- The scoreboard probes act at the bench's side of the result port, not inside the design.

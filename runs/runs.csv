@@ -35,3 +35,6 @@ synth_t1c,2026-12-22,e904cb6,synthesis,1,44147,16584.5,-65.0,-758.6,,,,"RTL with
 synth_t2c,2026-12-22,e904cb6,synthesis,2,42074,16320.8,-58.7,-15032.3,,,,"RTL with room in the TX path; make synth"
 synth_t3c,2026-12-22,e904cb6,synthesis,3,42426,16437.9,-158.1,-42255.8,,,,"RTL with room in the TX path; make synth TABLES=3 SYNTH_DIR=build/synth_t3"
 bench_tables_63,2026-12-22,e904cb6,bench,1 and 3,,,,,,,,"make bench-tables: 8 of 8 runs pass; cycles per bucket 2.752 at TABLES 1, 2.754 at TABLES 3"
+skew_gate_63,2026-12-22,e904cb6,skew runs,2,,,,,,,,"make bench (skew-plus, skew-minus) on the RTL and make bench-gate on the routed netlist of route_63: no result lost or reordered, 497 results each, minimum margin 29 blocks"
+bench_probe_63,2026-12-22,e904cb6,bench,2,,,,,,,,"make bench-probe: the workload with the 20th result dropped and with the 20th and 21st swapped both fail on result tag fa83, expected 5c4c"
+eco_probe_62,2026-12-22,12f3c41,ECO,2,,,,,,,,"make eco_probe on the ECO database of signoff_62b's layout: one delay cell (hold9923) taken out, hold -0.3 ps at FF alone; the rerun repaired it to +9.1 ps with 4 cells added, and its unchanged-design check failed as it must"
