@@ -164,5 +164,8 @@ What was not done
 - The aspect ratio stays at 3.76:1 against 4.5:1 (``signoff/pending``).
 - In this build both ECO passes had work to do. ``make eco_recheck`` (``tests/cases/eco_recheck.tcl``)
   runs the slow pass again on the database that it wrote, and printed ``eco: no change (58722 cells,
-  digest c91c3772...)`` in 17 s. The stage's check that a clean design stays unchanged was not seen
-  to fail on an edited design, since no test case edits a cell between its two digests.
+  digest c91c3772...)`` in 17 s.
+- ``make eco_probe`` (``tests/cases/eco_edit.tcl``) takes the delay cell out of the worst hold path
+  at FF that holds one, and runs the same check on that database at the fast corner. It found hold
+  at -0.3 ps, repaired it to +9.1 ps with 4 cells, and the unchanged-design check failed, as it
+  must. CI runs it after ``eco_recheck``.
