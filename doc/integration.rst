@@ -8,20 +8,29 @@ it. The ports, registers and link format are in the interface specification,
 and the reasons and sizes are in the plan. The views that integration
 receives, and their limits, are in the hand-off notes.
 
-Figures that depend on the layout are marked [L]. The outline, the core and
-the scan chains come from the routed layout at 62% starting utilization
-(commit b14b47b). The pin positions, the insertion delays and the strap
-positions, marked [L0], still come from the earlier layout on the 4.5:1
-outline (final-stage input hash 62bd3267) and must be taken again from the
-views before the block is integrated.
+Figures that depend on the layout are marked [L]. They come from the routed
+layout of run route_63 (commit e904cb6), at 62% starting utilization and
+built on the RTL that holds new lookups until the TX path has room. The
+outline, the pin and strap positions and the figures without derates were
+read from its DEF and SPEF with ``scripts/layout_figures.tcl``, one corner
+per session::
+
+   FIGURES_CORNER=slow openroad -exit -no_splash scripts/layout_figures.tcl
+   FIGURES_CORNER=fast openroad -exit -no_splash scripts/layout_figures.tcl
+
+The insertion delays with derates are those of the final stage's reports,
+which the script repeats to within 0.1 ps, and the chain lengths are those
+that the scan stitching of the placement stage reports. The IR drop, the
+power and the shift simulation were not repeated on this layout.
 
 Outline and pins
 ----------------
 
-The block is 321.19 x 88.56 um [L], with its origin at the lower left corner.
+The block is 320.71 x 88.56 um [L], with its origin at the lower left corner.
 It may be placed R0, R180, MX or MY, never turned by 90 degrees, since the
-gates of the kit all run one way. Its core is 316.87 x 84.24 um [L]. The abstract blocks M1 to M7 over the
-whole outline, so the chip may route over it only on M8 and M9.
+gates of the kit all run one way. Its core is 316.39 x 84.24 um [L]. The
+abstract blocks M1 to M7 over the whole outline, so the chip may route over
+it only on M8 and M9.
 
 Signal pins are 24 nm wide and 0.5 um deep, on M5 along the north and south
 edges and on M4 along the west edge. The east edge has none.
@@ -33,97 +42,97 @@ edges and on M4 along the west edge. The east edge has none.
    * - edge
      - layer
      - pins
-     - position [L0]
+     - position [L]
    * - north
      - M5
      - ``lkp_valid``, ``lkp_ready``, ``lkp_key``, ``lkp_profile``,
        ``lkp_tag``
-     - x 164.8 to 199.9 um
+     - x 124.9 to 160.0 um
    * - north
      - M5
      - ``core_rst_n``, ``core_clk``
-     - x 200.1 and 200.3 um
+     - x 160.2 and 160.4 um
    * - north
      - M5
      - ``res_valid``, ``res_ready``, ``res_tag``, ``res_hit``,
        ``res_error``, ``res_result``, ``res_priority``
-     - x 200.5 to 211.8 um
+     - x 160.6 to 171.9 um
    * - south
      - M5
      - the RX and TX lanes, with their clocks and resets (below)
-     - x 59.9 to 340.5 um
+     - x 59.9 to 260.8 um
    * - west
      - M4
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_frame``,
        ``ring_out_valid``, ``ring_out_frame``
-     - y 35.1 to 89.9 um
+     - y 33.6 to 86.2 um
    * - west
      - M4
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - y 2.4 to 34.6 um
+     - y 2.4 to 33.2 um
 
 The lanes sit on the south edge in the PHY's lane order, west to east RX 0
 to 7, TX 0 and 1, RX 8 to 15. Each lane's data, control and reset pins form
 one group, and its clock pin lies in the middle of that group. Lane n of the
 far end must arrive on lane n of the block.
 
-.. list-table:: South edge [L0]
+.. list-table:: South edge [L]
    :header-rows: 1
 
    * - lane
      - data, control and reset pins, x in um
      - clock pin, x in um
    * - RX 0
-     - 59.9 to 74.2
-     - 67.1
+     - 59.9 to 69.3
+     - 64.6
    * - RX 1
-     - 74.4 to 88.7
-     - 81.6
+     - 69.4 to 78.8
+     - 74.1
    * - RX 2
-     - 89.0 to 103.2
-     - 96.1
+     - 78.9 to 88.3
+     - 83.6
    * - RX 3
-     - 103.5 to 117.8
-     - 110.6
+     - 88.5 to 97.8
+     - 93.2
    * - RX 4
-     - 117.9 to 132.3
-     - 125.1
+     - 98.0 to 107.4
+     - 102.7
    * - RX 5
-     - 132.5 to 146.7
-     - 139.6
+     - 107.5 to 116.9
+     - 112.2
    * - RX 6
-     - 147.0 to 161.3
-     - 154.1
+     - 117.1 to 126.4
+     - 121.7
    * - RX 7
-     - 161.5 to 175.8
-     - 168.6
+     - 126.6 to 136.0
+     - 131.3
    * - TX 0 and 1
-     - 176.1 to 224.3 (TX 0 west of the clock, TX 1 east)
-     - 200.4
+     - 136.2 to 184.5 (TX 0 west of the clock, TX 1 east)
+     - 160.5
    * - RX 8
-     - 224.6 to 238.9
-     - 231.8
+     - 184.7 to 194.1
+     - 189.4
    * - RX 9
-     - 239.1 to 253.4
-     - 246.3
+     - 194.3 to 203.6
+     - 199.0
    * - RX 10
-     - 253.6 to 267.9
-     - 260.8
+     - 203.8 to 213.2
+     - 208.5
    * - RX 11
-     - 268.1 to 282.4
-     - 275.3
+     - 213.3 to 222.7
+     - 218.0
    * - RX 12
-     - 282.7 to 296.9
-     - 289.8
+     - 222.8 to 232.2
+     - 227.5
    * - RX 13
-     - 297.2 to 311.5
-     - 304.3
+     - 232.4 to 241.8
+     - 237.1
    * - RX 14
-     - 311.7 to 326.0
-     - 318.8
+     - 241.9 to 251.3
+     - 246.6
    * - RX 15
-     - 326.2 to 340.5
-     - 333.4
+     - 251.4 to 260.8
+     - 256.1
 
 Clocks
 ------
@@ -154,86 +163,87 @@ relation between any two of them.
 
 The block's clock trees are built and routed. The insertion delays below run
 from each clock pin to the block's register and macro clock pins, as the
-final stage reports them with the 5% derates (early on the shortest, late on
-the longest). Without derates the core tree spans 171.4 to 208.8 ps at SS on the layout at 62% (run route_62).
+final stage reports them for the rising edge, with the 5% derates (early on
+the shortest, late on the longest). Without derates the core tree spans 163.9
+to 207.2 ps at SS [L].
 
-.. list-table:: Insertion delay [L0]
+.. list-table:: Insertion delay [L]
    :header-rows: 1
 
    * - clock
      - SS, ps
      - FF, ps
    * - ``core_clk``
-     - 157.2 to 208.1
-     - 99.7 to 135.6
+     - 155.7 to 217.5
+     - 97.9 to 139.3
    * - ``rx_clk_0``
-     - 63.1 to 78.9
-     - 39.4 to 49.6
+     - 71.7 to 86.9
+     - 44.8 to 55.3
    * - ``rx_clk_1``
-     - 61.8 to 77.5
-     - 38.4 to 48.5
+     - 96.6 to 117.0
+     - 58.8 to 72.3
    * - ``rx_clk_2``
-     - 66.2 to 86.9
-     - 41.0 to 55.7
+     - 72.9 to 88.1
+     - 47.4 to 57.8
    * - ``rx_clk_3``
-     - 63.3 to 81.0
-     - 39.5 to 51.4
+     - 96.2 to 114.3
+     - 59.4 to 70.7
    * - ``rx_clk_4``
-     - 66.4 to 82.3
-     - 41.4 to 51.2
+     - 81.8 to 97.7
+     - 50.1 to 60.2
    * - ``rx_clk_5``
-     - 71.0 to 86.5
-     - 44.4 to 54.8
+     - 92.5 to 109.9
+     - 56.3 to 67.4
    * - ``rx_clk_6``
-     - 77.2 to 96.4
-     - 49.2 to 60.2
+     - 59.7 to 72.9
+     - 37.1 to 45.4
    * - ``rx_clk_7``
-     - 83.4 to 99.9
-     - 52.2 to 62.2
+     - 90.6 to 107.7
+     - 59.6 to 71.0
    * - ``rx_clk_8``
-     - 68.4 to 82.8
-     - 42.3 to 51.6
+     - 96.8 to 115.4
+     - 58.8 to 71.7
    * - ``rx_clk_9``
-     - 69.5 to 85.8
-     - 43.1 to 53.8
+     - 66.8 to 80.7
+     - 41.3 to 49.7
    * - ``rx_clk_10``
-     - 68.8 to 86.4
-     - 42.4 to 55.2
+     - 87.7 to 103.7
+     - 52.7 to 66.6
    * - ``rx_clk_11``
-     - 67.3 to 83.9
-     - 42.1 to 53.3
+     - 71.8 to 86.3
+     - 43.9 to 53.0
    * - ``rx_clk_12``
-     - 68.6 to 90.6
-     - 41.9 to 58.3
+     - 94.5 to 112.0
+     - 58.2 to 69.9
    * - ``rx_clk_13``
-     - 64.8 to 87.5
-     - 40.5 to 56.9
+     - 62.6 to 78.0
+     - 38.3 to 48.2
    * - ``rx_clk_14``
-     - 66.1 to 85.4
-     - 41.1 to 53.6
+     - 92.8 to 110.0
+     - 57.4 to 68.1
    * - ``rx_clk_15``
-     - 65.3 to 86.7
-     - 39.6 to 55.5
+     - 82.0 to 98.6
+     - 51.4 to 63.9
    * - ``tx_clk``
-     - 80.7 to 96.9
-     - 49.8 to 60.9
+     - 75.9 to 94.6
+     - 47.1 to 60.6
    * - ``ring_clk``
-     - 86.5 to 101.8
-     - 54.1 to 63.3
+     - 126.6 to 147.5
+     - 83.8 to 99.5
 
 What the chip must balance depends on the port:
 
 - The lookup, result, ring and scan budgets count from the mean clock
   arrival at the block's registers. The chip's registers on those ports
   must therefore be clocked as late, relative to the block's clock pin, as
-  that mean arrival: about 187 ps after the ``core_clk`` pin and 96 ps after
-  the ``ring_clk`` pin at SS, without derates [L0]. A top clock that arrives earlier or later moves
-  the 270 ps or 5 ns budget by the difference.
+  that mean arrival: 184.5 ps after the ``core_clk`` pin and 136.6 ps after
+  the ``ring_clk`` pin at SS, without derates [L]. A top clock that arrives
+  earlier or later moves the 270 ps or 5 ns budget by the difference.
 - The RX and TX lanes are timed at the pin. The PHY launches and captures
   against the lane clock as it reaches the block's pin, and needs no
-  balancing with the block's trees. The lane trees are kept short (100 ps or
-  less at SS) so that the RX hold of 60 ps at the pin is met inside the
-  block at FF.
+  balancing with the block's trees. The lane trees are kept short (at most
+  117.0 ps at SS and 72.3 ps at FF [L]) so that the RX hold of 60 ps at the
+  pin is met inside the block at FF.
 
 The timing views carry these insertion delays in their arcs, so a top timed
 with them sees the same figures.
@@ -406,24 +416,27 @@ are in no chain.
      - 108
    * - 18 to 31
      - ``core_clk``
-     - 699 (nine chains) or 700 (five chains)
+     - 699 (four chains) or 700 (ten chains)
 
-The 12,383 flops [L] were shifted through every chain in a simulation of the
-routed netlist. Only the ``func`` and ``shift`` modes are constrained, so
-capture timing is not covered by the views.
+The chains hold 12,388 flops [L]. The shift simulation through every chain
+ran on the routed netlist of run route_62 (12,383 flops) and has not been
+repeated on this layout. Only the ``func`` and ``shift`` modes are
+constrained, so capture timing is not covered by the views.
 
 Power
 -----
 
 Supplies are VDD and VSS, and the block is timed at 0.63 V at the slow corner.
-The supply pins are the block's M7 straps, 73 of each net, 0.544 um wide and
-5.4 um apart, running north to south from y 2.15 to 90.19 um [L0]. Inside, the
-rails run on M1 and M2, straps on M5 and M6, and every macro has M5 straps of
-its own. Nothing of the block lies above M7, so the chip's grid reaches the
-block on M8 and must connect to every M7 strap.
+The supply pins are the block's M7 straps, 59 of each net, 0.544 um wide and
+5.4 um apart, running north to south from y 2.15 to 86.41 um [L]. The VSS
+straps lie at x 4.2 to 317.4 um and the VDD straps at x 5.0 to 318.2 um
+[L]. Inside, the rails run on M1 and M2, straps on M5 and M6, and every
+macro has M5 straps of its own. Nothing of the block lies above M7, so the
+chip's grid reaches the block on M8 and must connect to every M7 strap.
 
 The static IR drop of 2% per rail is the block's own share, measured from its
-M7 pins. It was 1.49% on VDD and 1.45% on VSS in run route_second. That figure
+M7 pins. It was 1.49% on VDD and 1.45% on VSS on the earlier layout of run
+route_second, and has not yet been measured on run route_63. That figure
 assumes the macro powers of the statement of work (2 mW for each lane buffer,
 6 mW for each 256x128 and 4 mW for the 256x64), to which the sign-off command
 adds each macro's power from its Liberty view, and the cell activity of the
@@ -469,10 +482,11 @@ sign-off configuration:
 
    * - item
      - figure and cause
-   * - ``utilization_start``
-     - 47.3% at the first floorplan against 62%. The 84 um macro columns set
-       the core height, since the cells take 6,432 um2 where the plan
-       expected 10,400.
+   * - ``aspect_ratio``
+     - 3.76:1 against 4.5:1 [L]. The upright 256x128 macro columns set the
+       least core height (84.24 um), and the cell and macro areas at 62%
+       then give a 316.39 um core. A 4.5:1 core at that height would be
+       379 um long and start at 51.7%.
 
 Integration should also know that ``TABLES`` stays 2, where the statement of
 work asked for the value nearest 80,000 cells, and that the layout figures
