@@ -38,3 +38,7 @@ bench_tables_63,2026-12-22,e904cb6,bench,1 and 3,,,,,,,,"make bench-tables: 8 of
 skew_gate_63,2026-12-22,e904cb6,skew runs,2,,,,,,,,"make bench (skew-plus, skew-minus) on the RTL and make bench-gate on the routed netlist of route_63: no result lost or reordered, 497 results each, minimum margin 29 blocks"
 bench_probe_63,2026-12-22,e904cb6,bench,2,,,,,,,,"make bench-probe: the workload with the 20th result dropped and with the 20th and 21st swapped both fail on result tag fa83, expected 5c4c"
 eco_probe_62,2026-12-22,12f3c41,ECO,2,,,,,,,,"make eco_probe on the ECO database of signoff_62b's layout: one delay cell (hold9923) taken out, hold -0.3 ps at FF alone; the rerun repaired it to +9.1 ps with 4 cells added, and its unchanged-design check failed as it must"
+route_63,2026-12-22,e904cb6,route,2,52918,8263.5,31.2,0.0,9.8,0,0,"layout on the RTL with room in the TX path, built in the working tree and again in the release clone with the same figures; both ECO passes found nothing to repair (eco: no change); 3,693 hold cells; die 320.71 x 88.56 um"
+signoff_63,2026-12-22,e904cb6,whole sign-off,2,42053,8263.5,31.2,0.0,9.8,0,0,"release run: make signoff from a clean clone with an empty build folder and HOME, 3701 s; SIGNOFF PASS, 28 passed (lock N/A outside the working tree); mutants 26 of 30, control 17 of 20; own checks pass (SLVT 9.3%, start utilization 62.0%, core_clk 207.2 ps insertion and 43.2 ps skew, Gray spread 130.7 ps and launch 198.0 ps); figures written to runs/signoff.csv with --record"
+function_63,2026-12-22,5160a00,function checks,2,,,,,,,,"make function (lock, design, bench, coverage, mutants): all pass; mutants 26 of 30 on the RTL with room in the TX path"
+slack_63,2026-12-22,5160a00,slack and electrical,2,,,31.2,0.0,9.8,,,"signoff run --only slack,electrical on the working tree's build of the same layout: both pass"
