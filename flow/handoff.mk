@@ -82,4 +82,4 @@ views: $(HANDOFF_DIR)/checked
 
 # RELEASE RECORD
 release_record: $(HANDOFF_DIR)/checked
-	scripts/release_record.sh runs/release.rst $(HANDOFF_BUILD)/final/inputs.sha $(HANDOFF_VIEWS)
+	scripts/release_record.sh runs/release_views.rst $(HANDOFF_BUILD)/final/inputs.sha $(HANDOFF_VIEWS)

@@ -53,13 +53,13 @@ done
 
 # RECORD
 cat > "$record" <<EOF
-Release record
+Hand-off views
 ==============
 
 These are the hand-off views of \`\`oloron_atcam\`\` as \`\`make handoff\`\` built
 them and read each one back. Those marked as committed are also kept in
-\`\`views/\`\` and equal the built ones. \`\`make release_record\`\` writes this
-file.
+\`\`views/\`\` and equal the built ones. \`\`make release_record\`\` generates this
+file with \`\`scripts/release_record.sh\`\`.
 
 :commit: $commit
 :layout: input hash of the final stage $layout
