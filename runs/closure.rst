@@ -156,6 +156,60 @@ source's queue before ``lkp_valid`` rose. The simulator of ``make bench`` ordere
 way, so the run passed there. The drain now samples after the source's drive delay (commit d72f520).
 The second run (signoff_62) then passed the bench and failed only the mutants check, at 25 of 30.
 
+The layout with room in the TX path
+-----------------------------------
+
+The RTL of commit e904cb6 holds new lookups while the hash stages and the TX buffer hold more than six
+passes (review row F6). Synthesis gave 42,074 cells, and the outline, sized from the synthesized
+areas at 62%, came out at 320.71 x 88.56 um (28,402 um2), a core of 316.39 x 84.24 um. The layout
+was built in the working tree (run route_63) and again from a clean clone in the release run
+(signoff_63), with the same SHA-256 for every hand-off view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - figure
+     - worst place
+   * - setup, sign-off SS
+     - +31.2 ps
+     - ``u_gearbox.head_tag_q[14]`` to ``u_pass_seq.fifo_head[12]``
+   * - setup, flow after ECO, core_clk
+     - +25.8 ps
+     - the same path
+   * - setup, lanes, TX and ring (flow)
+     - +470.6 ps or more, +237.9 ps, +3730.5 ps
+     - ``rx_data`` pins to ``block_data_q``, TX buffer Gray pointer to ``u_tx_lane.data_q``
+   * - hold, sign-off FF
+     - +9.8 ps
+     - ``u_rx_lane[8]`` write-pointer synchronizer, first to second stage
+   * - hold, sign-off SS and TT
+     - +21.2 ps, +17.0 ps
+     - ``rx_data[724]`` to its capture register, ``u_pass_seq.response_late`` to a scan input
+   * - hold cells
+     - 3,693
+     - not broken down by class on this layout
+   * - slew, capacitance, fan-out
+     - 0 violators in both ECO passes
+     - sign-off electrical 13 of 13
+   * - router DRC, DRC, LVS
+     - 0 violations, clean, clean
+     -
+   * - IR drop
+     - 1.47% VDD, 1.45% VSS
+     - lane buffer macros ``u_rx_lane[15]`` (VDD) and ``u_rx_lane[7]`` (VSS)
+   * - clock trees at SS, no derates
+     - core_clk 207.2 ps, 43.2 ps skew
+     - lane trees 69.4 to 111.4 ps, skew 12.9 ps at most
+   * - Gray buses
+     - 130.7 ps spread, 198.0 ps launch
+     - ``runs/gray_buses.rpt``
+
+Both ECO passes found nothing to repair on this layout and printed ``eco: no change``, so the hold
+and electrical repair of the earlier stages was enough. The hold cells were not sorted into the
+endpoint classes above for this layout. Flow figures come from ``build/final/reports`` of route_63,
+sign-off figures from ``runs/signoff_63.txt`` and ``runs/signoff.csv``.
+
 What was not done
 -----------------
 
