@@ -1,0 +1,73 @@
+Surviving mutants
+=================
+
+The mutants check of the release run (signoff_63, commit e904cb6) caught 26
+of 30 mutants over all modules and 17 of 20 in control logic, against bars of
+26 and 14. The draw is the same as in signoff_62, where mutant 29 also
+survived. This record gives what was done or found for each survivor of the
+first draw. The arguments below come from reading the RTL and the macro
+model; none of them was proved by a tool.
+
+Mutant 29, caught
+-----------------
+
+``rtl/hash_issue.sv:118``, ``first_free`` stuck at 1 in the overflow flag, so
+an escalation that finds the request pipeline stalled is dropped without a
+link down. Only the reset_tx run stopped the TX clock, and the sign-off bench
+does not run reset_tx, since it takes twelve runs at most. The stopped TX
+clock now ends the reset_rx run as well (commit f3977f1), and that run fails
+on the mutant with "lookups were not accepted again after the disruption".
+
+Mutant 16, the reorder store clocked on the falling edge
+--------------------------------------------------------
+
+``rtl/sram_256x64.sv:11``, the clock of ``u_rob.u_store`` inverted. We argue
+that no port can show it in the RTL's zero-delay function:
+
+- The store's inputs all come from registers of the same clock, so the
+  falling edge half a cycle after rising edge k sees the same values as
+  rising edge k + 1 would.
+- A read at cycle k is used at the rising edge that ends cycle k + 1. The
+  macro model changes ``rd_out`` only on a read, and a read needs ``room``,
+  which is low while ``read_pending`` is set, so no second read comes in
+  cycle k + 1. A write leaves ``rd_out`` alone.
+- A read and a write never share a cycle (``store_read`` needs no completion
+  write), so moving both by half a cycle keeps their order.
+
+The mutant therefore only moves the read data earlier within the cycle in
+which it is not yet sampled. It changes timing, which the layout's sign-off
+checks, but not the function.
+
+Mutant 25, the deskew word gate always enabled
+----------------------------------------------
+
+``rtl/deskew.sv:113``, ``!aligned_q`` stuck at 1 in the enable of
+``u_word_gate``, so the word register loads every cycle instead of when a new
+lane head arrives or the link is not aligned. We argue that it costs power
+only: while aligned, the lane heads change only through a read, and every read
+is followed by ``head_new_q``, which loads the same heads into the word
+register. An extra load in any other cycle writes the value that the register
+already holds. We did not check this for every lane event while aligned (a
+lane reset, for example, ends the alignment first, and the gate is then open
+in the design too).
+
+Mutants 1 and 28, the lane buffer while its writes are stopped
+--------------------------------------------------------------
+
+``rtl/rx_lane.sv:135`` (1): ``!write_stopped`` stuck at 1 in ``drop_block``,
+so a full buffer counts an overflow even while a reset or a pair clear stops
+its writes. ``rtl/rx_lane.sv:130`` (28): ``rx_reset | clear_request_rx`` stuck
+at 0, so the lane keeps writing during its own reset until the acknowledge
+rises.
+
+No better test was written for either, and we have no argument that no port
+can show them. Mutant 1 shows only if a lane's buffer is full at the moment
+its writes stop, and the lane was already dropping blocks, so the overflow it
+adds lands on one already reported. Mutant 28 writes the blocks that arrive
+during the lane's reset. The write pointer is held at 0 while the clear
+request stands, and the core stops reading two core cycles after the reset,
+so what it writes is either overwritten before it is read or read in the
+cycles in which the design itself still reads. A test would have to drive
+data that no far end sends during a lane reset and show it at the port; that
+race between the reset synchronizer and the write-pointer synchronizer was
+not worked out. Both stay open.
