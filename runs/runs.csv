@@ -42,3 +42,4 @@ route_63,2026-12-22,e904cb6,route,2,52918,8263.5,31.2,0.0,9.8,0,0,"layout on the
 signoff_63,2026-12-22,e904cb6,whole sign-off,2,42053,8263.5,31.2,0.0,9.8,0,0,"release run: make signoff from a clean clone with an empty build folder and HOME, 3701 s; SIGNOFF PASS, 28 passed (lock N/A outside the working tree); mutants 26 of 30, control 17 of 20; own checks pass (SLVT 9.3%, start utilization 62.0%, core_clk 207.2 ps insertion and 43.2 ps skew, Gray spread 130.7 ps and launch 198.0 ps); figures written to runs/signoff.csv with --record"
 function_63,2026-12-22,5160a00,function checks,2,,,,,,,,"make function (lock, design, bench, coverage, mutants): all pass; mutants 26 of 30 on the RTL with room in the TX path"
 slack_63,2026-12-22,5160a00,slack and electrical,2,,,31.2,0.0,9.8,,,"signoff run --only slack,electrical on the working tree's build of the same layout: both pass"
+ci_clone_63,2026-12-22,81ce857,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME: 17 passed, 0 failed in 2230 s, with the mutants check, the scoreboard and ECO probes and the TABLES 1 and 3 runs; run beside the --release run"
