@@ -1,13 +1,13 @@
-Release record
+Hand-off views
 ==============
 
 These are the hand-off views of ``oloron_atcam`` as ``make handoff`` built
 them and read each one back. Those marked as committed are also kept in
-``views/`` and equal the built ones. ``make release_record`` writes this
-file.
+``views/`` and equal the built ones. ``make release_record`` generates this
+file with ``scripts/release_record.sh``.
 
-:commit: 6c10cb49b4945d9b872be5db091fe5eef2280974
-:layout: input hash of the final stage 283d1460960e2c65ded1c698c5dde253c94bacc8b84f70c3eea6511c4a7bda3f
+:commit: fc6c912f1b697c9457f180b70945b0599906225a
+:layout: input hash of the final stage a8820519f56ffa6d182e8b7e0fc200b3a18ca5c81ed511cea81fdcc2eb3771f6
 
 .. list-table::
    :header-rows: 1
@@ -18,42 +18,42 @@ file.
      - SHA-256
      - committed
    * - ``oloron_atcam.gds``
-     - 84749192
-     - ``8c6f270993130a1a54e8db5ba414269d750c369c4aef7a6d322a5a0838884eec``
+     - 84271808
+     - ``42bdd014e1e17c8f4f21687ea7c7e3d22fb54afc398fd10bfd3fa24aa98c0616``
      - no
    * - ``oloron_atcam.lef``
-     - 249155
-     - ``c0f54361f2a6748624db93f1f068a6b4f89ac159e9d443ec6f3b852a4fb4e48e``
+     - 249132
+     - ``22599a50ba9303f28c507e2e86f4186d7de1b8f4700970d17e500a09c503de4e``
      - yes
    * - ``oloron_atcam.v``
-     - 7147245
-     - ``54f2f42abfcfeb88b88eb1d5e6db1ebd3e540c91e8b6f1972d843748f4c20c9d``
+     - 7095409
+     - ``5bcb6818c7400fae48cdb5357d9ed1c0b2cd7afb137c636b81cd3762d411f53a``
      - no
    * - ``oloron_atcam.pg.v``
-     - 18169778
-     - ``a9e22c8278096e713dfce59dc98ab588661ad8cc2e62cf93e20c9f8c402e2338``
+     - 18043614
+     - ``64e85a858df8e1f62846350fdfa787139c982177fb30a3d19a14b684b4db26ca``
      - no
    * - ``oloron_atcam.spef``
-     - 86500819
-     - ``79690ea6a9631a865b1ecb57f61344974965b47634768aaf560b8d7a57f66b15``
+     - 85682773
+     - ``2b33b3f6fa4feb5f07a1cc957a4d4a628add161f113cf011149ee28fe32e7ec8``
      - no
    * - ``oloron_atcam.func.sdc``
-     - 598670
-     - ``a00fe09ef37369062eda9997bb09f774bd6d21e2cf2799b428d248db1bc703d3``
+     - 601530
+     - ``38fd0d86b43ef922b6054b50636f213159fc73e9065980fc3de79990bb8467a6``
      - yes
    * - ``oloron_atcam.shift.sdc``
-     - 623586
-     - ``e5b42d65bf93a2d5ed494541775f9d9ab4b4dbcdc6c852e326228abc921d8372``
+     - 625106
+     - ``e2744a30d7d8db6816aba3ba910a4991a267270115574e77e929146272f97bf3``
      - yes
    * - ``oloron_atcam_slow.lib``
-     - 4470680
-     - ``94ac705540bbdf7b10c78e19ceb100e4b63d1f73dd13917c3052f2bfd66bf3a4``
+     - 4496505
+     - ``2d0ab3b04c949cbd00b084fc68c8f02e75d49950029c06a9431df9efd484a36a``
      - yes
    * - ``oloron_atcam_fast.lib``
-     - 4332935
-     - ``4023507dd62057b0f2cf3260cb45241ef9f86b58b718d423a3399a997f4d2730``
+     - 4330063
+     - ``b125fc5df2b01dbc25c08d1aeb3d1286f42db6e685ad2616cda5b3fe67b71f5b``
      - yes
    * - ``oloron_atcam_typical.lib``
-     - 4391857
-     - ``c22587966e8ec3f9443437ba1713e2499e0022d8064e7ce3773e90611d4b7d23``
+     - 4393512
+     - ``f51fa2dca446a5fbb8afce4eec8ed9a7f3e07a2db664e09156d043acf4af21d6``
      - yes

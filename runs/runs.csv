@@ -43,3 +43,4 @@ signoff_63,2026-12-22,e904cb6,whole sign-off,2,42053,8263.5,31.2,0.0,9.8,0,0,"re
 function_63,2026-12-22,5160a00,function checks,2,,,,,,,,"make function (lock, design, bench, coverage, mutants): all pass; mutants 26 of 30 on the RTL with room in the TX path"
 slack_63,2026-12-22,5160a00,slack and electrical,2,,,31.2,0.0,9.8,,,"signoff run --only slack,electrical on the working tree's build of the same layout: both pass"
 ci_clone_63,2026-12-22,81ce857,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME: 17 passed, 0 failed in 2230 s, with the mutants check, the scoreboard and ECO probes and the TABLES 1 and 3 runs; run beside the --release run"
+release_63,2026-12-22,81ce857,release sign-off,2,42053,8263.5,31.2,0.0,9.8,0,0,"signoff run --release on the build of signoff_63 in the release clone: SIGNOFF PASS, 29 passed (record 17 of 17), nothing reported open; 2755 s beside the CI run"

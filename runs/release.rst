@@ -1,0 +1,108 @@
+Release 1.0
+===========
+
+Release 1.0 of ``oloron_atcam`` is the design of commit e904cb6: the RTL with
+the response time-out and with room in the TX path, the layout at 62% starting
+utilization, and the views in ``views/``. The records of the release were
+committed after it and change no input of the design.
+
+Release run
+-----------
+
+We cloned the repository at e904cb6 into an empty folder, with an empty build
+folder and an empty HOME, and ran::
+
+   make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record
+
+It rebuilt the design from committed files to the GDS and the hand-off views,
+ran the whole sign-off command with ``--record``, and then the project's own
+checks. It took 3,701 s (62 min) on 15 cores, shared for part of the time with
+a bench run and a synthesis in the working tree.
+
+- Sign-off: SIGNOFF PASS, 28 checks passed in both modes and at every corner.
+  The lock check reads N/A in the clone, which does not stand beside the
+  locked limits; it passes in the working tree (run function_63).
+- Own checks: scan shift, reset, start utilization 62.0%, SLVT share 9.3%,
+  clock trees and Gray buses all pass.
+- The figures went to ``runs/signoff.csv``, and ``runs/signoff_63.txt`` holds
+  the excerpt.
+
+We compared every figure with the working tree's build of the same commit
+(runs route_63 and slack_63). Setup (+31.2 ps), hold (+9.8 ps), die area and
+cell counts agree exactly, and the two builds gave the same SHA-256 for every
+hand-off view, so no difference needed a cause. The README's figures are this
+run's.
+
+``--release`` on the same build
+-------------------------------
+
+After the records above were committed (commit 81ce857, which changes no
+input of the design; the final stage's input hash stays a8820519), the clone
+was brought to that commit and we ran::
+
+   signoff run signoff/oloron_atcam.toml -j 10 --release --out build/signoff/release
+
+It gave SIGNOFF PASS with 29 checks passed; lock, frozen, antenna, levels
+and faults read N/A (lock for the reason above, the rest as in every run). The
+record check passed 17 of 17 items, so every figure of ``runs/signoff.csv``
+agrees with the build. It took 2,755 s beside the CI run. ``--release``
+reported nothing open. The aspect ratio, which is the specification's target
+and not a check of the sign-off command, stays open below.
+``runs/release_63.txt`` holds the excerpt.
+
+Runs behind the README's figures
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figures
+     - run
+     - commit
+   * - sign-off verdict, die area, setup, hold, IR drop, DRC and LVS, SLVT
+       share, starting utilization, aspect ratio, cycles per bucket,
+       buffer margin, coverage, mutants
+     - signoff_63
+     - e904cb6
+   * - clock trees and Gray buses (``runs/clock_trees.rpt``,
+       ``runs/gray_buses.rpt``)
+     - signoff_63 (``make checks``)
+     - e904cb6
+   * - hold cells, flow figures by class
+     - route_63
+     - e904cb6
+   * - skew acceptance on the RTL and the routed netlist
+     - skew_gate_63
+     - e904cb6
+   * - synthesis cells at TABLES 1, 2 and 3
+     - synth_t1c, synth_t2c, synth_t3c
+     - e904cb6
+   * - scoreboard and ECO probes
+     - bench_probe_63, eco_probe_62
+     - e904cb6, 12f3c41
+
+Views
+-----
+
+``runs/release_views.rst`` lists every view with its size and SHA-256, as
+``make release_record`` wrote it in the release clone. It names commit
+fc6c912, the clone's head when the record was written; the views are those of
+the e904cb6 build, and the final stage's input hash, a8820519, is the same
+for both. The working tree's build of the same commit gave the same sums for
+all ten views.
+
+Open rows
+---------
+
+- ``aspect_ratio`` (``signoff/pending``): 3.76:1 against 4.5:1. The upright
+  84 um macro columns set the least core height and 62% then sets the width;
+  4.5:1 at that height would start at 51.7%.
+- The RX input hold cells: no short clock branch for the capture registers.
+- The interface note gives the response time-out's bound from an internal
+  event, and the bench's 48-cycle margin is not in the note.
+- The pass-pipeline Murphi model does not model the admission wait for room
+  in the TX path, and was not rerun.
+- The bench does not check which cause takes the link down in the stopped
+  TX clock runs.
+- Mutants 1 and 28 have neither a better test nor an argument that no port
+  shows them (``runs/mutants.rst``).
