@@ -35,15 +35,19 @@ Measured with rumur 2025.02.02 on 4 threads of the project machine.
      - 221 bits
      - 587,856
      - 57,411,216
-     - 32 s
+     - 44 s
      - no error
    * - ``pass_pipeline``
      - 421 bits
-     - 879,785
-     - 5,803,040
-     - 46 s
+     - 926,891
+     - 12,142,144
+     - 142 s
      - no error
 
+The ``pass_pipeline`` row is the run with the admission's descriptor read
+free to wait in any cycle, as the RTL's admissions wait for room in the TX
+path. Without that wait it gave 879,785 states and 5,803,040 rules in 66 s on the
+same machine.
 ``pass_pipeline`` with TABLES set to 1 also ran clean (220,965 states in
 9 s), but ``make model`` runs only TABLES = 2, and TABLES = 3 was not run.
 

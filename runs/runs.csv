@@ -44,3 +44,4 @@ function_63,2026-12-22,5160a00,function checks,2,,,,,,,,"make function (lock, de
 slack_63,2026-12-22,5160a00,slack and electrical,2,,,31.2,0.0,9.8,,,"signoff run --only slack,electrical on the working tree's build of the same layout: both pass"
 ci_clone_63,2026-12-22,81ce857,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME: 17 passed, 0 failed in 2230 s, with the mutants check, the scoreboard and ECO probes and the TABLES 1 and 3 runs; run beside the --release run"
 release_63,2026-12-22,81ce857,release sign-off,2,42053,8263.5,31.2,0.0,9.8,0,0,"signoff run --release on the build of signoff_63 in the release clone: SIGNOFF PASS, 29 passed (record 17 of 17), nothing reported open; 2755 s beside the CI run"
+model_63,2026-12-22,9d1ca5b,models,2,,,,,,,,"make model: link_protocol 587,856 states in 44 s, pass_pipeline 926,891 states in 142 s with the admission's descriptor read free to wait in any cycle (879,785 states in 66 s without), no error"

@@ -297,7 +297,7 @@ end;
 -- ONE CORE CYCLE
 
 ruleset beat: boolean; filled: boolean; priority: Priority; lookup_valid: boolean;
-        lookup_profile: Profile; result_ready: boolean do
+        lookup_profile: Profile; result_ready: boolean; tx_room: boolean do
 rule "core cycle"
   (filled -> beat & group_beat != 2 & FarReady())
   & (priority != 0 -> beat & (group_beat = 1 & slot_a.valid | group_beat = 2 & slot_b.valid))
@@ -572,7 +572,9 @@ begin
   end;
 
   -- Descriptor port: prefetch, then the admission's first pass
-  if admission.valid & !admission.read & descriptor_port = 0 then
+  -- The admission's read also waits while the hash stages and the TX buffer lack room, which the
+  -- model leaves free in every cycle.
+  if admission.valid & !admission.read & descriptor_port = 0 & tx_room then
     assert descriptor_port = 0 "two descriptor accesses in one cycle";
     next_descriptor_rdata.profile := admission.profile;
     next_descriptor_rdata.pass := 0;
