@@ -100,7 +100,5 @@ Open rows
 - The RX input hold cells: no short clock branch for the capture registers.
 - The interface note gives the response time-out's bound from an internal
   event, and the bench's 48-cycle margin is not in the note.
-- The bench does not check which cause takes the link down in the stopped
-  TX clock runs.
 - Mutants 1 and 28 have neither a better test nor an argument that no port
   shows them (``runs/mutants.rst``).

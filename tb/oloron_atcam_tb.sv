@@ -775,7 +775,21 @@ module oloron_atcam_tb;
   endtask
 
   // The TX clock stops, the TX buffer fills and an escalation finds the request pipeline stalled.
+  // That cause has no counter of its own, so every other cause is shown absent: one link down, no
+  // lane error, tag error, time-out or buffer overflow.
   task automatic stop_tx_clock();
+    int link_downs;
+    int link_errors;
+    int tag_errors;
+    int timeouts;
+    int value;
+    read_register(LINK_DOWNS, link_downs);
+    read_register(LINK_ERRORS, link_errors);
+    read_register(TAG_ERRORS, tag_errors);
+    read_register(TIMEOUTS, timeouts);
+    for (int n = 0; n < 16; n++) begin
+      config_write(LANE_STATUS + 16'(n), 32'h0);
+    end
     start_traffic(100);
     #600;
     @(posedge core_clk);
@@ -784,6 +798,16 @@ module oloron_atcam_tb;
     wait_recovery();
     #400;
     drain_results(4000.0);
+    expect_register(LINK_DOWNS, '1, link_downs + 1, "stopped TX clock: LINK_DOWNS");
+    expect_register(LINK_ERRORS, '1, link_errors, "stopped TX clock: LINK_ERRORS");
+    expect_register(TAG_ERRORS, '1, tag_errors, "stopped TX clock: TAG_ERRORS");
+    expect_register(TIMEOUTS, '1, timeouts, "stopped TX clock: TIMEOUTS");
+    for (int n = 0; n < 16; n++) begin
+      read_register(LANE_STATUS + 16'(n), value);
+      if (value[8]) begin
+        fail($sformatf("stopped TX clock: lane %0d shows an overflow", n));
+      end
+    end
   endtask
 
   // Lane 9's clock stops for 88 core cycles. Its buffer runs dry within about ten, so no beat is read
