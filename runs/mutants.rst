@@ -6,7 +6,7 @@ of 30 mutants over all modules and 17 of 20 in control logic, against bars of
 26 and 14. The draw is the same as in signoff_62, where mutant 29 also
 survived. This record gives what was done or found for each survivor of the
 first draw. The arguments below come from reading the RTL and the macro
-model; none of them was proved by a tool.
+model; none of them was proved by a tool or shown in a simulation.
 
 Mutant 29, caught
 -----------------
@@ -51,23 +51,35 @@ already holds. We did not check this for every lane event while aligned (a
 lane reset, for example, ends the alignment first, and the gate is then open
 in the design too).
 
-Mutants 1 and 28, the lane buffer while its writes are stopped
---------------------------------------------------------------
+Mutant 28, the lane writing during its own reset
+------------------------------------------------
 
-``rtl/rx_lane.sv:135`` (1): ``!write_stopped`` stuck at 1 in ``drop_block``,
-so a full buffer counts an overflow even while a reset or a pair clear stops
-its writes. ``rtl/rx_lane.sv:130`` (28): ``rx_reset | clear_request_rx`` stuck
-at 0, so the lane keeps writing during its own reset until the acknowledge
-rises.
+``rtl/rx_lane.sv:130``, ``rx_reset | clear_request_rx`` stuck at 0, so the
+lane keeps writing during its own reset until the acknowledge rises. We argue
+that no port can show it:
 
-No better test was written for either, and we have no argument that no port
-can show them. Mutant 1 shows only if a lane's buffer is full at the moment
-its writes stop, and the lane was already dropping blocks, so the overflow it
-adds lands on one already reported. Mutant 28 writes the blocks that arrive
-during the lane's reset. The write pointer is held at 0 while the clear
-request stands, and the core stops reading two core cycles after the reset,
-so what it writes is either overwritten before it is read or read in the
-cycles in which the design itself still reads. A test would have to drive
-data that no far end sends during a lane reset and show it at the port; that
-race between the reset synchronizer and the write-pointer synchronizer was
-not worked out. Both stay open.
+- A block written at the first lane edge after ``rx_reset`` rises becomes
+  readable in the core two core edges after the write pointer moves, through
+  the pointer synchronizer. The core sees the reset through its own
+  two-flop synchronizer, starting from the earlier edge, and stops reading
+  (``running`` falls) at least one lane period, about 1.8 core cycles,
+  before that block is readable.
+- Reads resume only after the pair clear, which sets both pointers to 0, so
+  the added blocks are thrown away. While the clear request stands the write
+  pointer is held at 0, and the entry it writes there is written again by
+  the first block after the clear, before the core can see the pointer move.
+- The buffer cannot fill while the pointer is held, so the overflow flag is
+  not touched either.
+
+Mutant 1, overflow counted while writes are stopped
+----------------------------------------------------
+
+``rtl/rx_lane.sv:135``, ``!write_stopped`` stuck at 1 in ``drop_block``, so a
+full buffer counts an overflow even while a reset or a pair clear stops its
+writes. A full buffer whose writes are not stopped drops a block every lane
+cycle in the design, so the mutant only adds overflow events to a lane that
+has been reporting them up to the cycle its writes stop, and the pair clear
+then resets the toggle on both sides. A port can show the mutant only if a
+LANE_STATUS write lands in the few core cycles between the last overflow the
+design reports and the clear, when the mutant sets the bit again and the
+design does not. No test was written for that window, so mutant 1 stays open.

@@ -100,5 +100,6 @@ Open rows
 - The RX input hold cells: no short clock branch for the capture registers.
 - The interface note gives the response time-out's bound from an internal
   event, and the bench's 48-cycle margin is not in the note.
-- Mutants 1 and 28 have neither a better test nor an argument that no port
-  shows them (``runs/mutants.rst``).
+- Mutant 1 has no better test: a port shows it only when a LANE_STATUS
+  write lands in a window of a few core cycles before a full lane's reset
+  (``runs/mutants.rst``).
