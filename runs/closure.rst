@@ -188,7 +188,7 @@ was built in the working tree (run route_63) and again from a clean clone in the
      - ``rx_data[724]`` to its capture register, ``u_pass_seq.response_late`` to a scan input
    * - hold cells
      - 3,693
-     - not broken down by class on this layout
+     - RX inputs 1,621, register file write data 1,079 (table below)
    * - slew, capacitance, fan-out
      - 0 violators in both ECO passes
      - sign-off electrical 13 of 13
@@ -206,8 +206,38 @@ was built in the working tree (run route_63) and again from a clean clone in the
      - ``runs/gray_buses.rpt``
 
 Both ECO passes found nothing to repair on this layout and printed ``eco: no change``, so the hold
-and electrical repair of the earlier stages was enough. The hold cells were not sorted into the
-endpoint classes above for this layout. Flow figures come from ``build/final/reports`` of route_63,
+and electrical repair of the earlier stages was enough. The stage reports of route_63
+(``reports/hold_cells.txt`` of the tree and global-route stages) sort the hold cells by endpoint
+class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - after the tree
+     - global route
+   * - RX inputs, timed from the pin
+     - 434
+     - 1,187
+   * - register file write data (fakeregfile_64x64)
+     - 1,041
+     - 38
+   * - SRAM inputs (256x128 and 256x64)
+     - 340
+     - 89
+   * - core_clk registers and scan shift
+     - 232
+     - 294
+   * - others (ring registers, RX scan shift)
+     - 7
+     - 6
+   * - total
+     - 2,054
+     - 1,614
+
+The two stages give 3,668 of the 3,693 cells named ``hold``; the other 25 were not traced to a
+stage. The RX inputs remain the largest class, for the reason given above, and the short clock
+branch that would remove them was not built. Flow figures come from ``build/final/reports`` of route_63,
 sign-off figures from ``runs/signoff_63.txt`` and ``runs/signoff.csv``.
 
 What was not done
