@@ -77,32 +77,24 @@ module oloron_atcam_tb;
   // SCOREBOARD PROBES
   // With +probe=drop the scoreboard never sees the 20th result, and with +probe=swap it sees the 20th
   // after the 21st, in a cycle in which the design is held. Either run must fail.
-  typedef struct packed {
-    logic [15:0] tag;
-    logic        hit;
-    logic        error;
-    logic [23:0] result;
-    logic [15:0] rank;
-  } result_fields_t;
-
   localparam int PROBE_RESULT = 20;
 
-  string          probe = "";
-  int             handshakes = 0;
-  logic           probe_stall = 1'b0;
-  logic           port_handshake;
-  logic           res_ready_dut;
-  logic           seen_valid;
-  logic           seen_ready;
-  result_fields_t port_result;
-  result_fields_t held_probe;
-  result_fields_t seen_result;
+  string       probe = "";
+  int          handshakes = 0;
+  logic        probe_stall = 1'b0;
+  logic        port_handshake;
+  logic        res_ready_dut;
+  logic        seen_valid;
+  logic        seen_ready;
+  logic [57:0] port_result;    // tag, hit, error, result, priority
+  logic [57:0] held_probe;
+  logic [57:0] seen_result;
 
   initial void'($value$plusargs("probe=%s", probe));
 
   assign res_ready_dut = res_ready & ~probe_stall;
   assign port_handshake = res_valid === 1'b1 && res_ready_dut;
-  assign port_result = '{tag: res_tag, hit: res_hit, error: res_error, result: res_result, rank: res_priority};
+  assign port_result = {res_tag, res_hit, res_error, res_result, res_priority};
   assign seen_ready = probe_stall | res_ready_dut;
   assign seen_result = probe_stall ? held_probe : port_result;
 
@@ -218,11 +210,11 @@ module oloron_atcam_tb;
     .lkp_tag         (lkp_tag),
     .res_valid       (seen_valid),
     .res_ready       (seen_ready),
-    .res_tag         (seen_result.tag),
-    .res_hit         (seen_result.hit),
-    .res_error       (seen_result.error),
-    .res_result      (seen_result.result),
-    .res_priority    (seen_result.rank),
+    .res_tag         (seen_result[57:42]),
+    .res_hit         (seen_result[41]),
+    .res_error       (seen_result[40]),
+    .res_result      (seen_result[39:16]),
+    .res_priority    (seen_result[15:0]),
     .tx_clk          (tx_clk),
     .request_valid   (request_valid),
     .request_tag     (request_tag),
