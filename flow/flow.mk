@@ -71,7 +71,8 @@ check_floorplan: $(FLOW_DIR)/place/$(TOP).odb
 
 # ECO RERUN
 # The slow ECO pass run again on its own database must change nothing. The probe below runs the same
-# check on a copy whose worst hold path at the fast corner has lost its buffers, where it must fail.
+# check on a copy in which the worst fast-corner hold path with a delay cell has lost its buffers,
+# where it must fail.
 ECO_RECHECK_FROM ?= eco
 ECO_RECHECK_CORNER ?= slow
 ECO_RECHECK_STAGE ?= eco_recheck

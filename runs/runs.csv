@@ -47,3 +47,5 @@ release_63,2026-12-22,81ce857,release sign-off,2,42053,8263.5,31.2,0.0,9.8,0,0,"
 model_63,2026-12-22,9d1ca5b,models,2,,,,,,,,"make model: link_protocol 587,856 states in 44 s, pass_pipeline 926,891 states in 142 s with the admission's descriptor read free to wait in any cycle (879,785 states in 66 s without), no error"
 cause_probe_63,2026-12-22,9d1ca5b,bench,2,,,,,,,,"stopped TX clock now checks one link down and no lane error, tag error, time-out or overflow; in a scratch copy with the overflow cause taken out of the link-down term and a 1,700 ns stop, reset_tx fails on TIMEOUTS 1 against 0, and passes with the RTL as it is"
 ci_clone_63b,2026-12-22,fa3c048,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME: 17 passed, 0 failed in 2180 s; mutants 26 of 30 with the stopped TX clock's cause checks"
+bench_tables_62,2026-12-22,f3977f1,bench,1 and 3,,,,,,,,"make bench-tables on the new machine before the fixes: 5 of 8 pass; TABLES 1 model_cases P2 fails (far end released early, a bench fault) and TABLES 3 workload and passes end every lookup with res_error (link down by issue overflow)"
+eco_probe_62_first,2026-12-22,12f3c41,ECO,2,,,,,,,,"first make eco_probe: failed, the worst hold path at FF (+11.3 ps, flop to inverter to register file address) holds no buffer; the edit now takes the worst path that holds a delay cell"

@@ -1,6 +1,7 @@
 # EDITED ECO DATABASE
-# The buffers of the worst hold path at the fast corner are taken out of the ECO stage's result, and
-# the merged net loses its wires, so that a rerun of the ECO pass has a hold miss to mend.
+# The buffers of the worst hold path at the fast corner that holds a delay cell are taken out of the
+# ECO stage's result, and the merged net loses its wires, so that a rerun of the ECO pass has a hold
+# miss to mend. The extraction is the ECO stage's, for the fast corner alone.
 set eco_corner fast
 set previous_stage eco
 source flow/open.tcl
