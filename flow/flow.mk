@@ -99,5 +99,7 @@ eco_probe: $(FLOW_DIR)/eco_edited/$(TOP).odb
 	  ECO_RECHECK_STAGE=eco_probe; then \
 	  echo "ERROR ECO probe: the rerun passed on a design with buffers taken out"; exit 1; \
 	fi
-	@grep -h -e '^eco: ' -e 'removed' $(FLOW_DIR)/eco_edited/eco_edited.log $(FLOW_DIR)/eco_probe/eco_probe.log
-	@echo "eco probe: the rerun failed on the edited design, as it must"
+	@grep -h -e '^eco: ' -e 'removed' -e '^after:' $(FLOW_DIR)/eco_edited/eco_edited.log $(FLOW_DIR)/eco_probe/eco_probe.log
+	@grep -q '^eco: [0-9]* to [0-9]* cells' $(FLOW_DIR)/eco_probe/eco_probe.log \
+	  || { echo "ERROR ECO probe: the rerun failed without repairing the edited design"; exit 1; }
+	@echo "eco probe: the rerun repaired the edited design and its check failed, as it must"
