@@ -78,8 +78,8 @@ Runs behind the README's figures
      - synth_t1c, synth_t2c, synth_t3c
      - e904cb6
    * - scoreboard and ECO probes
-     - bench_probe_63, eco_probe_62
-     - e904cb6, 12f3c41
+     - bench_probe_63, eco_probe_63
+     - e904cb6, 858edef
 
 Views
 -----
