@@ -50,3 +50,4 @@ ci_clone_63b,2026-12-22,fa3c048,CI,2,,,,,,,,".ci/run in a clean clone with an em
 bench_tables_62,2026-12-22,f3977f1,bench,1 and 3,,,,,,,,"make bench-tables on the new machine before the fixes: 5 of 8 pass; TABLES 1 model_cases P2 fails (far end released early, a bench fault) and TABLES 3 workload and passes end every lookup with res_error (link down by issue overflow)"
 eco_probe_62_first,2026-12-22,12f3c41,ECO,2,,,,,,,,"first make eco_probe: failed, the worst hold path at FF (+11.3 ps, flop to inverter to register file address) holds no buffer; the edit now takes the worst path that holds a delay cell"
 eco_probe_63,2026-12-22,858edef,ECO,2,,,,,,,,"make eco_probe on route_63: with one delay cell out, hold stayed +2.9 ps and the rerun failed only on the unwired net; the probe now removes the buffers of up to thirty delay-cell paths (31 buffers), the rerun read -4.3 ps, repaired to +9.6 ps (58,349 to 58,382 cells), and the unchanged-design check failed as it must"
+ci_clone_63c,2026-12-22,bf90377,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME after the review mends (one-word probe fields, ECO probe that must repair): 17 passed, 0 failed in 2132 s"
