@@ -66,12 +66,15 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set capture_clock_buffer BUFx16f_ASAP7_75t_SL
+set capture_group_size 17
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_cluster_size 40
 set clock_cluster_diameter 40
 set clock_max_skew 30
 set hold_margin 10
 set hold_cells HB*xp67_ASAP7_75t_* ;# delay cells, barred by the dont_use list but for hold repair
+set hold_repair_options {} ;# the router's own options, from its hook
 
 # ROUTING
 set layer_adjustment 0.25

@@ -40,6 +40,28 @@ if {[llength $unloaded] > 0} {
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# RX CAPTURE REGISTERS
+# Lane data is timed from its clock pin with only 60 ps of minimum input delay, so capture registers
+# clocked at the end of a balanced lane tree need delay cells on every input. They and the lane
+# buffer's write clock are taken off the lane clock before the tree is built, and get a short branch
+# from the pin after it.
+set capture_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_rx_lane\\\[(\d+)\\\]\.u_lane\.block_(data|ctrl)_q} [$inst getName] -> lane]} {
+    set clock_pin [$inst findITerm CLK]
+  } elseif {[regexp {^u_rx_lane\\\[(\d+)\\\]\.u_lane\.u_buffer\.u_macro$} [$inst getName] -> lane]} {
+    set clock_pin [$inst findITerm wclk]
+  } else {
+    continue
+  }
+  dict lappend capture_pins $lane $clock_pin
+  $clock_pin disconnect
+}
+if {[dict size $capture_pins] != 16} {
+  puts "ERROR CTS: capture registers found for [dict size $capture_pins] lanes, not 16"
+  exit 1
+}
+
 # MACRO CLOCK PINS
 # Each macro clock pin gets a buffer of its own beside it before the tree is built. The builder then
 # balances the buffer like the root of a gated branch, so the macros are clocked with the registers.
@@ -47,10 +69,10 @@ estimate_parasitics -placement
 # and a buffer hung on a branch after the tree loads that branch and skews it once routed.
 foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
   foreach pin [get_pins -of_objects $macro] {
-    if {![get_property $pin is_clock]} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![get_property $pin is_clock] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] found x y
     insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_clock -net_name macro_clock
@@ -76,6 +98,60 @@ foreach clock [all_clocks] {
     }
   }
 }
+
+# RX CAPTURE BRANCHES
+# A buffer at the lane's clock pin drives the branch, so that the pin's own wire stays as the tree
+# had it. The capture registers run up the lane's slot from the pins to the lane buffer, so they are
+# cut into groups along it, each with a buffer at its centre. With two levels against the three or
+# four of the tree, the branch clocks them about 40 ps ahead of the rest of the lane. The lane
+# buffer's write clock hangs on the branch's root, a little ahead of the capture registers, because
+# the macro asks 50 ps of hold on its write data.
+set capture_master [[ord::get_db] findMaster $capture_clock_buffer]
+set core_bottom [[$block getCoreArea] yMin]
+dict for {lane pins} $capture_pins {
+  set port [$block findBTerm "rx_clk\[$lane\]"]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set root [odb::dbInst_create $block $capture_master rx_capture_root_$lane]
+  $root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $core_bottom
+  $root setPlacementStatus PLACED
+  set root_net [odb::dbNet_create $block rx_capture_clock_$lane]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect [$port getNet]
+  [$root findITerm Y] connect $root_net
+
+  set located {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    if {[[$pin getInst] isBlock]} {
+      $pin connect $root_net
+    } else {
+      lappend located [list $pin $x $y]
+    }
+  }
+  set located [lsort -integer -index 2 $located]
+  set groups [expr {int(ceil(double([llength $located]) / $capture_group_size))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $located [expr {$group * [llength $located] / $groups}] \
+      [expr {($group + 1) * [llength $located] / $groups - 1}]]
+    set x 0
+    set y 0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 1] / [llength $members]}]
+      set y [expr {$y + [lindex $member 2] / [llength $members]}]
+    }
+    set buffer [odb::dbInst_create $block $capture_master rx_capture_buffer_${lane}_$group]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block rx_capture_clock_${lane}_$group]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $branch
+    foreach member $members {
+      [lindex $member 0] connect $branch
+    }
+  }
+}
+global_connect
 detailed_placement
 
 # PROPAGATED CLOCKS
@@ -94,7 +170,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 set_hold_only [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 optimize_mirroring

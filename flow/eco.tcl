@@ -61,7 +61,7 @@ if {$failing} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
   unset_dont_use [get_lib_cells $hold_cells]
   set_hold_only [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves {*}$hold_repair_options
   set_dont_use [get_lib_cells $hold_cells]
   report_hold_cells $instances_before $folder/hold_cells.txt
 

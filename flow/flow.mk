@@ -1,5 +1,5 @@
 FLOW_DIR := build
-FLOW_COMMON := flow/config.tcl flow/procs.tcl flow/open.tcl
+FLOW_COMMON := flow/config.tcl flow/procs.tcl flow/open.tcl $(FLOW_HOOKS)
 
 .PHONY: floorplan pins pdn scan_swap place route_trial cts global_route route eco_fast eco final gds picture check_floorplan
 

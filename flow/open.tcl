@@ -1,4 +1,7 @@
 source flow/config.tcl
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
 source flow/procs.tcl
 set_thread_count $threads
 
