@@ -83,8 +83,13 @@ set top_routing_layer M7
 
 # ECO
 # Repairs on extracted wires aim a little above zero, for what the router adds to the new wires.
+# Hold aims at 5 ps because sign-off's extraction read the worst hold paths at FF up to 4.6 ps
+# below the flow's.
 set eco_setup_margin 0
-set eco_hold_margin 2
+set eco_hold_margin 5
+# Sign-off's extraction read slews on long port nets up to 7.5% above the flow's, so slews aim 12%
+# under the cells' 320 ps limit.
+set eco_max_slew 280
 
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 set_dont_use $dont_use
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_layers $layer_adjustment
+set_max_transition $eco_max_slew [current_design]
 
 # Components, pins and nets of the design as DEF, for a comparison before and after.
 proc layout_digest {file} {
