@@ -102,7 +102,14 @@ signoff: gds handoff
 
 # CONTINUOUS INTEGRATION
 ci:
-	scripts/ci.sh function bench bench-probe bench-tables synth place check_floorplan check_scan early route eco eco_recheck eco_probe final gds routed_checks equiv_routed
+	scripts/ci.sh function bench bench-probe bench-tables mutant_proof synth place check_floorplan check_scan early route eco eco_recheck eco_probe final gds routed_checks equiv_routed
+
+# MUTANT 1
+# A formal proof that the surviving mutant 1 of the mutants check shows at no port of a lane, with
+# the runs on changed designs that must fail.
+.PHONY: mutant_proof
+mutant_proof:
+	tests/cases/mutant1/run.sh
 
 # README PICTURE
 # doc/layout.png is generated here from the routed layout's picture and committed.

@@ -5,8 +5,10 @@ The mutants check of the release run (signoff_63, commit e904cb6) caught 26
 of 30 mutants over all modules and 17 of 20 in control logic, against bars of
 26 and 14. The draw is the same as in signoff_62, where mutant 29 also
 survived. This record gives what was done or found for each survivor of the
-first draw. The arguments below come from reading the RTL and the macro
-model; none of them was proved by a tool or shown in a simulation.
+first draw. Mutant 1 is proved equivalent at the lane's ports by a formal
+check (``make mutant_proof``). The arguments for mutants 16, 25 and 28 come
+from reading the RTL and the macro model, and none of them was proved by a
+tool or shown in a simulation.
 
 Mutant 29, caught
 -----------------
@@ -75,11 +77,48 @@ Mutant 1, overflow counted while writes are stopped
 ----------------------------------------------------
 
 ``rtl/rx_lane.sv:135``, ``!write_stopped`` stuck at 1 in ``drop_block``, so a
-full buffer counts an overflow even while a reset or a pair clear stops its
-writes. A full buffer whose writes are not stopped drops a block every lane
-cycle in the design, so the mutant only adds overflow events to a lane that
-has been reporting them up to the cycle its writes stop, and the pair clear
-then resets the toggle on both sides. A port can show the mutant only if a
-LANE_STATUS write lands in the few core cycles between the last overflow the
-design reports and the clear, when the mutant sets the bit again and the
-design does not. No test was written for that window, so mutant 1 stays open.
+full buffer toggles ``overflow_toggle_q`` even while a lane reset or the pair
+clear stops the lane's writes. We proved with SymbiYosys that no port of
+``rx_lane`` and no pin of its buffer macro can show the mutant in the RTL
+(``make mutant_proof``, ``tests/cases/mutant1/run.sh``). The miter holds the
+lane and a copy that sed makes from it at run time. Both have the same
+inputs, read one shared free word from the macro and start in the same
+arbitrary state. The mutant changes only the toggle, its synchronizer and
+``overflow_toggle_seen_q``, and the rest of the lane reads these only through
+``overflow_event``. The proof therefore merges the mutant's other 35 flops
+into the lane's (the script checks that exactly four remain apart) and shows
+that the two overflow events agree at every step, which keeps every other
+flop, port and pin equal. abc pdr proves this without bound in seconds. A
+second proof, on a copy of the overflow path written beside one lane, agrees.
+
+The proof assumes only what the chip gives the lane in functional mode:
+
+- both clocks are free in phase, with one or two core edges in every lane
+  cycle (1.475 GHz against 804.9 MHz +-200 ppm)
+- each reset leaves a flop on its own clock, lasts at least four of its
+  cycles, and both domains start in reset
+- hunt, skip, read and status_clear leave core flops with free inputs, and
+  the lane data and scan_en are free
+- the synchronizers are ideal, as in the RTL
+
+Each check was seen to fail where it should, and the script fails unless it
+does. A mutant that holds ``running`` at 1 in ``overflow_event`` fails the
+proof and shows on the overflow port within 7 steps. With free clock
+frequencies the core can miss a lane reset and take the mutant's toggle as an
+overflow. A synchronizer that may take a bit one edge late also shows the
+mutant: the pair clear clears ``shown_gray_q`` in the same core cycle as it
+drops ``clear_request_q``, so the lane can see the request fall one edge
+before the read pointer falls to 0, and a read pointer between 64 and 95
+then looks full against the cleared write pointer for that edge. The design
+ignores it, since ``clear_ack_q`` still stops the writes, but the mutant
+toggles and reports an overflow once the acknowledge has fallen. That
+counterexample takes its read pointer from the power-up state, and we did not
+produce one in normal use. No RTL simulation can reach it, so mutant 1 stays
+a survivor of the mutants check as an equivalent mutant. The two-copy proof
+without the merge did not finish in 15 minutes of abc pdr, bounded runs
+reached 16 to 22 steps (a full buffer needs at least 128), and scan modes are
+not covered.
+
+We note from the same trace that the design has one lane edge of margin here:
+the acknowledge holds the writes for exactly the edge on which a late read
+pointer could still look full.
