@@ -9,8 +9,8 @@ and the reasons and sizes are in the plan. The views that integration
 receives, and their limits, are in the hand-off notes.
 
 Figures that depend on the layout are marked [L]. They come from the routed
-layout of run route_63 (commit e904cb6), at 62% starting utilization and
-built on the RTL that holds new lookups until the TX path has room. The
+layout of run route_64 (commit 4066df3), at 62% starting utilization, with
+the RX capture registers on a short branch at each lane clock pin. The
 outline, the pin and strap positions and the figures without derates were
 read from its DEF and SPEF with ``scripts/layout_figures.tcl``, one corner
 per session::
@@ -18,8 +18,7 @@ per session::
    FIGURES_CORNER=slow openroad -exit -no_splash scripts/layout_figures.tcl
    FIGURES_CORNER=fast openroad -exit -no_splash scripts/layout_figures.tcl
 
-The insertion delays with derates are those of the final stage's reports,
-which the script repeats to within 0.1 ps, and the chain lengths are those
+The insertion delays with derates are the script's, and the chain lengths are those
 that the scan stitching of the placement stage reports. The IR drop, the
 power and the shift simulation were not repeated on this layout.
 
@@ -162,10 +161,9 @@ The clocks are asynchronous to each other, and the block needs no phase
 relation between any two of them.
 
 The block's clock trees are built and routed. The insertion delays below run
-from each clock pin to the block's register and macro clock pins, as the
-final stage reports them for the rising edge, with the 5% derates (early on
-the shortest, late on the longest). Without derates the core tree spans 163.9
-to 207.2 ps at SS [L].
+from each clock pin to the block's register and macro clock pins for the
+rising edge, with the 5% derates (early on the shortest, late on the
+longest). Without derates the core tree spans 171.6 to 213.8 ps at SS [L].
 
 .. list-table:: Insertion delay [L]
    :header-rows: 1
@@ -174,76 +172,77 @@ to 207.2 ps at SS [L].
      - SS, ps
      - FF, ps
    * - ``core_clk``
-     - 155.7 to 217.5
-     - 97.9 to 139.3
+     - 163.0 to 224.5
+     - 108.3 to 152.2
    * - ``rx_clk_0``
-     - 71.7 to 86.9
-     - 44.8 to 55.3
+     - 65.6 to 99.6
+     - 38.3 to 60.4
    * - ``rx_clk_1``
-     - 96.6 to 117.0
-     - 58.8 to 72.3
+     - 68.2 to 101.6
+     - 44.2 to 67.1
    * - ``rx_clk_2``
-     - 72.9 to 88.1
-     - 47.4 to 57.8
+     - 75.0 to 100.6
+     - 44.1 to 57.1
    * - ``rx_clk_3``
-     - 96.2 to 114.3
-     - 59.4 to 70.7
+     - 61.2 to 100.6
+     - 38.9 to 67.2
    * - ``rx_clk_4``
-     - 81.8 to 97.7
-     - 50.1 to 60.2
+     - 59.8 to 101.8
+     - 35.9 to 67.1
    * - ``rx_clk_5``
-     - 92.5 to 109.9
-     - 56.3 to 67.4
+     - 79.7 to 113.3
+     - 43.4 to 69.5
    * - ``rx_clk_6``
-     - 59.7 to 72.9
-     - 37.1 to 45.4
+     - 61.0 to 94.6
+     - 36.1 to 58.6
    * - ``rx_clk_7``
-     - 90.6 to 107.7
-     - 59.6 to 71.0
+     - 58.7 to 93.3
+     - 35.4 to 62.4
    * - ``rx_clk_8``
-     - 96.8 to 115.4
-     - 58.8 to 71.7
+     - 63.8 to 90.8
+     - 41.4 to 60.0
    * - ``rx_clk_9``
-     - 66.8 to 80.7
-     - 41.3 to 49.7
+     - 70.0 to 107.4
+     - 41.2 to 67.6
    * - ``rx_clk_10``
-     - 87.7 to 103.7
-     - 52.7 to 66.6
+     - 58.0 to 102.3
+     - 35.6 to 66.7
    * - ``rx_clk_11``
-     - 71.8 to 86.3
-     - 43.9 to 53.0
+     - 74.7 to 98.3
+     - 44.0 to 58.4
    * - ``rx_clk_12``
-     - 94.5 to 112.0
-     - 58.2 to 69.9
+     - 62.4 to 98.8
+     - 40.2 to 65.7
    * - ``rx_clk_13``
-     - 62.6 to 78.0
-     - 38.3 to 48.2
+     - 59.6 to 88.9
+     - 36.1 to 57.4
    * - ``rx_clk_14``
-     - 92.8 to 110.0
-     - 57.4 to 68.1
+     - 57.9 to 103.8
+     - 36.1 to 70.4
    * - ``rx_clk_15``
-     - 82.0 to 98.6
-     - 51.4 to 63.9
+     - 74.5 to 112.1
+     - 43.1 to 66.9
    * - ``tx_clk``
-     - 75.9 to 94.6
-     - 47.1 to 60.6
+     - 65.3 to 79.3
+     - 40.1 to 50.7
    * - ``ring_clk``
-     - 126.6 to 147.5
-     - 83.8 to 99.5
+     - 117.8 to 138.4
+     - 77.9 to 94.7
 
 What the chip must balance depends on the port:
 
 - The lookup, result, ring and scan budgets count from the mean clock
   arrival at the block's registers. The chip's registers on those ports
   must therefore be clocked as late, relative to the block's clock pin, as
-  that mean arrival: 184.5 ps after the ``core_clk`` pin and 136.6 ps after
+  that mean arrival: 194.1 ps after the ``core_clk`` pin and 128.0 ps after
   the ``ring_clk`` pin at SS, without derates [L]. A top clock that arrives
   earlier or later moves the 270 ps or 5 ns budget by the difference.
 - The RX and TX lanes are timed at the pin. The PHY launches and captures
   against the lane clock as it reaches the block's pin, and needs no
   balancing with the block's trees. The lane trees are kept short (at most
-  117.0 ps at SS and 72.3 ps at FF [L]) so that the RX hold of 60 ps at the
-  pin is met inside the block at FF.
+  113.3 ps at SS and 70.4 ps at FF [L]), and each lane's capture
+  registers hang on a short branch at its clock pin, so that the RX hold of
+  60 ps at the pin is met inside the block.
 
 The timing views carry these insertion delays in their arcs, so a top timed
 with them sees the same figures.

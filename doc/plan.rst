@@ -621,7 +621,8 @@ A flop's hold time at FF is about 10 ps. The tree's insertion at FF is about
      - few or none
 
 We therefore build each lane tree and the tx tree at 100 ps of insertion or
-less at SS. An input buffer and the wire from a pin to its register come near
+less at SS, and clock each lane's 65 capture registers from a short branch at
+the clock pin (see Clock trees). An input buffer and the wire from a pin to its register come near
 17 ps, so only some RX inputs need a delay cell. The macro inputs need 50 ps of
 hold each (about 1,870 pins), and those hold cells come out of the 38% of the
 core left free at the start.
@@ -751,8 +752,17 @@ so that the builder balances it like a gated branch of the register tree. We
 planned a placed trunk along the middle band, but the builder met the limits
 without one: 198 ps of insertion and 32.8 ps of skew at SS on the first
 routed design (run route_final), so the trunk was not built. The lane and tx
-trees are kept short for the RX hold rule above, and came out at 76 to 95 ps
-of insertion and 15 ps of skew at most. Clock gates in
+trees are kept short for the RX hold rule above.
+
+Each lane's capture registers and its buffer's write clock stay off the lane
+tree. After the tree is built, a buffer at the lane clock pin drives the write
+clock and four group buffers, each among about 16 capture registers. With two
+levels against the tree's three or four, the branch clocks the capture
+registers some 40 ps ahead of the rest of the lane, which keeps delay cells
+off the RX inputs while the lane's skew, branch included, stays under 60 ps.
+The write clock comes a little ahead of the capture registers, since the
+macro asks 50 ps of hold on its write data. On run route_64 the lanes spread
+52 to 108 ps at SS with 45.0 ps of skew at most. Clock gates in
 a wrapper (an ICG cell, test enable on ``scan_en``) gate the wide registers:
 the core word and bucket registers, the hash pipelines and the key registers.
 

@@ -237,14 +237,133 @@ class:
 
 The two stages give 3,668 of the 3,693 cells named ``hold``; the other 25 were not traced to a
 stage. The RX inputs remain the largest class, for the reason given above, and the short clock
-branch that would remove them was not built. Flow figures come from ``build/final/reports`` of route_63,
+branch that would remove them was not built on this layout. Flow figures come from ``build/final/reports`` of route_63,
 sign-off figures from ``runs/signoff_63.txt`` and ``runs/signoff.csv``.
+
+RX capture branches and hold repair without padding
+---------------------------------------------------
+
+The RX inputs were the largest class of hold cells on route_63 (1,621 of 3,693). The lane data is
+timed from the rx_clk pin with 60 ps of minimum input delay, and the balanced lane trees clocked the
+capture registers 62 to 120 ps after the pin at SS. In the upper tier the registers run in a column
+from the pins up to the lane buffer, and the tree's root stood up to 48 um from the pin.
+
+The tree stage now takes the 65 capture registers of each lane and the lane buffer's write clock off
+the lane clock before the tree is built. After it, a buffer at the clock pin drives four group buffers,
+each at the centre of about 16 capture registers, and the write clock hangs on the pin buffer. The
+branch has two levels against the tree's three or four, so it clocks the capture registers about 40 ps
+ahead of the rest of the lane, inside the specification's 60 ps skew. The write clock sits a little
+ahead of the capture registers, because the macro asks 50 ps of hold on its write data.
+
+Reading the global-route stage of the first branch layouts showed a second cause. The router's hold
+repair also pads ends that already meet the hold margin: on route_64c it found 617 failing ends and
+inserted 1,971 hold buffers, and raised every RX input to 20 ps of slack or more where the 10 ps
+margin asked for less. The router's own option that keeps nothing in hand at passing ends is now
+passed in every hold repair (``tools/README.rst``). Hold cells in the tree and global-route stages,
+by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - RX inputs
+     - lane buffer write data
+     - SRAM inputs
+     - core_clk
+     - other
+     - total
+     - worst lane skew
+   * - route_63
+     - balanced lane trees, padding repair
+     - 1,621
+     - 1,079
+     - 429
+     - 526
+     - 13
+     - 3,668
+     - 12.9 ps
+   * - route_64a
+     - one branch buffer at the pin, capture registers only
+     - 770
+     - 1,849
+     - 426
+     - 499
+     - 12
+     - 3,556
+     - not read
+   * - route_64b
+     - four group buffers on the pin, write clock in a group
+     - 479
+     - 1,267
+     - 431
+     - 1,450
+     - 52
+     - 3,679
+     - 68.9 ps, 7 lanes over 60
+   * - route_64c
+     - pin buffer and four group buffers
+     - 670
+     - 1,276
+     - 463
+     - 1,420
+     - 24
+     - 3,853
+     - 45.8 ps
+   * - route_64d
+     - balanced lane trees, no padding
+     - 457
+     - 826
+     - 270
+     - 280
+     - 7
+     - 1,840
+     - 43.7 ps
+   * - route_64e
+     - branch, write clock with its own buffer, no padding
+     - 99
+     - 1,047
+     - 272
+     - 682
+     - 16
+     - 2,116
+     - 42.8 ps
+   * - route_64
+     - branch, write clock on the pin buffer, no padding
+     - 204
+     - 629
+     - 218
+     - 611
+     - 28
+     - 1,690
+     - 45.0 ps
+
+On route_64a the pin's wire carried the tree's root and the branch, which slowed both. On route_64b
+the group buffers loaded the pin (25.8 fF, 43 ps), the trees grew to 128 ps, and the lane skew passed
+60 ps. The pin buffer of route_64c cured that. With its own buffer at the macro (route_64e) the write
+clock came 15 ps after the capture registers at FF, and every write-data bit needed a cell. On the pin
+buffer it comes ahead of them, and the write-data class fell to 629. The core_clk class moves between
+280 and 682 from run to run with the setup repair's changes to the core tree, mostly on the deskew's
+word registers behind their clock gate (365 cells on route_64e); we did not fix that.
+
+The final design of route_64 holds 1,716 cells named ``hold``, against 3,693 on route_63. Of the drop,
+about 1,830 come from ending the padding (route_64d against route_63) and the rest from the branch,
+which takes the RX class from 457 to 204 on the unpadded repair. The lane buffer write data is now the
+largest class; its cause is the macro's 50 ps hold time on a typical-only view with a 10% derate.
+
+Two ECO settings followed from sign-off's reading of this layout. Hold cells that now end just above
+the margin left sign-off hold at +0.15 ps at FF on ``lkp_tag[10]`` with the ECO's 2 ps target, so the
+ECO aims at 5 ps; the flow read those paths up to 4.6 ps above sign-off. A port buffer that the hold
+repair had turned into a delay cell drove a long wire at 326.8 ps of slew at SS against 320 ps, where
+the flow read 301 ps, so the ECO aims slews at 280 ps. Trial runs route_64a to route_64e were built in
+the working tree before commit 639037b, from one placement, at seven threads. route_64 is that commit
+with the ECO settings of 6e79e72.
 
 What was not done
 -----------------
 
-- The short clock branch for the RX capture registers, which would remove most of the RX input
-  hold cells, was not built.
+- The core_clk hold class changes by a few hundred cells between runs with the setup repair's
+  changes to the gated core branches. It was not tied down.
 - The aspect ratio stays at 3.76:1 against 4.5:1 (``signoff/pending``).
 - In this build both ECO passes had work to do. ``make eco_recheck`` (``tests/cases/eco_recheck.tcl``)
   runs the slow pass again on the database that it wrote, and printed ``eco: no change (58722 cells,

@@ -51,3 +51,15 @@ bench_tables_62,2026-12-22,f3977f1,bench,1 and 3,,,,,,,,"make bench-tables on th
 eco_probe_62_first,2026-12-22,12f3c41,ECO,2,,,,,,,,"first make eco_probe: failed, the worst hold path at FF (+11.3 ps, flop to inverter to register file address) holds no buffer; the edit now takes the worst path that holds a delay cell"
 eco_probe_63,2026-12-22,858edef,ECO,2,,,,,,,,"make eco_probe on route_63: with one delay cell out, hold stayed +2.9 ps and the rerun failed only on the unwired net; the probe now removes the buffers of up to thirty delay-cell paths (31 buffers), the rerun read -4.3 ps, repaired to +9.6 ps (58,349 to 58,382 cells), and the unchanged-design check failed as it must"
 ci_clone_63c,2026-12-22,bf90377,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME after the review mends (one-word probe fields, ECO probe that must repair): 17 passed, 0 failed in 2132 s"
+route_64a,2026-12-23,639037b (before),global route,2,,,,,,,,"trial in the working tree: one branch buffer at each lane clock pin for the capture registers, write clock left on the tree; hold cells in tree and global-route stages 3,556 (RX 770, lane buffer write data 1,849)"
+route_64b,2026-12-23,639037b (before),routed,2,58524,18512,4.2,0.0,9.0,,0,"trial: four group buffers driven from the pin, write clock in a group; hold cells 3,679 (RX 479); own clock check failed: lane skew 68.9 ps, 7 lanes over 60 ps"
+route_64c,2026-12-23,639037b (before),routed,2,58718,18530,13.1,0.0,6.1,,0,"trial: buffer at the pin driving four group buffers; lane skew 45.8 ps; hold cells 3,853; the hold repair found 617 failing ends and inserted 1,971 buffers, padding ends that met the margin"
+route_64d,2026-12-23,639037b (before),routed,2,56586,18399,20.4,0.0,5.1,,0,"trial: balanced lane trees as route_63 with hold repair that pads nothing; hold cells 1,840 (RX 457, lane buffer write data 826)"
+route_64e,2026-12-23,639037b (before),routed,2,56991,18424,15.0,0.0,5.7,,0,"trial: branch with the write clock on a buffer of its own at the macro, no padding; hold cells 2,116 (RX 99, write data 1,047, deskew word registers 365)"
+route_64_first,2026-12-23,639037b,routed,2,56511,18366,25.5,0.0,8.0,,0,"branch with the write clock on the pin buffer, no padding; hold cells 1,690 in the stages (RX 204, write data 629); sign-off slack,electrical: electrical failed on 2 pins, 326.8 ps of slew at SS against 320 on lkp_tag[10] (flow read 301 ps)"
+route_64_slew,2026-12-23,6e79e72 (before),routed,2,56511,18366,25.5,0.0,8.5,,0,"ECO slews aimed at 304 ps then 280 ps: electrical 13 of 13 at 280; sign-off hold +0.15 ps at FF on lkp_tag[10] with the ECO's 2 ps hold target"
+route_64,2026-12-23,4066df3,routed and filled,2,56511,18366,32.3,0.0,1.4,0,0,"RX capture registers and the lane buffers' write clocks on a short branch at each lane clock pin; hold repair without padding; ECO slews at 280 ps and hold at 5 ps; 1,716 hold cells (3,693 on route_63); built in the working tree and in the release clone with the same SHA-256 for every view; setup and hold are sign-off's (signoff_64)"
+signoff_64,2026-12-23,4066df3,sign-off,2,56511,18366,32.3,0.0,1.4,0,0,"make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record in a clean clone with an empty HOME: SIGNOFF PASS, 28 passed (lock N/A in the clone), 1,845 s; IR 1.57% VDD, 1.51% VSS; own checks pass: SLVT 8.5%, core_clk 213.9 ps and 42.3 ps skew, lanes 51.9 to 107.9 ps with 45.0 ps skew at most, Gray 135.6 ps spread and 206.6 ps launch"
+lock_64,2026-12-23,fd97a78,sign-off lock,2,,,,,,,,"signoff run --only lock in the working tree: 2 of 2 items passed"
+skew_gate_64,2026-12-23,4066df3,skew runs,2,,,,,,,,"make bench-gate on the routed netlist of route_64: skew-plus and skew-minus pass, 497 results each with 0 errors, minimum margin 29 blocks"
+mutant_proof_64,2026-12-23,fd97a78,formal,2,,,,,,,,"make mutant_proof: mutant 1 proved equivalent at every rx_lane port and macro pin by abc pdr (merged miter, about 2 s), and the six changed designs fail as they must; 5 min 11 s beside the sign-off run, most of it in the late-synchronizer case"

@@ -1,16 +1,16 @@
 name,figure,value
 oloron_atcam,bench_cycles_per_bucket,2.752
 oloron_atcam,bench_min_buffer_margin,29
-oloron_atcam,cell_area_um2,8263.48
+oloron_atcam,cell_area_um2,8142.06
 oloron_atcam,core_area_um2,23149.7
 oloron_atcam,die_area_um2,28401.7
 oloron_atcam,excepted_endpoints,2228
 oloron_atcam,exceptions,18
-oloron_atcam,hold_slack_ns,0.009762
+oloron_atcam,hold_slack_ns,0.001412
 oloron_atcam,max_delays_ns,0.6
 oloron_atcam,period_ns,0.6779
-oloron_atcam,power_mw,207.811
-oloron_atcam,setup_slack_ns,0.031184
+oloron_atcam,power_mw,208.459
+oloron_atcam,setup_slack_ns,0.032308
 oloron_atcam,synth_cells,42053
 oloron_atcam,timed_endpoints,54682
-oloron_atcam,wire_length_um,604941
+oloron_atcam,wire_length_um,597280
