@@ -434,8 +434,8 @@ macro has M5 straps of its own. Nothing of the block lies above M7, so the
 chip's grid reaches the block on M8 and must connect to every M7 strap.
 
 The static IR drop of 2% per rail is the block's own share, measured from its
-M7 pins. It was 1.49% on VDD and 1.45% on VSS on the earlier layout of run
-route_second, and has not yet been measured on run route_63. That figure
+M7 pins. It is 1.57% on VDD and 1.51% on VSS on this layout, in the
+sign-off run signoff_64 [L]. That figure
 assumes the macro powers of the statement of work (2 mW for each lane buffer,
 6 mW for each 256x128 and 4 mW for the 256x64), to which the sign-off command
 adds each macro's power from its Liberty view, and the cell activity of the
