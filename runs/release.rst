@@ -1,5 +1,106 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of ``oloron_atcam`` is the design of commit 4066df3: the RTL of
+release 1.0, the layout at 62% starting utilization with the RX capture
+registers and the lane buffers' write clocks on a short branch at each lane
+clock pin, hold repair that gives cells only to ends under the margin, and the
+views in ``views/``. The records were committed after it and change no input
+of the design; the final stage's input hash is 7a56bdb8 for all of them.
+
+Release run
+~~~~~~~~~~~
+
+We cloned the repository at 4066df3 into an empty folder, with an empty build
+folder and an empty HOME, and ran::
+
+   make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record
+
+It rebuilt the design from committed files to the GDS and the hand-off views,
+ran the whole sign-off command with ``--record``, and then the project's own
+checks, in 1,845 s on 15 cores (run signoff_64).
+
+- Sign-off: SIGNOFF PASS, 28 checks passed in both modes and at every corner.
+  The lock check reads N/A in the clone; it passes in the working tree (run
+  lock_64).
+- Own checks: scan shift, reset, start utilization 62.0%, SLVT share 8.5%,
+  clock trees and Gray buses all pass.
+- The figures went to ``runs/signoff.csv``, and ``runs/signoff_64.txt`` holds
+  the excerpt.
+
+The working tree's build of the same commit gave the same SHA-256 for all ten
+hand-off views, so no difference needed a cause.
+
+``--release`` on the same build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the records above were committed (commit 57b8949, which changes no
+input of the design), the clone was brought to that commit and we ran::
+
+   signoff run signoff/oloron_atcam.toml -j 10 --release --out build/signoff/release
+
+It gave SIGNOFF PASS with 29 checks passed; lock, frozen, antenna, levels and
+faults read N/A. The record check passed 17 of 17 items, so every figure of
+``runs/signoff.csv`` agrees with the build. It took 2,090 s beside the CI run
+of the same commit (ci_clone_64). ``--release`` reported nothing open. The
+aspect ratio, which is the specification's target and not a check of the
+sign-off command, stays open below. ``runs/release_64.txt`` holds the
+excerpt.
+
+Runs behind the README's figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figures
+     - run
+     - commit
+   * - sign-off verdict, die area, setup, hold, IR drop, DRC and LVS, SLVT
+       share, starting utilization, aspect ratio, cycles per bucket,
+       buffer margin, coverage, mutants
+     - signoff_64
+     - 4066df3
+   * - clock trees and Gray buses (``runs/clock_trees.rpt``,
+       ``runs/gray_buses.rpt``)
+     - signoff_64 (``make checks``)
+     - 4066df3
+   * - hold cells, flow figures by class
+     - route_64
+     - 4066df3
+   * - skew acceptance on the routed netlist
+     - skew_gate_64
+     - 4066df3
+   * - skew acceptance on the RTL, synthesis cells at TABLES 1, 2 and 3
+     - skew_gate_63, synth_t1c to synth_t3c
+     - e904cb6 (the same RTL)
+   * - mutant 1 proof
+     - mutant_proof_64
+     - fd97a78
+
+Views
+~~~~~
+
+``runs/release_views.rst`` lists every view with its size and SHA-256, as
+``make release_record`` wrote it in the release clone at commit 57b8949, whose
+final stage input hash, 7a56bdb8, is that of 4066df3.
+
+Open rows
+~~~~~~~~~
+
+- ``aspect_ratio`` (``signoff/pending``): 3.76:1 against 4.5:1, as in 1.0.
+- The largest hold class is the lane buffers' write data, from the macro's
+  50 ps hold time, and the core_clk class moves between runs with the setup
+  repair's changes to the gated core branches.
+- Hold at FF is +1.4 ps on the ``lkp_tag`` inputs.
+- The interface note gives the response time-out's bound from an internal
+  event, and the bench's 48-cycle margin is not in the note.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``oloron_atcam`` is the design of commit e904cb6: the RTL with
 the response time-out and with room in the TX path, the layout at 62% starting
@@ -7,7 +108,7 @@ utilization, and the views in ``views/``. The records of the release were
 committed after it and change no input of the design.
 
 Release run
------------
+~~~~~~~~~~~
 
 We cloned the repository at e904cb6 into an empty folder, with an empty build
 folder and an empty HOME, and ran::
@@ -34,7 +135,7 @@ hand-off view, so no difference needed a cause. The README's figures are this
 run's.
 
 ``--release`` on the same build
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the records above were committed (commit 81ce857, which changes no
 input of the design; the final stage's input hash stays a8820519), the clone
@@ -51,7 +152,7 @@ and not a check of the sign-off command, stays open below.
 ``runs/release_63.txt`` holds the excerpt.
 
 Runs behind the README's figures
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +183,7 @@ Runs behind the README's figures
      - e904cb6, 858edef
 
 Views
------
+~~~~~
 
 ``runs/release_views.rst`` lists every view with its size and SHA-256, as
 ``make release_record`` wrote it in the release clone. It names commit
@@ -92,7 +193,7 @@ for both. The working tree's build of the same commit gave the same sums for
 all ten views.
 
 Open rows
----------
+~~~~~~~~~
 
 - ``aspect_ratio`` (``signoff/pending``): 3.76:1 against 4.5:1. The upright
   84 um macro columns set the least core height and 62% then sets the width;

@@ -6,8 +6,8 @@ them and read each one back. Those marked as committed are also kept in
 ``views/`` and equal the built ones. ``make release_record`` generates this
 file with ``scripts/release_record.sh``.
 
-:commit: fc6c912f1b697c9457f180b70945b0599906225a
-:layout: input hash of the final stage a8820519f56ffa6d182e8b7e0fc200b3a18ca5c81ed511cea81fdcc2eb3771f6
+:commit: 57b8949079237aceec8c4771fa4d241d7c2d9e94
+:layout: input hash of the final stage 7a56bdb8bd00adbeaa44c509692a34bd37ee7187ff59f19e8027c51bb4a8d6f8
 
 .. list-table::
    :header-rows: 1
@@ -18,42 +18,42 @@ file with ``scripts/release_record.sh``.
      - SHA-256
      - committed
    * - ``oloron_atcam.gds``
-     - 84271808
-     - ``42bdd014e1e17c8f4f21687ea7c7e3d22fb54afc398fd10bfd3fa24aa98c0616``
+     - 84748988
+     - ``6a7654042d192653e8fd6d88917f3397544dfbe523c37748c349b94a4b110d0a``
      - no
    * - ``oloron_atcam.lef``
      - 249132
      - ``22599a50ba9303f28c507e2e86f4186d7de1b8f4700970d17e500a09c503de4e``
      - yes
    * - ``oloron_atcam.v``
-     - 7095409
-     - ``5bcb6818c7400fae48cdb5357d9ed1c0b2cd7afb137c636b81cd3762d411f53a``
+     - 6945350
+     - ``6c39d0a21e298943f96c226b97af287eb378a3c92d05e8e90850af7a8ed0e162``
      - no
    * - ``oloron_atcam.pg.v``
-     - 18043614
-     - ``64e85a858df8e1f62846350fdfa787139c982177fb30a3d19a14b684b4db26ca``
+     - 18103863
+     - ``7b1c07cda1662799467f3b0a906354e1609839add27eb00bb61faa4812834b6e``
      - no
    * - ``oloron_atcam.spef``
-     - 85682773
-     - ``2b33b3f6fa4feb5f07a1cc957a4d4a628add161f113cf011149ee28fe32e7ec8``
+     - 84822562
+     - ``c4f954a4d9ce554d7bab4709f5994c082085725a2d3149b5d20babb0c03b7a4d``
      - no
    * - ``oloron_atcam.func.sdc``
-     - 601530
-     - ``38fd0d86b43ef922b6054b50636f213159fc73e9065980fc3de79990bb8467a6``
+     - 597818
+     - ``961139cafe8d3711d28283c85ec1003c8a26d74b9bb9510f97ba096d64e63b47``
      - yes
    * - ``oloron_atcam.shift.sdc``
-     - 625106
-     - ``e2744a30d7d8db6816aba3ba910a4991a267270115574e77e929146272f97bf3``
+     - 621038
+     - ``4a8642095b6b00be22d1eef6dc320106d5d3fd920a26109a0da7fa339a239e68``
      - yes
    * - ``oloron_atcam_slow.lib``
-     - 4496505
-     - ``2d0ab3b04c949cbd00b084fc68c8f02e75d49950029c06a9431df9efd484a36a``
+     - 4344191
+     - ``2c32708d731e77d62adc5b232b23d5939ec6a7f632f88a7d6ccb2f6e4ca98814``
      - yes
    * - ``oloron_atcam_fast.lib``
-     - 4330063
-     - ``b125fc5df2b01dbc25c08d1aeb3d1286f42db6e685ad2616cda5b3fe67b71f5b``
+     - 4249690
+     - ``5290aff9d240db228e16b961d0787e32f2aadf126dbf10131cc456b412502ea2``
      - yes
    * - ``oloron_atcam_typical.lib``
-     - 4393512
-     - ``f51fa2dca446a5fbb8afce4eec8ed9a7f3e07a2db664e09156d043acf4af21d6``
+     - 4282944
+     - ``414802f18c6cee7d39e966633f900ac90fa13085d13a20eff9e0ad3200809f3f``
      - yes

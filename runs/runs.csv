@@ -63,3 +63,5 @@ signoff_64,2026-12-23,4066df3,sign-off,2,56511,18366,32.3,0.0,1.4,0,0,"make sign
 lock_64,2026-12-23,fd97a78,sign-off lock,2,,,,,,,,"signoff run --only lock in the working tree: 2 of 2 items passed"
 skew_gate_64,2026-12-23,4066df3,skew runs,2,,,,,,,,"make bench-gate on the routed netlist of route_64: skew-plus and skew-minus pass, 497 results each with 0 errors, minimum margin 29 blocks"
 mutant_proof_64,2026-12-23,fd97a78,formal,2,,,,,,,,"make mutant_proof: mutant 1 proved equivalent at every rx_lane port and macro pin by abc pdr (merged miter, about 2 s), and the six changed designs fail as they must; 5 min 11 s beside the sign-off run, most of it in the late-synchronizer case"
+release_64,2026-12-23,57b8949,sign-off --release,2,,,32.3,0.0,1.4,,,"signoff run --release on the build of signoff_64 in the clean clone brought to 57b8949 (records only, final stage input hash 7a56bdb8): SIGNOFF PASS, 29 passed, record 17 of 17, nothing open, 2,090 s beside the CI run"
+ci_clone_64,2026-12-23,57b8949,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME: 18 passed, 0 failed in 1,583 s, with make mutant_proof added"
