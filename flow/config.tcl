@@ -74,7 +74,14 @@ set clock_cluster_diameter 40
 set clock_max_skew 30
 set hold_margin 10
 set hold_cells HB*xp67_ASAP7_75t_* ;# delay cells, barred by the dont_use list but for hold repair
-set hold_repair_options {} ;# the router's own options, from its hook
+
+# ROUTER OPTIONS
+# Options that only some routers take are left empty here and set by the router's hook.
+set clock_tree_options {}
+set hold_repair_options {}
+set eco_repair_options {}
+set open_net_extraction_options {}
+set trial_route_options {}
 
 # ROUTING
 set layer_adjustment 0.25

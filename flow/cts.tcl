@@ -83,7 +83,7 @@ detailed_placement
 # CLOCK TREES
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew -apply_ndr none
+  -apply_ndr none {*}$clock_tree_options
 estimate_parasitics -placement
 
 # SMALL CLOCKS
@@ -169,7 +169,7 @@ set existing [instance_names]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
-set_hold_only [get_lib_cells $hold_cells]
+keep_for_hold_repair [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement

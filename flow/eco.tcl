@@ -44,7 +44,7 @@ set cells_before [llength [$block getInsts]]
 set digest_before [layout_digest $folder/before.def]
 # A netlist change can come with nets that have no wires yet. They are timed without wires here,
 # and the routing checks below fail the stage if any is left.
-extract_corners $folder -allow_connection_faults
+extract_corners $folder {*}$open_net_extraction_options
 report_stage $folder/reports_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/reports_before/electrical.txt
 set failing [violations]
@@ -59,10 +59,10 @@ if {$failing} {
   set instances_before [instance_names]
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_repair_options
   unset_dont_use [get_lib_cells $hold_cells]
-  set_hold_only [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves {*}$hold_repair_options
+  keep_for_hold_repair [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_repair_options {*}$hold_repair_options
   set_dont_use [get_lib_cells $hold_cells]
   report_hold_cells $instances_before $folder/hold_cells.txt
 

@@ -20,7 +20,7 @@ set existing [instance_names]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
-set_hold_only [get_lib_cells $hold_cells]
+keep_for_hold_repair [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement

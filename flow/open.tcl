@@ -1,8 +1,8 @@
 source flow/config.tcl
+source flow/procs.tcl
 if {[info exists ::env(FLOW_HOOKS)]} {
   source $::env(FLOW_HOOKS)
 }
-source flow/procs.tcl
 set_thread_count $threads
 
 # LIBRARIES

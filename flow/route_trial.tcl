@@ -35,7 +35,7 @@ if {!$trial_route_all} {
 puts "trial route: [dict size $macro_nets] nets on macro pins"
 
 # DETAILED ROUTE
-detailed_route -output_drc $folder/drc.rpt -droute_time_limit $trial_route_seconds -verbose 1
+detailed_route -output_drc $folder/drc.rpt -verbose 1 {*}$trial_route_options
 
 set unrouted {}
 set open_nets 0
