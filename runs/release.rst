@@ -9,7 +9,11 @@ release 1.0, the layout at 62% starting utilization with the RX capture
 registers and the lane buffers' write clocks on a short branch at each lane
 clock pin, hold repair that gives cells only to ends under the margin, and the
 views in ``views/``. The records were committed after it and change no input
-of the design; the final stage's input hash is 7a56bdb8 for all of them.
+of the design; the final stage's input hash is 7a56bdb8 for all of them up to
+commit 8f34b9a. Commit ff9e765 then moved the router's own options into its
+hook, which changes the scripts' text and so every stage's input hash, and the
+rebuild in the working tree gave the same SHA-256 for all ten views (run
+route_64_hook).
 
 Release run
 ~~~~~~~~~~~

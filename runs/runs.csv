@@ -65,3 +65,4 @@ skew_gate_64,2026-12-23,4066df3,skew runs,2,,,,,,,,"make bench-gate on the route
 mutant_proof_64,2026-12-23,fd97a78,formal,2,,,,,,,,"make mutant_proof: mutant 1 proved equivalent at every rx_lane port and macro pin by abc pdr (merged miter, about 2 s), and the six changed designs fail as they must; 5 min 11 s beside the sign-off run, most of it in the late-synchronizer case"
 release_64,2026-12-23,57b8949,sign-off --release,2,,,32.3,0.0,1.4,,,"signoff run --release on the build of signoff_64 in the clean clone brought to 57b8949 (records only, final stage input hash 7a56bdb8): SIGNOFF PASS, 29 passed, record 17 of 17, nothing open, 2,090 s beside the CI run"
 ci_clone_64,2026-12-23,57b8949,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME: 18 passed, 0 failed in 1,583 s, with make mutant_proof added"
+route_64_hook,2026-12-23,ff9e765,routed and filled,2,56511,18366,,,,,0,"rebuild after moving the router-only options into the hook: ECO digest b8acf888 as before, all ten hand-off views byte-identical to those of signoff_64; eco_recheck prints no change and eco_probe passes"
