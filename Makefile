@@ -104,12 +104,13 @@ signoff: gds handoff
 ci:
 	scripts/ci.sh function bench bench-probe bench-tables mutant_proof synth place check_floorplan check_scan early route eco eco_recheck eco_probe final gds routed_checks equiv_routed
 
-# MUTANT 1
-# A formal proof that the surviving mutant 1 of the mutants check shows at no port of a lane, with
-# the runs on changed designs that must fail.
+# MUTANT PROOFS
+# Formal proofs that surviving mutants 1 and 102 of the mutants check show at no port of a lane, each
+# with runs on changed designs that must fail.
 .PHONY: mutant_proof
 mutant_proof:
 	tests/cases/mutant1/run.sh
+	tests/cases/mutant102/run.sh
 
 # README PICTURE
 # doc/layout.png is generated here from the routed layout's picture and committed.

@@ -1,14 +1,17 @@
 Surviving mutants
 =================
 
-The mutants check of the release run (signoff_63, commit e904cb6) caught 26
+The mutants check of the release runs (signoff_63 and signoff_64) caught 26
 of 30 mutants over all modules and 17 of 20 in control logic, against bars of
-26 and 14. The draw is the same as in signoff_62, where mutant 29 also
+26 and 14. With the two reset_rx steps for mutants 98 and 103 the control
+draw gives 19 of 20 (run function_64). The draw is the same as in signoff_62, where mutant 29 also
 survived. This record gives what was done or found for each survivor of the
 first draw. Mutant 1 is proved equivalent at the lane's ports by a formal
 check (``make mutant_proof``). The arguments for mutants 16, 25 and 28 come
 from reading the RTL and the macro model, and none of them was proved by a
-tool or shown in a simulation.
+tool or shown in a simulation. The control draw left mutants 98, 102 and 103.
+The reset_rx run now shows 98 and 103 (run function_64), and mutant
+102 is proved equivalent from the lane's first pair clear on.
 
 Mutant 29, caught
 -----------------
@@ -122,3 +125,56 @@ not covered.
 We note from the same trace that the design has one lane edge of margin here:
 the acknowledge holds the writes for exactly the edge on which a late read
 pointer could still look full.
+
+Mutant 98, the read pointer's Gray copy held on reads
+------------------------------------------------------
+
+``rtl/rx_lane.sv:260``, ``read_block`` stuck at 0 for ``read_gray_q`` in lane
+12, so the read pointer's Gray copy moves only on a pair clear or a rewind. In
+lockstep the lane never runs empty, so the stale copy only drops ``ready`` for
+a cycle now and then, and results stay right. A hunting lane keeps pace with
+its writer and never finds its buffer empty unless the lane clock stops, and
+the bench stopped only lane 9, while aligned. The silent-lane step of the
+reset_rx run now also stops lane 12 for 40 core cycles during the re-hunt
+after lane 9's event, and then reads LANE_STATUS of every lane. On a scratch
+copy of the RTL with the mutation in lane 12 and the RTL assertions compiled
+out, the mutant reads past its write pointer and lane 12 reports ``0000017f``
+(high-water mark 127 and an overflow) where the design reports ``00000027``.
+With the assertions compiled in, the lane's own ``read_when_available`` fails
+on the mutant in every run tried, which suggests that the mutants check builds
+the bench without them; we did not confirm that.
+
+Mutant 102, the pointers cleared again while the acknowledge falls
+-------------------------------------------------------------------
+
+``rtl/rx_lane.sv:233``, ``clear_request_q`` stuck at 1 in ``pair_clear`` in
+lane 10, so the read pointer group is also cleared while the acknowledge
+falls after the request. We proved with SymbiYosys
+(``tests/cases/mutant102/run.sh``, abc pdr, unbounded, on the environment of
+mutant 1) that in every such cycle after the lane's first pair clear the lane
+neither reads nor rewinds and already holds the cleared pointer values.
+``running`` includes ``!clear_ack_core``, so the extra clear writes what is
+there, and the mutant and the lane take the same next state. A cover shows the
+tail is reached. The proof fails, as it must, when ``running`` ignores the
+acknowledge, and a two-copy miter of a lane whose pointers are never cleared
+fails at the buffer pins in 19 steps. Before the first pair clear after
+power-up the synchronizers hold arbitrary values, and there two copies can
+read different buffer words. We argue that the first pair clear discards this
+before the deskew judges any marker, so no port can show it, but we did not
+prove that part. Scan modes are not covered.
+
+Mutant 103, the pass closed after its first bucket
+---------------------------------------------------
+
+``rtl/pass_seq.sv:397``, bit 0 of ``LAST_TABLE`` inverted in the clear of
+``pass_open``, so with two tables the pass is closed after its first bucket. A
+tag read for an error result can then load the upper context macro before the
+second bucket is compared, and that bucket is matched against another
+lookup's key bits 159 to 128. Tag reads happen only while error results from a
+link down are retired. In every bench run the results port kept taking
+results, so those retired long before the link was up again and no pass was
+open. A new step of the reset_rx run holds the results port from before a lane
+reset until lookups are flowing again, then releases it. On a scratch copy of
+the RTL the mutant returns six wrong results (for example tag 1be9, result
+8564eb where 1055a5 was expected), and the design passes. This comes from
+reading the RTL and from simulation; no formal check was made.

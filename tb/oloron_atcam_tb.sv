@@ -759,6 +759,7 @@ module oloron_atcam_tb;
       held_lane_reset();
       lane_reset_after_marker();
       silent_lane();
+      held_error_results();
     end
 
     // The sign-off bench runs reset_rx only, so the stopped TX clock is repeated there.
@@ -804,8 +805,11 @@ module oloron_atcam_tb;
 
   // Lane 9's clock stops for 88 core cycles. Its buffer runs dry within about ten, so no beat is read
   // for more than 64 cycles, while the other lanes stay below 64 blocks. The lane then stays about 48
-  // blocks behind the others to the end of the run.
+  // blocks behind the others to the end of the run. Lane 12's clock then stops for 40 cycles while
+  // the lanes hunt again, so a hunting lane finds its buffer empty. No lane may report an overflow or
+  // a high-water mark above its 64 entries afterwards.
   task automatic silent_lane();
+    int value;
     start_traffic(100);
     #600;
     @(posedge core_clk);
@@ -813,8 +817,39 @@ module oloron_atcam_tb;
     u_far_end.lane_silent[9] = 1'b1;
     repeat (88) @(posedge core_clk);
     u_far_end.lane_silent[9] = 1'b0;
+    repeat (40) @(posedge core_clk);
+    u_far_end.lane_silent[12] = 1'b1;
+    repeat (40) @(posedge core_clk);
+    u_far_end.lane_silent[12] = 1'b0;
     wait_recovery();
     #400;
+    drain_results(4000.0);
+    for (int n = 0; n < 16; n++) begin
+      read_register(LANE_STATUS + 16'(n), value);
+      if (value[8] || value[6:0] > 64) begin
+        fail($sformatf("lane %0d status %h after lane 12 stopped while hunting", n, value));
+      end
+    end
+  endtask
+
+  // The result port takes nothing from before a lane reset until the link is back and new lookups
+  // are in their passes. The error results of the old lookups are then retired between the passes
+  // of the new ones, and every result is checked by the scoreboard.
+  task automatic held_error_results();
+    start_traffic(100);
+    #600;
+    ready_percent = 0;
+    #200;
+    @(posedge core_clk);
+    #(core_period * 0.45);
+    u_scoreboard.disruption_begin(drain_ns);
+    rx_rst_n[0] = 1'b0;
+    #(beat_period * 8);
+    rx_rst_n[0] = 1'b1;
+    wait_recovery();
+    #300;
+    ready_percent = 100;
+    #600;
     drain_results(4000.0);
   endtask
 
