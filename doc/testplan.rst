@@ -74,8 +74,8 @@ own scripts.
        blocks, so no lane kept blocks from before the reset.
      - R1, R2, R4, R5, S2, S3
    * - ``+test=reset_rx``
-     - Four disruptions of the RX side in mid-traffic, each followed by
-       recovery. First, lane 0 is reset for 8 blocks. Lookups in flight end
+     - Five disruptions of the RX side in mid-traffic, each followed by
+       recovery, and the stopped TX clock of reset_tx. First, lane 0 is reset for 8 blocks. Lookups in flight end
        with ``res_error`` in order, and a lookup offered in the first core
        cycle after the lane's reset ends (the second rx_clk edge after
        release) waits for alignment and drain and then returns its result.
@@ -92,7 +92,13 @@ own scripts.
        blocks. Fourth, lane 9 goes silent for 88 core cycles, which must
        take the link down (no beat for 64 cycles) before any other lane can
        overflow. Lane 9 then stays about 48 blocks behind to the end of the
-       run.
+       run. While the lanes hunt again, lane 12 stops for 40 core cycles, so
+       a hunting lane finds its buffer empty, and afterwards no lane may
+       report an overflow or a high-water mark above 64. Fifth, the result
+       port takes nothing from before an 8-block reset of lane 0 until the
+       link is back and new lookups are in their passes, so the error
+       results of the old lookups are retired between the passes of the new
+       ones, and every result must match the reference model.
      - R1, R2, S3
    * - ``+test=reset_tx``
      - The TX reset alone in mid-traffic, with the same checks and a lookup
