@@ -66,5 +66,8 @@ mutant_proof_64,2026-12-23,fd97a78,formal,2,,,,,,,,"make mutant_proof: mutant 1 
 release_64,2026-12-23,57b8949,sign-off --release,2,,,32.3,0.0,1.4,,,"signoff run --release on the build of signoff_64 in the clean clone brought to 57b8949 (records only, final stage input hash 7a56bdb8): SIGNOFF PASS, 29 passed, record 17 of 17, nothing open, 2,090 s beside the CI run"
 ci_clone_64,2026-12-23,57b8949,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME: 18 passed, 0 failed in 1,583 s, with make mutant_proof added"
 route_64_hook,2026-12-23,ff9e765,routed and filled,2,56511,18366,,,,,0,"rebuild after moving the router-only options into the hook: ECO digest b8acf888 as before, all ten hand-off views byte-identical to those of signoff_64; eco_recheck prints no change and eco_probe passes"
-function_64,2026-12-23,HEAD,sign-off function,2,,,,,,,,"make function in the working tree with the reset_rx steps for mutants 98 and 103: lock, design, bench, coverage and mutants pass; mutants 26 of 30 and control 19 of 20 (98 and 103 now caught); lines 99.4%, branches 99.4%"
-mutant_proof_102,2026-12-23,HEAD,formal,2,,,,,,,,"tests/cases/mutant102/run.sh: the pair-clear tail invariant proved by abc pdr in 3 s and reached by a cover; the must-fail runs fail (running without the acknowledge at step 23, a never-cleared pointer group at the buffer pins at step 19); 6 min, most of it in the two-copy BMC"
+function_64,2026-12-23,abdb1e9,sign-off function,2,,,,,,,,"make function in the working tree with the reset_rx steps for mutants 98 and 103: lock, design, bench, coverage and mutants pass; mutants 26 of 30 and control 19 of 20 (98 and 103 now caught); lines 99.4%, branches 99.4%"
+mutant_proof_102,2026-12-23,abdb1e9,formal,2,,,,,,,,"tests/cases/mutant102/run.sh: the pair-clear tail invariant proved by abc pdr in 3 s and reached by a cover; the must-fail runs fail (running without the acknowledge at step 23, a never-cleared pointer group at the buffer pins at step 19); 6 min, most of it in the two-copy BMC"
+ci_clone_64b,2026-12-23,6ae647f,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME after the router options moved into the hook: 18 passed, 0 failed in 1,379 s"
+ci_clone_64c,2026-12-23,cc33d60,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME with the reset_rx steps for mutants 98 and 103 and the mutant 102 proof: 18 passed, 0 failed in 1,580 s"
+gatesim_64,2026-12-23,cc33d60,sign-off gatesim,2,,,,,,,,"signoff run --only gatesim in the working tree with the bench of abdb1e9 on the routed netlist of route_64: 24 of 24 items passed, 1,405 s beside the CI run"
