@@ -1,4 +1,4 @@
-// Formal helpers on the global step, which only the Verilog front end reads.
+// Global-step primitives for the proofs, which only the Verilog front end reads.
 module initial_step (
   output active
 );

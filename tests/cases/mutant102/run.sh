@@ -10,7 +10,7 @@ rm -rf "$source" "$build"/run_*
 mkdir -p "$source"
 
 # SOURCES
-# The environment, the macro model and the formal helpers are those of the mutant 1 proof.
+# The environment, the macro model and the global-step primitives are those of the mutant 1 proof.
 cp "$shared"/global_step.v "$shared"/environment.sv "$shared"/models.sv "$source"/
 cp "$here"/miter.sv "$here"/invariant.sv "$here"/mutant102.sby "$source"/
 cp "$rtl"/clock_gate.sv "$rtl"/sync_2ff.sv "$source"/
