@@ -1,4 +1,4 @@
-// Miter of rx_lane against a mutant copy, with shared inputs and a shared buffer read word.
+// Miter of rx_lane against a changed copy, with shared inputs and a shared buffer read word.
 module rx_lane_miter (
   input  logic        rx_clk,
   input  logic        core_clk,
@@ -164,12 +164,24 @@ module rx_lane_miter (
 
   // MACRO PINS
   // Equal pins from the start keep the two buffers equal, so one shared read word stands for both.
+  // With ENABLED_PINS the addresses and data count only with their enables, as the macro takes them,
+  // for a changed copy whose idle addresses differ.
   always_comb begin
     buffer_write_equal: assert (u_orig.u_buffer.write == u_mutant.u_buffer.write);
+    buffer_read_equal: assert (u_orig.u_buffer.read == u_mutant.u_buffer.read);
+`ifdef ENABLED_PINS
+    if (u_orig.u_buffer.write) begin
+      buffer_write_addr_equal: assert (u_orig.u_buffer.write_addr == u_mutant.u_buffer.write_addr);
+      buffer_write_data_equal: assert (u_orig.u_buffer.write_data == u_mutant.u_buffer.write_data);
+    end
+    if (u_orig.u_buffer.read) begin
+      buffer_read_addr_equal: assert (u_orig.u_buffer.read_addr == u_mutant.u_buffer.read_addr);
+    end
+`else
     buffer_write_addr_equal: assert (u_orig.u_buffer.write_addr == u_mutant.u_buffer.write_addr);
     buffer_write_data_equal: assert (u_orig.u_buffer.write_data == u_mutant.u_buffer.write_data);
-    buffer_read_equal: assert (u_orig.u_buffer.read == u_mutant.u_buffer.read);
     buffer_read_addr_equal: assert (u_orig.u_buffer.read_addr == u_mutant.u_buffer.read_addr);
+`endif
   end
 
   // PORTS

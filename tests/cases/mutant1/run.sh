@@ -5,6 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 rtl=$(cd "$here/../../../rtl" && pwd)
 build=${MUTANT1_BUILD:-$(cd "$here/../../.." && pwd)/build/mutant1}
 source=$build/src
+. "$here"/proof_steps.sh
 rm -rf "$source" "$build"/run_*
 mkdir -p "$source"
 
@@ -12,17 +13,7 @@ mkdir -p "$source"
 cp "$here"/global_step.v "$here"/*.sv "$here"/mutant1.sby "$source"/
 cp "$rtl"/clock_gate.sv "$rtl"/sync_2ff.sv "$source"/
 
-# The lane's own concurrent assertions are cut off, since the formal front end does not read them.
-# Only assertion statements may go with them.
-statements=$(sed -n '/^  \/\/ ASSERTIONS/,/^endmodule/p' "$rtl"/rx_lane.sv \
-  | grep -v -e '^ *//' -e '^endmodule' | tr '\n' ' ' | tr ';' '\n' | grep -c '[^ ]' || true)
-asserts=$(sed -n '/^  \/\/ ASSERTIONS/,/^endmodule/p' "$rtl"/rx_lane.sv \
-  | grep -v -e '^ *//' -e '^endmodule' | tr '\n' ' ' | tr ';' '\n' | grep -c '^ *[a-z_]*: assert property' || true)
-if [ "$statements" -eq 0 ] || [ "$statements" -ne "$asserts" ]; then
-  echo "mutant1: the cut section of rx_lane.sv holds more than assertions" >&2
-  exit 1
-fi
-sed '/^  \/\/ ASSERTIONS/,/^endmodule/{/^endmodule/!d}' "$rtl"/rx_lane.sv > "$source"/rx_lane.sv
+cut_lane_assertions "$rtl"/rx_lane.sv "$source"/rx_lane.sv
 
 # MUTANTS
 # Mutant 1 holds !write_stopped at 1 in drop_block. The observable mutant holds running at 1 in
@@ -48,15 +39,4 @@ cd "$source"
 sby -f -j "${MUTANT1_JOBS:-4}" --prefix "$build/run" mutant1.sby $must_pass $must_fail > "$build/run.log" 2>&1 || true
 
 # RESULTS
-result=0
-for task in $must_pass; do
-  status=$(cut -d' ' -f1 "$build/run_$task/status" 2>/dev/null || echo MISSING)
-  echo "$task: $status (must pass)"
-  [ "$status" = PASS ] || result=1
-done
-for task in $must_fail; do
-  status=$(cut -d' ' -f1 "$build/run_$task/status" 2>/dev/null || echo MISSING)
-  echo "$task: $status (must fail)"
-  [ "$status" = FAIL ] || result=1
-done
-exit $result
+check_results "$build/run" "$must_pass" "$must_fail"

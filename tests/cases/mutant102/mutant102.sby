@@ -24,7 +24,7 @@ read_verilog -formal global_step.v
 tail: read_slang --top rx_lane_tail environment.sv invariant.sv models.sv clock_gate.sv sync_2ff.sv rx_lane.sv
 tail_cover: read_slang --top rx_lane_tail environment.sv invariant.sv models.sv clock_gate.sv sync_2ff.sv rx_lane.sv
 tail_running: read_slang --top rx_lane_tail environment.sv invariant.sv models.sv clock_gate.sv sync_2ff.sv rx_lane_running.sv
-observable: read_slang --top rx_lane_miter environment.sv miter.sv models.sv clock_gate.sv sync_2ff.sv rx_lane.sv rx_lane_stuck.sv
+observable: read_slang -DENABLED_PINS --top rx_lane_miter environment.sv miter.sv models.sv clock_gate.sv sync_2ff.sv rx_lane.sv rx_lane_stuck.sv
 tail: prep -top rx_lane_tail
 tail_cover: prep -top rx_lane_tail
 tail_running: prep -top rx_lane_tail

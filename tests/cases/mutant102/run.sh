@@ -6,26 +6,18 @@ rtl=$(cd "$here/../../../rtl" && pwd)
 shared=$(cd "$here/../mutant1" && pwd)
 build=${MUTANT102_BUILD:-$(cd "$here/../../.." && pwd)/build/mutant102}
 source=$build/src
+. "$shared"/proof_steps.sh
 rm -rf "$source" "$build"/run_*
 mkdir -p "$source"
 
 # SOURCES
-# The environment, the macro model and the global-step primitives are those of the mutant 1 proof.
-cp "$shared"/global_step.v "$shared"/environment.sv "$shared"/models.sv "$source"/
-cp "$here"/miter.sv "$here"/invariant.sv "$here"/mutant102.sby "$source"/
+# The environment, the macro model, the global-step primitives and the two-copy miter are those of
+# the mutant 1 proof.
+cp "$shared"/global_step.v "$shared"/environment.sv "$shared"/models.sv "$shared"/miter.sv "$source"/
+cp "$here"/invariant.sv "$here"/mutant102.sby "$source"/
 cp "$rtl"/clock_gate.sv "$rtl"/sync_2ff.sv "$source"/
 
-# The lane's own concurrent assertions are cut off, since the formal front end does not read them.
-# Only assertion statements may go with them.
-statements=$(sed -n '/^  \/\/ ASSERTIONS/,/^endmodule/p' "$rtl"/rx_lane.sv \
-  | grep -v -e '^ *//' -e '^endmodule' | tr '\n' ' ' | tr ';' '\n' | grep -c '[^ ]' || true)
-asserts=$(sed -n '/^  \/\/ ASSERTIONS/,/^endmodule/p' "$rtl"/rx_lane.sv \
-  | grep -v -e '^ *//' -e '^endmodule' | tr '\n' ' ' | tr ';' '\n' | grep -c '^ *[a-z_]*: assert property' || true)
-if [ "$statements" -eq 0 ] || [ "$statements" -ne "$asserts" ]; then
-  echo "mutant102: the cut section of rx_lane.sv holds more than assertions" >&2
-  exit 1
-fi
-sed '/^  \/\/ ASSERTIONS/,/^endmodule/{/^endmodule/!d}' "$rtl"/rx_lane.sv > "$source"/rx_lane.sv
+cut_lane_assertions "$rtl"/rx_lane.sv "$source"/rx_lane.sv
 
 # MUTANTS
 # Mutant 102 holds clear_request_q at 1 in pair_clear, so the read pointer group is also cleared
@@ -55,15 +47,4 @@ cd "$source"
 sby -f -j "${MUTANT102_JOBS:-4}" --prefix "$build/run" mutant102.sby $must_pass $must_fail > "$build/run.log" 2>&1 || true
 
 # RESULTS
-result=0
-for task in $must_pass; do
-  status=$(cut -d' ' -f1 "$build/run_$task/status" 2>/dev/null || echo MISSING)
-  echo "$task: $status (must pass)"
-  [ "$status" = PASS ] || result=1
-done
-for task in $must_fail; do
-  status=$(cut -d' ' -f1 "$build/run_$task/status" 2>/dev/null || echo MISSING)
-  echo "$task: $status (must fail)"
-  [ "$status" = FAIL ] || result=1
-done
-exit $result
+check_results "$build/run" "$must_pass" "$must_fail"
