@@ -66,7 +66,8 @@ if {[dict size $capture_pins] != 16} {
 # Each macro clock pin gets a buffer of its own beside it before the tree is built. The builder then
 # balances the buffer like the root of a gated branch, so the macros are clocked with the registers.
 # Left as sinks, they would get a tree of their own that clocks them well ahead of the registers,
-# and a buffer hung on a branch after the tree loads that branch and skews it once routed.
+# and a buffer hung on a branch after the tree loads that branch and skews it once routed. The lane
+# buffers' write clocks, taken off above, are left to the capture branches.
 foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
   foreach pin [get_pins -of_objects $macro] {
     set iterm [sta::sta_to_db_pin $pin]
