@@ -72,3 +72,4 @@ ci_clone_64b,2026-12-23,6ae647f,CI,2,,,,,,,,".ci/run in a clean clone with an em
 ci_clone_64c,2026-12-23,cc33d60,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME with the reset_rx steps for mutants 98 and 103 and the mutant 102 proof: 18 passed, 0 failed in 1,580 s"
 gatesim_64,2026-12-23,cc33d60,sign-off gatesim,2,,,,,,,,"signoff run --only gatesim in the working tree with the bench of abdb1e9 on the routed netlist of route_64: 24 of 24 items passed, 1,405 s beside the CI run"
 mutant_proof_64b,2026-12-23,77b49ea,formal,2,,,,,,,,"make mutant_proof after the mutant 102 proof took the mutant 1 miter (with ENABLED_PINS for its changed copy) and both scripts shared their assertion cut and result check: every task ends as listed; mutant 1 in 37 s and mutant 102 in 10 s, the observable copy failing at the buffer pins at step 19 as before; the shared steps fail on a task list swapped and on a lane whose cut section holds a statement other than an assertion"
+ci_clone_64d,2026-12-23,23b7362,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME after the mutant proofs shared their miter and steps: 18 passed, 0 failed in 1,368 s; the two commits after it change a comment of the tree stage and the tools notes, and the working-tree rebuild gave the same SHA-256 for all ten views"
