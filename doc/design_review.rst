@@ -9,6 +9,9 @@ Rows S1 to S6 come from a second review after the plan changed, and rows F1
 to F7 from our own models, runs and checks. S3 replaces
 the plan's asynchronous reset assertion and with it the first fix of R5, and
 S1 replaces the fix of R10. The fix of S4 went into the RTL after the freeze.
+Rows E1 to E10 come from a review of the ECO 1 plan (a bucket address of its
+own for each table, release 1.2) by an engineer who read only the statement
+of work, the interface specification and that plan, before any patch.
 
 .. list-table::
    :header-rows: 1
@@ -313,9 +316,108 @@ S1 replaces the fix of R10. The fix of S4 went into the RTL after the freeze.
        independent hashes would, and in all three tables 3 to 160 times as
        often. Keys with equal folds share a bucket in every table.
      - low
-     - None. Each table alone spreads keys as a random hash does. A fold of
-       each table's own would change the RTL and the specification.
-     - The hash spread record, ``make hash_spread``.
+     - None in release 1.1, where each table alone spreads keys as a random
+       hash does. Release 1.2 (ECO 1) gives each table a fold of its own and a
+       stronger mix, after rows E1 to E10.
+     - The hash spread record, ``make hash_spread`` for both releases.
+   * - E1
+     - Keys one bit apart, for example the src /24 prefixes 10.0.0.0 and
+       10.0.1.0 in table 0 at 256 buckets. The fold difference is bit 8, and
+       with the plan's three-term step 4 the hash difference in the low byte
+       is bit 3 exactly when bit 14 of x is 0, so the pair shares a bucket
+       for half of all seeds. Over all 160 one-bit pairs at 256 buckets this
+       is 26 times independent hashing in one table, 794 times in tables 0
+       and 1 (release 1.1: 256) and 14,746 times in all three.
+     - high
+     - Step 4 with five terms, ``y ^ rotl(y, 8) ^ rotl(y, 14) ^ rotl(y, 20)
+       ^ rotl(y, 28)``. Each of the four step 3 differences of a one-bit fold
+       difference then keeps a bit in the low 8 bits, so no pair one bit
+       apart shares a bucket at 256 buckets or more. No three-term step 4
+       does this for every bit position. At 64 and 128 buckets 60 and 30 of
+       the 480 bit and table combinations still can (probability 1/4 or 1/2
+       over the seed), which stays open.
+     - The exact one-bit check and the spread targets of ``make
+       hash_spread`` (hash spread record).
+   * - E2
+     - Seed 0 (or all ones) in every table, a mask that keeps one word.
+       Steps 3 and 4 commute with rotation, so each table's hash is a
+       rotation of table 0's (seed 0, w1 = 0xcb5151ef: h1 = rotl(h0, 1),
+       h2 = rotl(h0, 25)). With a dst /24 mask at 256 buckets keys share
+       tables 0 and 1 128 times as often as independent hashes.
+     - medium
+     - Tables 1 and 2 XOR the constants 0x6A09E667 and 0xBB67AE85 into the
+       seed, at no cost in logic. The interface specification asks for random
+       seeds.
+     - The fixed-seed draws (all zeros, all ones) of ``make hash_spread``.
+   * - E3
+     - The plan claimed the release 1.1 depth for the new mix. Each output
+       bit depends on 9 bits of x (8 in release 1.1), which needs four levels
+       of two-input gates and five with the size mask, against four.
+     - low
+     - Plan corrected: one level more, with 15 bits of x per output bit once
+       E1 is fixed. The ECO's timing stage must close it.
+     - ECO record, slack per stage before and after the timing repair.
+   * - E4
+     - Table 1's new fold adds a second load to every masked key bit on the
+       path with the least slack (``first_mixed``, +27.3 ps), and the new
+       cells go into gaps with every other cell locked. The plan checked
+       depth only.
+     - medium
+     - The ECO's timing stage repairs the copied cones on the routed
+       database, and the record gives the slack of each stage.
+     - ECO record, sign-off timing of release 1.2.
+   * - E5
+     - Software cannot tell release 1.2 from 1.1: ID reads 0x0A7C01nn in
+       both. With full mask, seed 0x9E3779B9 and N = 12, release 1.1 gives
+       offset 0xfeb in both tables and release 1.2 others, so a rule placed by
+       1.1 software is never found on a 1.2 part, without an error.
+     - high
+     - None in the block. The ECO may change only the hash and issue unit,
+       and ID lies in the configuration registers. The interface
+       specification and the integration notes say that software must take
+       the release from the part's documentation.
+     - None; listed open in the README.
+   * - E6
+     - The interface specification still gave only the release 1.1 bucket
+       address, so a testbench written from it would check 1.1 addresses on
+       a 1.2 part.
+     - medium
+     - The specification gives the release 1.2 function and the release 1.1
+       function beside it.
+     - Patched reference model against the specification's cases (hand-worked
+       hash cases of the patched bench).
+   * - E7
+     - The plan named no figure that the new hash must meet, so the spread
+       check had nothing to fail on.
+     - medium
+     - Targets added to the plan: shared pairs at most 1.25 times the
+       baseline (or the baseline's largest draw below 5 pairs) and load
+       spread within 5%, per mask, size and table count.
+     - Verdict lines of ``make hash_spread``.
+   * - E8
+     - Release 1.1's ``y ^ rotl(y, 16)`` has rank 16, not 31: the upper half
+       of h equals the lower half, so a release 1.1 table of N = 17 or more
+       reaches only 2^16 buckets.
+     - low
+     - Recorded in the interface specification and the integration notes.
+       Release 1.2's step 4 has rank 32.
+     - Rank computation in the hash spread record.
+   * - E9
+     - Step 3 is not a permutation: over all 2^32 inputs it reaches 51.2% of
+       values, so x = 0x004104a0 and x = 0x00200ca3 share a bucket at every N.
+     - low
+     - Recorded in the plan. It shows only as full-width collisions, and the
+       spread targets hold.
+     - None beyond the spread targets.
+   * - E10
+     - Table 2's rotations exist only at TABLES = 3, and the bench, the
+       routed netlist and the proof run at TABLES = 2, so swapped rotations in
+       table 2 pass every check the plan listed.
+     - low
+     - A hand-worked case for table 2 in the patched bench, and the patched
+       bench runs at TABLES 1 and 3 as well.
+     - ``make eco1_bench_tables``; hash spread model agreement over three
+       tables.
 
 The review also listed figures that the plan had left open (the bucket field
 layout, the hash, the ring frame format and the far-end latency). All but the
