@@ -329,13 +329,14 @@ of work, the interface specification and that plan, before any patch.
        is 26 times independent hashing in one table, 794 times in tables 0
        and 1 (release 1.1: 256) and 14,746 times in all three.
      - high
-     - Step 4 with five terms, ``y ^ rotl(y, 8) ^ rotl(y, 14) ^ rotl(y, 20)
-       ^ rotl(y, 28)``. Each of the four step 3 differences of a one-bit fold
-       difference then keeps a bit in the low 8 bits, so no pair one bit
-       apart shares a bucket at 256 buckets or more. No three-term step 4
-       does this for every bit position. At 64 and 128 buckets 60 and 30 of
-       the 480 bit and table combinations still can (probability 1/4 or 1/2
-       over the seed), which stays open.
+     - Step 4 with seven terms, ``y ^ rotl(y, 2) ^ rotl(y, 8) ^ rotl(y, 12)
+       ^ rotl(y, 18) ^ rotl(y, 24) ^ rotl(y, 26)``. Each of the four step 3
+       differences of a one-bit fold difference then keeps a bit in the low
+       6 bits, so no pair one bit apart shares a bucket at 64 buckets or
+       more. The review's five-term step 4 still failed at 64 and 128
+       buckets (five taps leave a gap of seven bits) and gave pairs two bits
+       apart 132 times independent hashing in two tables at 1,024 buckets;
+       the seven-term one gives at most 1.3 times.
      - The exact one-bit check and the spread targets of ``make
        hash_spread`` (hash spread record).
    * - E2
@@ -354,8 +355,8 @@ of work, the interface specification and that plan, before any patch.
        bit depends on 9 bits of x (8 in release 1.1), which needs four levels
        of two-input gates and five with the size mask, against four.
      - low
-     - Plan corrected: one level more, with 15 bits of x per output bit once
-       E1 is fixed. The ECO's timing stage must close it.
+     - Plan corrected: two levels more, with 21 bits of x per output bit
+       once E1 is fixed. The ECO's timing stage must close it.
      - ECO record, slack per stage before and after the timing repair.
    * - E4
      - Table 1's new fold adds a second load to every masked key bit on the

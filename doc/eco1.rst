@@ -20,7 +20,7 @@ size code N:
 #. ``k = key & M``, split into words ``w0`` to ``w4`` (``w0`` is bits 31 to 0).
 #. ``x = rotl(w0, R[t][0]) ^ rotl(w1, R[t][1]) ^ rotl(w2, R[t][2]) ^ rotl(w3, R[t][3]) ^ rotl(w4, R[t][4]) ^ S ^ C[t]``
 #. ``y = x ^ (~rotl(x, 5) & rotl(x, 11))``
-#. ``h = y ^ rotl(y, 8) ^ rotl(y, 14) ^ rotl(y, 20) ^ rotl(y, 28)``
+#. ``h = y ^ rotl(y, 2) ^ rotl(y, 8) ^ rotl(y, 12) ^ rotl(y, 18) ^ rotl(y, 24) ^ rotl(y, 26)``
 #. ``address = (B + (h & ((1 << N) - 1))) mod 2^32``
 
 .. list-table:: Fold rotations R[t] and seed constants C[t]
@@ -70,18 +70,21 @@ symmetry into the seed. The constant costs no logic.
 Step 3 is quadratic, so for a given pair of keys the probability over the
 seeds that they share a bucket is 0 or a power of one half. For keys one bit
 apart the fold difference is one bit, step 3 turns it into one of four
-differences, and step 4 spreads each of them over at least one of the low 8
-bits of h. So no two keys one bit apart share a bucket of a table with 256
-buckets or more. A step 4 of three terms cannot do this for every bit
-position (design review, row E1). At 64 and 128 buckets some bit positions
-still can, because the widest gap between the five taps leaves seven low bits
-clear; a step 4 of seven terms would close that at the cost of more load on
-each bit of x, and was not taken (hash spread record). Step 4 has an odd
-number of terms and full rank, so it loses no bit. Step 3 is not a
-permutation (about half of all 32-bit values are reached), which shows only as
-full-width collisions. Release 1.1's step ``h = y ^ rotl(y, 16)`` has rank
-16, so its upper half equals its lower half and a table of N = 17 or more
-reaches only 2^16 buckets. Release 1.2 removes that limit.
+differences, and step 4 spreads each of them over at least one of the low 6
+bits of h. So no two keys one bit apart share a bucket of a table with 64
+buckets or more. With a step 4 of three terms this fails at every size
+(design review, row E1). Five terms, the first fix, still left keys one bit
+apart sharing buckets at 64 and 128 buckets, because five taps on 32 bits
+leave a gap of seven, and keys two bits apart shared buckets in two tables up
+to 132 times as often as independent hashes at 1,024 buckets. Seven taps keep
+every gap at six or less. Over every key pair two bits apart within one word,
+the seven-term step 4 gives at most 1.3 times independent hashes in two tables
+at 64 to 1,024 buckets. Step 4 has an odd number of terms and full rank, so it
+loses no bit. Step 3 is not a permutation (about half of all 32-bit values
+are reached), which shows only as full-width collisions. Release 1.1's step
+``h = y ^ rotl(y, 16)`` has rank 16, so its upper half equals its lower half
+and a table of N = 17 or more reaches only 2^16 buckets. Release 1.2 removes
+that limit.
 
 Targets
 -------
@@ -131,10 +134,10 @@ these slacks: ``first_mixed`` +27.3 ps (descriptor macro read, mask and fold),
 ``next_mixed`` +50.2 ps, ``second_offset`` +71.3 ps and ``address`` +39.9 ps.
 The first stage keeps its depth, six terms per bit, with other wires for
 tables 1 and 2, but table 1's fold adds a second load to every masked key
-bit. Each output bit of the second stage now depends on 15 bits of x (8 in
-release 1.1), which takes at least four levels of two-input gates and five
-with the size mask, one level more than release 1.1. Each ``first_mixed`` bit
-drives 15 terms of steps 3 and 4 together, against 8. Both stages are
+bit. Each output bit of the second stage now depends on 21 bits of x (8 in
+release 1.1), which takes at least five levels of two-input gates and six
+with the size mask, two levels more than release 1.1. Each ``first_mixed`` bit
+drives 21 terms of steps 3 and 4 together, against 8. Both stages are
 therefore expected to miss timing once copied into the routed database, and
 the ECO's timing stage must close them there by sizing, buffering and
 rebuilding the copied logic. The ECO record gives the slack per stage before
@@ -169,6 +172,15 @@ Verification
   address and its hand-worked hash cases changed by the patch (one case for
   each table), run on the patched RTL at TABLES 1, 2 and 3 and on the ECO's
   routed netlist.
+- The patch also moves the short core reset of the reset_core run to a point
+  between markers. With the release 1.2 hash the traffic before it shifted,
+  and the reset ended as a marker passed. Lanes that restarted first parked on
+  that marker, the others waited for the next one, and the parked lanes
+  overflowed while the link aligned, as the hunt intends (the interface
+  specification, Link up, link down and drain). The run's check that no lane
+  shows an overflow after the reset then failed on eleven lanes, though every
+  result was right. The check is unchanged. Release 1.1's bench passes only
+  because its traffic puts the reset elsewhere.
 - The hash spread script checks every address against the patched model,
   then compares release 1.1, release 1.2 and a keyed BLAKE2b baseline over
   the same seed draws.

@@ -166,16 +166,48 @@ each of the ``TABLES`` candidate tables.
 Bucket address
 ~~~~~~~~~~~~~~
 
-For table t of a pass, with descriptor mask M and seed S, and the table's base
-B and size code N (registers TABLE_BASE and TABLE_SIZE):
+The bucket address depends on the release. Software that places rules must
+compute it with the function of the release that it runs on, because the ID
+register reads the same in both.
+
+For table t of a pass in release 1.2, with descriptor mask M and seed S, and
+the table's base B and size code N (registers TABLE_BASE and TABLE_SIZE):
 
 #. ``k = key & M``, split into words ``w0`` to ``w4`` (``w0`` is bits 31 to 0).
+#. ``x = rotl(w0, R[t][0]) ^ rotl(w1, R[t][1]) ^ rotl(w2, R[t][2]) ^ rotl(w3, R[t][3]) ^ rotl(w4, R[t][4]) ^ S ^ C[t]``
+#. ``y = x ^ (~rotl(x, 5) & rotl(x, 11))``
+#. ``h = y ^ rotl(y, 2) ^ rotl(y, 8) ^ rotl(y, 12) ^ rotl(y, 18) ^ rotl(y, 24) ^ rotl(y, 26)``
+#. ``address = (B + (h & ((1 << N) - 1))) mod 2^32``
+
+.. list-table:: Fold rotations R[t] and seed constants C[t], release 1.2
+   :header-rows: 1
+
+   * - table
+     - R[t] for w0 to w4
+     - C[t]
+   * - 0
+     - 0, 7, 13, 19, 25
+     - 0x00000000
+   * - 1
+     - 18, 8, 27, 15, 30
+     - 0x6A09E667
+   * - 2
+     - 6, 0, 26, 18, 13
+     - 0xBB67AE85
+
+Release 1.1 computes the same address for every table with one fold and
+another mix:
+
+#. ``k = key & M``, split into words ``w0`` to ``w4``.
 #. ``x = w0 ^ rotl(w1, 7) ^ rotl(w2, 13) ^ rotl(w3, 19) ^ rotl(w4, 25) ^ S``
 #. ``y = x ^ rotl(x, 9) ^ (rotl(x, 3) & rotl(x, 22))``
 #. ``h = y ^ rotl(y, 16)``
 #. ``address = (B + (h & ((1 << N) - 1))) mod 2^32``
 
-``rotl(v, n)`` rotates a 32-bit word left by n bits. N is 0 to 31.
+``rotl(v, n)`` rotates a 32-bit word left by n bits. N is 0 to 31. In release
+1.1 the upper half of h equals its lower half, so a table of N = 17 or more
+reaches only 2^16 of its buckets. Seeds should be drawn at random for every
+pass and table.
 
 Entries and the compare
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,6 +430,16 @@ either pops the head or takes the link down, so the count always belongs to
 the tag at the head. When no header has arrived for RESPONSE_TIMEOUT + 2 core
 cycles since the last header, or since the push into an empty FIFO, the link
 goes down and TIMEOUTS counts it.
+
+Seen at the ports, when the far end returns a bucket and then loses the next
+request or bucket, the lookup that waits for it ends with ``res_error`` on the
+result port no sooner than RESPONSE_TIMEOUT core cycles after the header
+block of the last bucket returned reaches the RX pins. With ``res_ready``
+high and no lane skew it ends no later than RESPONSE_TIMEOUT + 48 core cycles
+after the far end starts to send that bucket. The 48 cycles cover the lanes,
+the elastic buffers, deskew, the flush and the result port. Each block of lane
+skew can add up to two core cycles. The testbench checks this window for a
+lost request and for a lost bucket.
 
 The reset value of RESPONSE_TIMEOUT is 2,048 cycles (1.39 us). Of that, the
 block, the lane skew of 32 blocks and a full far-end queue of 128 buckets
