@@ -65,6 +65,7 @@ bench: $(BENCH_DIR)/V$(BENCH_TOP)
 # or placement depends on the number of tables are repeated there.
 BENCH_TABLES := 1 3
 BENCH_TABLES_RUNS := workload passes model-cases priority-ties
+BENCH_TABLES_PREFIX ?= build/bench_t
 
 .PHONY: bench-tables
 
@@ -72,10 +73,10 @@ bench-tables:
 	@failed=""; \
 	for tables in $(BENCH_TABLES); do \
 	  echo "TABLES = $$tables"; \
-	  $(MAKE) --no-print-directory bench-build BENCH_DIR=build/bench_t$$tables BENCH_PARAMETERS=+define+BENCH_TABLES=$$tables || \
+	  $(MAKE) --no-print-directory bench-build BENCH_DIR=$(BENCH_TABLES_PREFIX)$$tables BENCH_PARAMETERS=+define+BENCH_TABLES=$$tables || \
 	    { failed="$$failed t$$tables:build"; continue; }; \
 	  for run in $(BENCH_TABLES_RUNS); do \
-	    $(MAKE) --no-print-directory bench-$$run BENCH_DIR=build/bench_t$$tables BENCH_PARAMETERS=+define+BENCH_TABLES=$$tables || \
+	    $(MAKE) --no-print-directory bench-$$run BENCH_DIR=$(BENCH_TABLES_PREFIX)$$tables BENCH_PARAMETERS=+define+BENCH_TABLES=$$tables || \
 	      failed="$$failed t$$tables:$$run"; \
 	  done; \
 	done; \
