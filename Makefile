@@ -22,6 +22,7 @@ include tools/tools.mk
 -include model/murphi/model.mk
 -include checks/checks.mk
 -include flow/handoff.mk
+-include flow/eco1.mk
 include tools/equiv.mk
 
 # The equivalence check takes the last netlist of the flow, with its scan chains stitched.
@@ -88,21 +89,37 @@ equiv_routed: final
 	$(MAKE) equiv EQUIV_NETLIST=build/final/$(TOP).v
 
 # WHOLE SIGN-OFF
-# Rebuilds the design to GDS, runs every check of the sign-off command, then the project's own.
+# Rebuilds release 1.1 and its functional ECO (release 1.2) to GDS and hand-off views, runs every
+# check of the sign-off command on each, then the project's own checks on each.
 .PHONY: signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+ECO1_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
 
-signoff: gds handoff
+signoff: gds handoff eco1_handoff
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1; status=$$?; \
 	  grep -v '^        note' build/signoff/full.log | tail -40; \
 	  $(MAKE) --no-print-directory checks || status=1; \
+	  signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco1 > build/signoff/eco1.log 2>&1 || status=1; \
+	  grep -v '^        note' build/signoff/eco1.log | tail -40; \
+	  $(MAKE) --no-print-directory eco1_checks || status=1; \
 	  exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:
-	scripts/ci.sh function bench bench-probe bench-tables mutant_proof synth place check_floorplan check_scan early route eco eco_recheck eco_probe final gds routed_checks equiv_routed
+	scripts/ci.sh function bench bench-probe bench-tables mutant_proof synth place check_floorplan check_scan early route eco eco_recheck eco_probe final gds routed_checks equiv_routed \
+	  eco1_final eco1_function eco1_equiv
+
+# FUNCTION CHECKS OF RELEASE 1.2
+ECO1_FUNCTION_DIR := build/signoff/eco1_function
+
+.PHONY: eco1_function
+eco1_function: eco1_source
+	mkdir -p build/signoff
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j 8 --only lock,design,bench --out $(ECO1_FUNCTION_DIR) > $(ECO1_FUNCTION_DIR).log 2>&1 \
+	  || { tail -40 $(ECO1_FUNCTION_DIR).log; exit 1; }
+	tail -8 $(ECO1_FUNCTION_DIR).log
 
 # MUTANT PROOFS
 # Formal proofs that surviving mutants 1 and 102 of the mutants check show at no port of a lane, each
@@ -119,8 +136,19 @@ readme_picture: build/final/layout.png
 	convert build/final/layout.png -resize 1000x -colors 64 doc/layout.png
 
 # HASH SPREAD
-# Bucket loads and shared buckets across tables for the 5-tuple keys of tests/cases, with every
-# address of the script checked against the reference model first.
+# Shared buckets across tables, bucket loads, fixed seeds and keys one bit apart for the 5-tuple keys
+# of tests/cases, for the hash of HASH_RELEASE against a keyed BLAKE2b baseline over the same seed
+# draws. Every address of the figures is checked first against that release's reference model, which
+# for 1.2 is the patched copy.
 .PHONY: hash_spread
-hash_spread:
-	@SIMULATE="$(HASH_SIM)" python3 scripts/hash_spread.py tests/cases/hash_keys.txt build/hash
+HASH_RELEASE ?= 1.2
+HASH_MODEL_1.1 := model/atcam_model.sv
+HASH_MODEL_1.2 := build/eco1/src/model/atcam_model.sv
+HASH_DIR := build/hash
+HASH_OUT = $(HASH_DIR)/release_$(HASH_RELEASE)
+
+hash_spread: $(if $(filter 1.2,$(HASH_RELEASE)),eco1_source)
+	@mkdir -p $(HASH_DIR)
+	@SIMULATE="$(HASH_SIM)" python3 scripts/hash_spread.py tests/cases/hash_keys.txt $(HASH_OUT) --release $(HASH_RELEASE) \
+	  --model $(HASH_MODEL_$(HASH_RELEASE)) --table-out $(HASH_OUT).csv > $(HASH_OUT).txt 2>&1; \
+	  status=$$?; cat $(HASH_OUT).txt; exit $$status

@@ -24,9 +24,12 @@ if [ ! -f "$layout_stamp" ]; then
   exit 1
 fi
 layout=$(cat "$layout_stamp")
+views_dir=${VIEWS_DIR:-views}
+title=${RECORD_TITLE:-Hand-off views}
+target=${RECORD_TARGET:-make release_record}
 
 # VIEWS
-# A view that is also committed under views/ must equal the built one byte for byte.
+# A view that is also committed under the views folder must equal the built one byte for byte.
 rows=""
 for view in "$@"; do
   if [ ! -f "$view" ]; then
@@ -37,9 +40,9 @@ for view in "$@"; do
   bytes=$(wc -c < "$view" | tr -d ' ')
   sum=$(sha256sum "$view" | cut -d' ' -f1)
   committed="no"
-  if git ls-files --error-unmatch "views/$name" > /dev/null 2>&1; then
-    if ! cmp -s "$view" "views/$name"; then
-      echo "release_record.sh: views/$name differs from $view, run make views" >&2
+  if git ls-files --error-unmatch "$views_dir/$name" > /dev/null 2>&1; then
+    if ! cmp -s "$view" "$views_dir/$name"; then
+      echo "release_record.sh: $views_dir/$name differs from $view, run make views" >&2
       exit 1
     fi
     committed="yes"
@@ -53,12 +56,12 @@ done
 
 # RECORD
 cat > "$record" <<EOF
-Hand-off views
-==============
+$title
+$(echo "$title" | sed 's/./=/g')
 
 These are the hand-off views of \`\`oloron_atcam\`\` as \`\`make handoff\`\` built
 them and read each one back. Those marked as committed are also kept in
-\`\`views/\`\` and equal the built ones. \`\`make release_record\`\` generates this
+\`\`$views_dir/\`\` and equal the built ones. \`\`$target\`\` generates this
 file with \`\`scripts/release_record.sh\`\`.
 
 :commit: $commit
