@@ -2,8 +2,9 @@ module hash_spread_tb;
 
   import atcam_model::*;
 
-  // Each query line holds a key, a pass mask, a seed and a size code, and gets the bucket address
-  // of the reference model back on its own line.
+  // Each query line holds a key, a mask, a table number, that table's seed and a set of size codes
+  // (bit N set for size code N). It gets the reference model's bucket address at each size code of
+  // the set on a line of its own, smallest size code first.
   initial begin
     string       queries;
     string       addresses;
@@ -12,8 +13,9 @@ module hash_spread_tb;
     int          count;
     key_t        key;
     key_t        mask;
+    int          table_number;
     bit [31:0]   seed;
-    int          size_code;
+    bit [31:0]   size_codes;
     descriptor_t descriptor;
 
     if (!$value$plusargs("queries=%s", queries) || !$value$plusargs("addresses=%s", addresses)) begin
@@ -26,12 +28,22 @@ module hash_spread_tb;
     end
 
     count = 0;
-    while ($fscanf(query_file, "%h %h %h %d", key, mask, seed, size_code) == 4) begin
+    while ($fscanf(query_file, "%h %h %d %h %h", key, mask, table_number, seed, size_codes) == 5) begin
+      if (table_number < 0 || table_number > 2) begin
+        $fatal(1, "table %0d out of range on query line %0d", table_number, count + 1);
+      end
       descriptor = '0;
       descriptor[159:0] = mask;
-      descriptor[191:160] = seed;
-      $fdisplay(address_file, "%08h", bucket_address(key, descriptor, 0, 32'h0, 5'(size_code)));
-      count++;
+      descriptor[160 + 32*table_number +: 32] = seed;
+      for (int size_code = 0; size_code < 32; size_code++) begin
+        if (size_codes[size_code]) begin
+          $fdisplay(address_file, "%08h", bucket_address(key, descriptor, table_number, 32'h0, 5'(size_code)));
+          count++;
+        end
+      end
+    end
+    if (!$feof(query_file)) begin
+      $fatal(1, "unparsed query line after %0d addresses", count);
     end
     $fclose(query_file);
     $fclose(address_file);
