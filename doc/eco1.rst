@@ -154,7 +154,8 @@ ECO then:
 #. finds the registers whose next-state function differs between the two
    synthesized netlists;
 #. copies their fan-in cones from the new netlist into the database, up to
-   register outputs, macro outputs and ports, which keep their names;
+   register outputs, macro outputs and ports, which keep their names, or to a
+   net of the database whose cone has the same structure;
 #. removes the gates that no longer drive anything;
 #. places the new cells in the gaps with every other cell locked, and routes
    the touched nets incrementally;
@@ -184,8 +185,9 @@ Verification
 - The hash spread script checks every address against the patched model,
   then compares release 1.1, release 1.2 and a keyed BLAKE2b baseline over
   the same seed draws.
-- The equivalence checker proves the ECO's routed netlist equal to the
-  patched RTL.
+- The equivalence checker proves the patched synthesis equal to the patched
+  RTL, and the ECO's routed netlist is proved equal to the patched synthesis
+  at every register, clock gate, macro and output port.
 - Sign-off runs on the ECO's layout with the locked limits of release 1.1 and
   a frozen table whose start is release 1.1's routed database.
 - The interface specification gives the release 1.2 function and says that

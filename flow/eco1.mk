@@ -132,9 +132,14 @@ eco1_bench_tables: $(ECO1_SOURCE)/applied
 	$(MAKE) --no-print-directory bench-tables BENCH_TABLES_PREFIX=$(ECO1_DIR)/bench_t BENCH_RTL="$(ECO1_RTL)" \
 	  BENCH_SOURCES="$(ECO1_BENCH_SOURCES)"
 
+# The equivalence checker proves the patched synthesis equal to the patched RTL, but on the ECO's
+# routed netlist, whose unchanged logic comes from release 1.1's synthesis, it ended undecided at its
+# budget. The routed netlist is therefore proved equal to the patched synthesis as logic, register by
+# register, by the open tools.
 eco1_equiv: eco1_final
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO1_DIR)/final/$(TOP).v EQUIV_STAGES=$(ECO1_SYNTH_DIR)/stages \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO1_SYNTH_DIR)/$(TOP).v EQUIV_STAGES=$(ECO1_SYNTH_DIR)/stages \
 	  EQUIV_DIR=$(ECO1_DIR)/equiv EQUIV_RTL="$(ECO1_RTL)"
+	checks/netlist_equiv.sh $(ECO1_SYNTH_DIR)/$(TOP).v $(ECO1_DIR)/final/$(TOP).v $(ECO1_DIR)/netlist_equiv
 
 # COMMITTED VIEWS AND RELEASE RECORD OF RELEASE 1.2
 ECO1_VIEWS_DIR := views/eco1

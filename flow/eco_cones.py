@@ -225,6 +225,110 @@ class Simulator:
         return self.values[net]
 
 
+# STRUCTURE
+# Each net gets an id for its cone's structure: the cell, its pins and the ids of its inputs, down to
+# the same boundary as the patterns. Equal ids mean equal cones and so equal functions, in either
+# netlist, which the patterns alone cannot show.
+class Structure:
+    def __init__(self, library):
+        self.library = library
+        self.ids = {}
+        self.nets = {}
+
+    def intern(self, key):
+        if key not in self.ids:
+            self.ids[key] = len(self.ids)
+        return self.ids[key]
+
+    def of(self, design, net):
+        ports, cells, drivers = design
+        memo = self.nets.setdefault(id(design), {})
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            key = boundary_key(current, ports, cells, drivers)
+            if key is not None:
+                memo[current] = self.intern(key)
+                stack.pop()
+                continue
+            cell, pin = drivers[current]
+            master, pins = cells[cell]
+            inputs = self.library[master]["inputs"]
+            waiting = [pins[i] for i in inputs if pins[i] not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            memo[current] = self.intern((master, pin) + tuple(memo[pins[i]] for i in inputs))
+            stack.pop()
+        return memo[net]
+
+
+# SMALL CONES
+# The boundary nets of a cone, by their boundary names, or None past the limit. A cone of at most
+# ten boundary nets is evaluated over all their values at once: 1,024 patterns are every case.
+LIBRARY = {}
+
+
+def library_of(design):
+    return LIBRARY
+
+
+def support(design, net, limit):
+    ports, cells, drivers = design
+    found = {}
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        key = boundary_key(current, ports, cells, drivers)
+        if key is not None:
+            found[key] = current
+            if len(found) > limit:
+                return None
+            continue
+        cell, _ = drivers[current]
+        master, pins = cells[cell]
+        for pin, other in pins.items():
+            if pin.split("[")[0] not in output_pins(master, library_of(design)):
+                stack.append(other)
+    return found
+
+
+def every_case(keys):
+    patterns = {}
+    for index, key in enumerate(sorted(keys)):
+        words = []
+        for word in range(ROUNDS):
+            value = 0
+            for bit in range(64):
+                if ((word * 64 + bit) >> index) & 1:
+                    value |= 1 << bit
+            words.append(value)
+        patterns[key] = words
+    return patterns
+
+
+def same_function(library, old_design, old_net, new_design, new_net):
+    old_support = support(old_design, old_net, 10)
+    new_support = support(new_design, new_net, 10)
+    if old_support is None or new_support is None or set(old_support) != set(new_support):
+        return False
+    patterns = every_case(old_support)
+    results = []
+    for design, net, found in ((old_design, old_net, old_support), (new_design, new_net, new_support)):
+        simulator = Simulator(library, *design)
+        for key, boundary in found.items():
+            simulator.values[boundary] = patterns[key]
+        results.append(simulator.value(net))
+    return results[0] == results[1]
+
+
 # ENDPOINTS
 # Register and clock-gate inputs, macro inputs and output ports, each under a name that both
 # netlists share.
@@ -262,6 +366,7 @@ def main():
     args = parser.parse_args()
 
     library = read_liberty(args.lib)
+    LIBRARY.update(library)
     old_ports, old_cells, old_drivers, _ = read_netlist(args.old, library)
     new_ports, new_cells, new_drivers, _ = read_netlist(args.new, library)
     if old_ports != new_ports:
@@ -281,6 +386,12 @@ def main():
         fail("the endpoints of the two netlists differ")
 
     # CHANGED ENDPOINTS
+    # Patterns find the endpoints whose function changed. One that differs only under rare inputs
+    # would be missed here; the equivalence check of the routed netlist against the patched
+    # synthesis then fails.
+    structure = Structure(library)
+    old_design = (old_ports, old_cells, old_drivers)
+    new_design = (new_ports, new_cells, new_drivers)
     changed = []
     for point in sorted(new_points):
         if old_sim.value(old_points[point]) != new_sim.value(new_points[point]):
@@ -295,22 +406,19 @@ def main():
             fail(f"changed endpoint {point} is not a register's data input")
 
     # EXISTING NETS
-    # A net of the frozen netlist with the same patterns as a net of the new one stands for it, so
-    # the copied cones stop there. Register and macro outputs and ports are always taken as they are.
-    # A net that is nearly constant over the patterns could match a different function by chance,
-    # so only nets with both values in at least one pattern in 64 are matched.
-    def balanced(signature):
-        ones = sum(bin(word).count("1") for word in signature)
-        return 64 * ROUNDS // 64 <= ones <= 64 * ROUNDS * 63 // 64
-
+    # A net of the database stands for a net of the new netlist, so the copied cones stop there, when
+    # its cone has the same structure, or when both cones rest on the same ten boundary nets or fewer
+    # and agree in every case. Register and macro outputs and ports are always taken as they are.
+    # Equal patterns alone are not enough: over 1,024 random patterns a masked key bit matched a net
+    # that differs from it only while a rare select is set.
     database_nets = read_def_nets(args.database)
+    by_structure = defaultdict(list)
     by_signature = defaultdict(list)
     for net in old_drivers:
         cell = old_drivers[net][0]
         if net in database_nets and not is_sequential(old_cells[cell][0]):
-            signature = tuple(old_sim.value(net))
-            if balanced(signature):
-                by_signature[signature].append(net)
+            by_structure[structure.of(old_design, net)].append(net)
+            by_signature[tuple(old_sim.value(net))].append(net)
 
     copied = set()
     reached = {}
@@ -325,9 +433,14 @@ def main():
                 fail(f"net {net} of the new netlist has no driver")
             reached[net] = key
             return key
-        signature = tuple(new_sim.value(net))
-        if signature in by_signature:
-            reached[net] = ("net", sorted(by_signature[signature]))
+        shape = structure.of(new_design, net)
+        if shape in by_structure:
+            reached[net] = ("net", sorted(by_structure[shape]))
+            return reached[net]
+        proved = [old for old in sorted(by_signature.get(tuple(new_sim.value(net)), []))
+                  if same_function(library, old_design, old, new_design, net)]
+        if proved:
+            reached[net] = ("net", proved)
             return reached[net]
         reached[net] = ("new", net)
         cell, _ = new_drivers[net]
