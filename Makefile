@@ -107,9 +107,15 @@ signoff: gds handoff eco1_handoff
 	  exit $$status
 
 # CONTINUOUS INTEGRATION
+# The bench step of CI runs only the two runs that the sign-off command's bench check lacks, since
+# the function step runs the other twelve.
 ci:
-	scripts/ci.sh function bench bench-probe bench-tables mutant_proof synth place check_floorplan check_scan early route eco eco_recheck eco_probe final gds routed_checks equiv_routed \
+	scripts/ci.sh function bench-extra bench-probe bench-tables mutant_proof synth place check_floorplan check_scan early route eco eco_recheck eco_probe final gds routed_checks equiv_routed \
 	  eco1_final eco1_function eco1_equiv
+
+# BENCH RUNS BEYOND THE SIGN-OFF BENCH
+.PHONY: bench-extra
+bench-extra: bench-reset-tx bench-ring-parity
 
 # FUNCTION CHECKS OF RELEASE 1.2
 ECO1_FUNCTION_DIR := build/signoff/eco1_function
