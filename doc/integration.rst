@@ -490,3 +490,18 @@ sign-off configuration:
 Integration should also know that ``TABLES`` stays 2, where the statement of
 work asked for the value nearest 80,000 cells, and that the layout figures
 above will change with the floorplan that follows.
+
+Releases 1.1 and 1.2
+--------------------
+
+Release 1.2 is a functional ECO of release 1.1 that changes only the bucket
+address. Release 1.1 hashes every candidate table of a pass from one fold of
+the masked key; release 1.2 gives each table a fold of its own, a seed
+constant and a stronger mix (interface specification, Bucket address). The
+ports, pins, outline, registers, timing budgets and the ring's registers are
+the same in both. The two releases place the same rule in different buckets,
+and the ID register reads the same in both, so the software that places rules
+must know from the part's documentation which release it drives and compute
+that release's function. In release 1.1 a table of size code 17 or more
+reaches only 2^16 of its buckets. The hand-off views of release 1.2 are in
+``views/eco1/``, and those of release 1.1 stay in ``views/``.

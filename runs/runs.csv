@@ -73,3 +73,11 @@ ci_clone_64c,2026-12-23,cc33d60,CI,2,,,,,,,,".ci/run in a clean clone with an em
 gatesim_64,2026-12-23,cc33d60,sign-off gatesim,2,,,,,,,,"signoff run --only gatesim in the working tree with the bench of abdb1e9 on the routed netlist of route_64: 24 of 24 items passed, 1,405 s beside the CI run"
 mutant_proof_64b,2026-12-23,77b49ea,formal,2,,,,,,,,"make mutant_proof after the mutant 102 proof took the mutant 1 miter (with ENABLED_PINS for its changed copy) and both scripts shared their assertion cut and result check: every task ends as listed; mutant 1 in 37 s and mutant 102 in 10 s, the observable copy failing at the buffer pins at step 19 as before; the shared steps fail on a task list swapped and on a lane whose cut section holds a statement other than an assertion"
 ci_clone_64d,2026-12-23,23b7362,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME after the mutant proofs shared their miter and steps: 18 passed, 0 failed in 1,368 s; the two commits after it change a comment of the tree stage and the tools notes, and the working-tree rebuild gave the same SHA-256 for all ten views"
+rebuild_65,2026-12-23,774fc9f,handoff,2,,,,,,,,"release 1.1 rebuilt in the working tree after the ECO files were added: all ten hand-off views have the SHA-256 of the release record"
+signoff_65_11,2026-12-23,004ef6d,sign-off,2,,,32.3,,1.4,,0,"clean clone, make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record: release 1.1 SIGNOFF PASS, 28 passed; the release 1.2 part was stopped because its cone step was found wrong"
+hash_spread_65,2026-12-23,789325d,hash spread,2,,,,,,,,"make hash_spread over 200 seed draws: release 1.2 80 of 81 targets, release 1.1 40 of 81; every address equal to the model"
+eco1_65,2026-12-23,a1b30f7,ECO,2,57610,,13.8,,5.8,,0,"make eco1_final: 126 register inputs changed, 594 cells copied, 317 removed, 1,045 nets rerouted by the patch; flow setup and hold after the timing ECO"
+eco1_quick_65,2026-12-23,a1b30f7,sign-off ECO,2,,,21.1,,6.4,,,"signoff run signoff/oloron_atcam_eco1.toml --only frozen,slack,electrical,rebuilt in the working tree: all pass; frozen figures 1,416 added, 317 removed, 675 resized, 433 moved, 4,644 nets rerouted"
+eco1_function_65,2026-12-23,a1b30f7,sign-off ECO function,2,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants on the patched sources in the working tree (same RTL and bench as a1b30f7): all pass, cycles per bucket 2.752, margin 29"
+eco1_equiv_65,2026-12-23,a1b30f7,equivalence,2,,,,,,,,"eqcheck: patched synthesis equal to patched RTL; checks/netlist_equiv.sh: routed ECO netlist equal to patched synthesis (ABC, unsatisfiable miter); the same script failed on the first ECO layout"
+eco1_probe_65,2026-12-23,b4e85cf,ECO probe,2,,,,,,,,"make eco1_probe: a patch renaming first_mixed stops the cone step with an error, as it must"
