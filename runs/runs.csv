@@ -81,3 +81,4 @@ eco1_quick_65,2026-12-23,a1b30f7,sign-off ECO,2,,,21.1,,6.4,,,"signoff run signo
 eco1_function_65,2026-12-23,a1b30f7,sign-off ECO function,2,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants on the patched sources in the working tree (same RTL and bench as a1b30f7): all pass, cycles per bucket 2.752, margin 29"
 eco1_equiv_65,2026-12-23,a1b30f7,equivalence,2,,,,,,,,"eqcheck: patched synthesis equal to patched RTL; checks/netlist_equiv.sh: routed ECO netlist equal to patched synthesis (ABC, unsatisfiable miter); the same script failed on the first ECO layout"
 eco1_probe_65,2026-12-23,b4e85cf,ECO probe,2,,,,,,,,"make eco1_probe: a patch renaming first_mixed stops the cone step with an error, as it must"
+ci_clone_65,2026-12-23,1d8d670,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME with the ECO 1 steps: 21 passed, 0 failed in 1,488 s; the commit after it changes records and documents only"
