@@ -79,6 +79,8 @@ hash_spread_65,2026-12-23,789325d,hash spread,2,,,,,,,,"make hash_spread over 20
 eco1_65,2026-12-23,a1b30f7,ECO,2,57610,,13.8,,5.8,,0,"make eco1_final: 126 register inputs changed, 594 cells copied, 317 removed, 1,045 nets rerouted by the patch; flow setup and hold after the timing ECO"
 eco1_quick_65,2026-12-23,a1b30f7,sign-off ECO,2,,,21.1,,6.4,,,"signoff run signoff/oloron_atcam_eco1.toml --only frozen,slack,electrical,rebuilt in the working tree: all pass; frozen figures 1,416 added, 317 removed, 675 resized, 433 moved, 4,644 nets rerouted"
 eco1_function_65,2026-12-23,a1b30f7,sign-off ECO function,2,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants on the patched sources in the working tree (same RTL and bench as a1b30f7): all pass, cycles per bucket 2.752, margin 29"
-eco1_equiv_65,2026-12-23,a1b30f7,equivalence,2,,,,,,,,"eqcheck: patched synthesis equal to patched RTL; checks/netlist_equiv.sh: routed ECO netlist equal to patched synthesis (ABC, unsatisfiable miter); the same script failed on the first ECO layout"
+eco1_equiv_65,2026-12-23,a1b30f7,equivalence,2,,,,,,,,"the equivalence checker: patched synthesis equal to patched RTL; checks/netlist_equiv.sh: routed ECO netlist equal to patched synthesis (open tools, unsatisfiable miter); the same script failed on the first ECO layout"
 eco1_probe_65,2026-12-23,b4e85cf,ECO probe,2,,,,,,,,"make eco1_probe: a patch renaming first_mixed stops the cone step with an error, as it must"
 ci_clone_65,2026-12-23,1d8d670,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME with the ECO 1 steps: 21 passed, 0 failed in 1,488 s; the commit after it changes records and documents only"
+eco1_equiv_64x,2026-12-23,b4e85cf,equivalence,2,,,,,,,,"failed: the equivalence checker on the routed ECO netlist against the patched RTL ended undecided (exit 2) after 1,264 s; four more job variants ended the same way or without a verdict"
+eco1_64y,2026-12-23,004ef6d,ECO,2,57649,,12.1,,5.8,,0,"failed: the first cone step matched nets by random patterns; the layout closed timing and the bench passed, but checks/netlist_equiv.sh found the routed netlist different from the patched synthesis at table 1 first_mixed[27]"
