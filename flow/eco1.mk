@@ -132,6 +132,14 @@ eco1_bench_tables: $(ECO1_SOURCE)/applied
 	$(MAKE) --no-print-directory bench-tables BENCH_TABLES_PREFIX=$(ECO1_DIR)/bench_t BENCH_RTL="$(ECO1_RTL)" \
 	  BENCH_SOURCES="$(ECO1_BENCH_SOURCES)"
 
+# The acceptance skew runs at +200 and -200 ppm on the ECO's routed netlist, with the patched bench
+# and reference model, whose bucket address is release 1.2's.
+.PHONY: eco1_bench_gate
+
+eco1_bench_gate: eco1_final $(ECO1_SOURCE)/applied
+	$(MAKE) --no-print-directory bench-gate NETLIST=$(ECO1_DIR)/final/$(TOP).v BENCH_GATE_DIR=$(ECO1_DIR)/bench_gate \
+	  BENCH_SOURCES="$(ECO1_BENCH_SOURCES)"
+
 # The equivalence checker proves the patched synthesis equal to the patched RTL, but on the ECO's
 # routed netlist, whose unchanged logic comes from release 1.1's synthesis, it ended undecided at its
 # budget. The routed netlist is therefore proved equal to the patched synthesis as logic, register by
