@@ -53,6 +53,21 @@ with the 20th and 21st results shown to it in swapped order. Both runs fail with
 expected 5c4c``, so the scoreboard catches a lost and a reordered result at the first result after
 the fault.
 
+Release 1.2
+-----------
+
+``make eco1_bench_gate`` builds the same gate-level bench from the ECO's routed netlist with the
+patched bench and reference model, whose bucket address is release 1.2's, and runs both skew cases
+(run skew_gate_eco1_66, on the netlist of the ECO layout of commit a1b30f7; the clean-clone build
+of commit f724028 gave a netlist with the same SHA-256, af83707d). Both runs passed and ended with
+``SUMMARY test skew: 510 results (400 hits, 110 misses, 0 errors), 1512 requests checked, 1512
+buckets sent`` and ``BENCH PASS``, with a minimum margin of 29 blocks. The result count differs from
+release 1.1's 497 because the patched workload places the short core reset between markers and the
+new bucket addresses change which rules are found. The netlist build and both runs took 98 s together.
+
+The two RTL skew runs of release 1.2 are part of the sign-off command's bench check on the patched
+sources (run eco1_function_65 and the release 1.2 sign-off), which passed with a margin of 29.
+
 What was not shown
 ------------------
 

@@ -84,3 +84,6 @@ eco1_probe_65,2026-12-23,b4e85cf,ECO probe,2,,,,,,,,"make eco1_probe: a patch re
 ci_clone_65,2026-12-23,1d8d670,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME with the ECO 1 steps: 21 passed, 0 failed in 1,488 s; the commit after it changes records and documents only"
 eco1_equiv_64x,2026-12-23,b4e85cf,equivalence,2,,,,,,,,"failed: the equivalence checker on the routed ECO netlist against the patched RTL ended undecided (exit 2) after 1,264 s; four more job variants ended the same way or without a verdict"
 eco1_64y,2026-12-23,004ef6d,ECO,2,57649,,12.1,,5.8,,0,"failed: the first cone step matched nets by random patterns; the layout closed timing and the bench passed, but checks/netlist_equiv.sh found the routed netlist different from the patched synthesis at table 1 first_mixed[27]"
+skew_gate_eco1_66,2026-12-23,f22019d,skew runs,2,,,,,,,,"make eco1_bench_gate on the ECO routed netlist (SHA-256 af83707d, the same in the clean clone of f724028): skew-plus and skew-minus pass, 510 results each, no result lost or reordered, minimum margin 29 blocks"
+signoff_66,2026-12-23,f724028,whole sign-off,2,43163,8270.3,21.1,0.0,6.4,0,0,"release run of release 1.2: make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record in a clean clone with an empty build folder and HOME, about 54 min; release 1.1 SIGNOFF PASS, 28 passed (setup +32.3 ps, hold +1.4 ps, as signoff_64); release 1.2 SIGNOFF PASS, 29 passed, frozen 7 of 7, IR drop 1.73%, die area 28,402 um2, mutants 26 of 30 and control 19 of 20; own checks on both pass (release 1.2: SLVT 10.8%, final utilization 69.4%, core_clk 220.7 ps insertion and 45.3 ps skew, lanes up to 45.4 ps skew, Gray spread 136.1 ps and launch 207.3 ps); figures written to runs/signoff.csv with --record"
+lock_66,2026-12-23,f22019d,lock,2,,,,,,,,"signoff run --only lock in the working tree on both configurations: pass"

@@ -14,3 +14,18 @@ oloron_atcam,setup_slack_ns,0.032308
 oloron_atcam,synth_cells,42053
 oloron_atcam,timed_endpoints,54682
 oloron_atcam,wire_length_um,597280
+oloron_atcam_eco1,bench_cycles_per_bucket,2.752
+oloron_atcam_eco1,bench_min_buffer_margin,29
+oloron_atcam_eco1,cell_area_um2,8270.27
+oloron_atcam_eco1,core_area_um2,23149.7
+oloron_atcam_eco1,die_area_um2,28401.7
+oloron_atcam_eco1,excepted_endpoints,2228
+oloron_atcam_eco1,exceptions,18
+oloron_atcam_eco1,hold_slack_ns,0.006356
+oloron_atcam_eco1,max_delays_ns,0.6
+oloron_atcam_eco1,period_ns,0.6779
+oloron_atcam_eco1,power_mw,208.684
+oloron_atcam_eco1,setup_slack_ns,0.021146
+oloron_atcam_eco1,synth_cells,43163
+oloron_atcam_eco1,timed_endpoints,54682
+oloron_atcam_eco1,wire_length_um,617197
