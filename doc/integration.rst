@@ -472,8 +472,10 @@ What the timing views leave out
 Open items
 ----------
 
-The design is not signed off. One row stands open in the pending list of the
-sign-off configuration:
+Releases 1.1 and 1.2 each have SIGNOFF PASS from the sign-off command. The
+specification's targets that it does not judge stand in the pending list of
+the sign-off configurations: the aspect ratio for both releases, and one
+hash spread target for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -486,6 +488,11 @@ sign-off configuration:
        least core height (84.24 um), and the cell and macro areas at 62%
        then give a 316.39 um core. A 4.5:1 core at that height would be
        379 um long and start at 51.7%.
+   * - ``hash_spread_1_2``
+     - Release 1.2 only. The exact 5-tuple pass at 1,024 buckets shares a
+       bucket in all three tables for 2 key pairs in 200 seed draws, where
+       the keyed BLAKE2b baseline's largest draw is 0 and independent
+       hashing expects about 1.5. The other 80 targets are met.
 
 Integration should also know that ``TABLES`` stays 2, where the statement of
 work asked for the value nearest 80,000 cells, and that the layout figures

@@ -1,6 +1,120 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``oloron_atcam`` is the functional ECO of release 1.1 that
+gives each candidate table a bucket address of its own: the RTL, bench and
+reference model of release 1.1 with ``eco/eco1.patch`` applied, and the
+layout that the ECO stage makes from release 1.1's routed database (commit
+a1b30f7; ``runs/eco1.rst``). Its hand-off views are in ``views/eco1/``;
+release 1.1's views stay as they are in ``views/``.
+
+Release run
+~~~~~~~~~~~
+
+We cloned the repository at f724028 into an empty folder, with an empty build
+folder and an empty HOME, and ran::
+
+   make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record
+
+It rebuilt release 1.1 and the ECO from committed files to the GDS and the
+hand-off views, ran the whole sign-off command with ``--record`` on both
+configurations, and then the project's own checks on both layouts, in about
+54 minutes on 15 cores (run signoff_66).
+
+- Release 1.1: SIGNOFF PASS, 28 passed, with the slacks of its release run.
+- Release 1.2: SIGNOFF PASS, 29 passed in both modes and at every corner,
+  frozen 7 of 7. Setup +21.1 ps at SS, hold +6.4 ps at FF.
+- Own checks on both layouts: scan shift, reset, start utilization 62.0%,
+  SLVT share (8.5% and 10.8%), clock trees and Gray buses all pass.
+- The lock check reads N/A in the clone; it passes in the working tree for
+  both configurations (run lock_66).
+- The figures went to ``runs/signoff.csv``, and ``runs/signoff_66.txt`` holds
+  the excerpt.
+
+The clone's routed ECO netlist has the same SHA-256 as the working tree's, on
+which the skew runs were made (run skew_gate_eco1_66).
+
+``--release`` on the same build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the records above were committed (commit 796d7c9, which changes no
+input of the design), the clone was brought to that commit and we ran::
+
+   signoff run signoff/oloron_atcam_eco1.toml -j 10 --release --out build/signoff/release_eco1
+
+It gave SIGNOFF PASS with 30 passed; lock, antenna, levels and faults read
+N/A. The record check passed 17 of 17 items, so every figure of release 1.2
+in ``runs/signoff.csv`` agrees with the build. It took 1,924 s (run
+release_66). ``--release`` reported nothing open. The aspect ratio and the
+one hash spread miss are the specification's targets, which the sign-off
+command does not judge; they stay open below. ``runs/release_66.txt`` holds
+the excerpt.
+
+Runs behind the README's figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figures
+     - run
+     - commit
+   * - sign-off verdict, die area, setup, hold, frozen, IR drop, DRC and
+       LVS, gate-level simulation, SLVT share, starting utilization, cycles
+       per bucket, buffer margin, coverage, mutants
+     - signoff_66
+     - f724028
+   * - ``--release`` verdict and record check
+     - release_66
+     - 796d7c9
+   * - clock trees and Gray buses (``runs/eco1/clock_trees.rpt``,
+       ``runs/eco1/gray_buses.rpt``)
+     - signoff_66 (``make eco1_checks``)
+     - f724028
+   * - cones, cells copied and removed, nets rerouted by the patch, flow
+       timing per clock group
+     - eco1_65
+     - a1b30f7
+   * - skew acceptance on the routed netlist
+     - skew_gate_eco1_66
+     - f22019d (the layout of a1b30f7)
+   * - hash spread, before and after
+     - hash_spread_65
+     - 789325d
+   * - equivalence of the routed netlist through the patched synthesis
+     - eco1_equiv_65
+     - a1b30f7
+   * - ECO probe
+     - eco1_probe_65
+     - b4e85cf
+   * - CI with the ECO steps
+     - ci_clone_65
+     - 1d8d670
+
+Views
+~~~~~
+
+``runs/release_views_eco1.rst`` lists every view of release 1.2 with its size
+and SHA-256, as ``make eco1_release_record`` wrote it in the release clone at
+commit 796d7c9, whose ECO final stage input hash is 52575d8f.
+
+Open rows
+~~~~~~~~~
+
+- ``aspect_ratio`` (``signoff/pending``): 3.76:1 against 4.5:1, as in 1.1;
+  the ECO keeps the outline.
+- ``hash_spread_1_2`` (``signoff/pending``): the exact 5-tuple pass at 1,024
+  buckets shares a bucket in all three tables for 2 key pairs in 200 draws,
+  against a baseline whose largest draw is 0; independent hashing expects
+  about 1.5 (``runs/hash_spread.rst``).
+- The ID register reads the same in releases 1.1 and 1.2 (design review,
+  row E5).
+- The equivalence checker does not decide the routed ECO netlist against the
+  patched RTL; the proof goes through the patched synthesis.
+
 Release 1.1
 -----------
 
