@@ -151,7 +151,7 @@ with margins of 20 and 30 ps, by 0.0 and 5.7 ps, because the copy then took
 mask gates of its own for table 1; once small cones were matched by every
 case the copy was back to 594 cells and closed with the 10 ps margin.
 
-.. list-table:: Worst slack by clock group, final stage of the flow (both corners)
+.. list-table:: Worst slack by clock group, final stage of the flow (both corners), release 1.1 and the layout of a1b30f7
    :header-rows: 1
 
    * - group
@@ -161,29 +161,41 @@ case the copy was back to 594 cells and closed with the 10 ps margin.
      - release 1.2 hold
    * - core_clk
      - 25.5 ps
-     - 12.1 ps
+     - 13.8 ps
      - 7.8 ps
-     - 7.6 ps
+     - 5.8 ps
    * - rx_clk_0 to 15
      - 457.7 ps
-     - 458.4 ps
+     - 456.7 ps
      - 8.0 ps
-     - 10.0 ps
+     - 9.9 ps
    * - tx_clk
      - 113.0 ps
-     - 102.2 ps
+     - 111.6 ps
      - 13.8 ps
      - 13.8 ps
    * - ring_clk
      - 3,771.2 ps
-     - 3,771.7 ps
+     - 3,771.5 ps
      - 9.7 ps
-     - 9.5 ps
+     - 9.6 ps
 
-The worst core_clk setup path of release 1.2 in the flow runs from
-``u_deskew.link_fault_q`` to ``u_pass_seq.fifo_head[14]``, outside the hash,
-and its worst hold path from table 0's ``second_offset[0]`` to table 1's
-``address[22]`` scan input.
+The figures come from each build's ``final/reports/worst_by_group.txt``; the
+clean clone of run signoff_66 wrote the same report for the ECO, byte for
+byte. The worst core_clk setup path of release 1.2 in the flow runs from the
+descriptor macro's ``rd_out[59]`` into table 1's ``first_mixed[3]``, the new
+first stage, where release 1.1's ran from ``u_config.credit_limit_q[1]`` to
+``u_config.rdata_q[13]``. The worst core_clk hold path is the same in both:
+ring write data ``u_ring_node.capture_wdata_q[26]`` into the descriptor
+macro's ``wd_in[122]``. The RX hold ends are macro write inputs in both.
+
+In sign-off's timing (signoff_66), release 1.2's worst setup is +21.1 ps at
+SS, from the descriptor macro's ``rd_out[70]`` into table 0's
+``first_mixed[19]``, and its worst hold +6.4 ps at FF on the same ring write
+data path; release 1.1's are +32.3 ps (``credit_limit_q[1]`` to
+``rdata_q[13]``) and +1.4 ps (the ``lkp_tag[8]`` input). An earlier version
+of this table gave the flow figures of the rejected first ECO layout
+(eco1_64y).
 
 The reset_core run
 ------------------
