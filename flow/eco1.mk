@@ -59,7 +59,12 @@ $(ECO1_DIR)/start.def: $(ECO1_START)
 	mv $@.new $@
 
 # CHANGED CONES
-$(ECO1_DIR)/cones.txt: $(SYNTH_DIR)/$(TOP).v $(ECO1_SYNTH_DIR)/$(TOP).v $(ECO1_DIR)/start.def flow/eco_cones.py flow/eco1.mk
+# Redone when the content of the netlists, the start database, the script or its options change.
+$(ECO1_DIR)/cones.sha: $(SYNTH_DIR)/$(TOP).v $(ECO1_SYNTH_DIR)/$(TOP).v $(ECO1_DIR)/start.def FORCE
+	@scripts/stage_hash.sh $@ "eco1 cones $(ECO1_LIBS) $(ECO1_ALLOW)" $(SYNTH_DIR)/$(TOP).v $(ECO1_SYNTH_DIR)/$(TOP).v \
+	  $(ECO1_DIR)/start.def flow/eco_cones.py
+
+$(ECO1_DIR)/cones.txt: $(ECO1_DIR)/cones.sha
 	python3 flow/eco_cones.py --old $(SYNTH_DIR)/$(TOP).v --new $(ECO1_SYNTH_DIR)/$(TOP).v --database $(ECO1_DIR)/start.def \
 	  $(addprefix --lib ,$(ECO1_LIBS)) --allow '$(ECO1_ALLOW)' --out $@.new > $(ECO1_DIR)/cones.log 2>&1 \
 	  || { cat $(ECO1_DIR)/cones.log; exit 1; }
