@@ -88,3 +88,4 @@ skew_gate_eco1_66,2026-12-23,f22019d,skew runs,2,,,,,,,,"make eco1_bench_gate on
 signoff_66,2026-12-23,f724028,whole sign-off,2,43163,8270.3,21.1,0.0,6.4,0,0,"release run of release 1.2: make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record in a clean clone with an empty build folder and HOME, about 54 min; release 1.1 SIGNOFF PASS, 28 passed (setup +32.3 ps, hold +1.4 ps, as signoff_64); release 1.2 SIGNOFF PASS, 29 passed, frozen 7 of 7, IR drop 1.73%, die area 28,402 um2, mutants 26 of 30 and control 19 of 20; own checks on both pass (release 1.2: SLVT 10.8%, final utilization 69.4%, core_clk 220.7 ps insertion and 45.3 ps skew, lanes up to 45.4 ps skew, Gray spread 136.1 ps and launch 207.3 ps); figures written to runs/signoff.csv with --record"
 lock_66,2026-12-23,f22019d,lock,2,,,,,,,,"signoff run --only lock in the working tree on both configurations: pass"
 release_66,2026-12-23,796d7c9,release,2,43163,8270.3,21.1,0.0,6.4,0,0,"signoff run signoff/oloron_atcam_eco1.toml -j 10 --release in the clean clone of signoff_66 brought to 796d7c9: SIGNOFF PASS, 30 passed, record 17 of 17, nothing open, 1,924 s; make eco1_release_record wrote runs/release_views_eco1.rst there, the committed views equal to the built ones"
+eco1_probe_66,2026-12-23,5944e2e,ECO probe,2,,,,,,,,"make eco1_probe after the cone step took a content hash: the renamed register stops the cone step with an error, as it must; make eco1_final then reran only the cone step once and left the final database as it was"
