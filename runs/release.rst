@@ -91,8 +91,8 @@ Runs behind the README's figures
      - eco1_probe_65
      - b4e85cf
    * - CI with the ECO steps
-     - ci_clone_65
-     - 1d8d670
+     - ci_clone_66
+     - 6a72723
 
 Views
 ~~~~~
