@@ -61,9 +61,9 @@ patched bench and reference model, whose bucket address is release 1.2's, and ru
 (run skew_gate_eco1_66, on the netlist of the ECO layout of commit a1b30f7; the clean-clone build
 of commit f724028 gave a netlist with the same SHA-256, af83707d). Both runs passed and ended with
 ``SUMMARY test skew: 510 results (400 hits, 110 misses, 0 errors), 1512 requests checked, 1512
-buckets sent`` and ``BENCH PASS``, with a minimum margin of 29 blocks. The result count differs from
-release 1.1's 497 because the patched workload places the short core reset between markers and the
-new bucket addresses change which rules are found. The netlist build and both runs took 98 s together.
+buckets sent`` and ``BENCH PASS``, with a minimum margin of 29 blocks. The count differs from
+release 1.1's 497 results (398 hits); the skew run offers traffic for a fixed time, and the cause
+of the difference was not traced. The netlist build and both runs took 98 s together.
 
 The two RTL skew runs of release 1.2 are part of the sign-off command's bench check on the patched
 sources (run eco1_function_65 and the release 1.2 sign-off), which passed with a margin of 29.

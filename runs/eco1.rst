@@ -240,37 +240,14 @@ synthesis and routed netlists and to fail on the first ECO layout.
 Sign-off status
 ---------------
 
-Run signoff_66 cloned the repository at commit f724028 into an empty folder,
-with an empty build folder and an empty HOME, and ran ``make signoff
-SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``. It rebuilt release 1.1 and the ECO
-from committed files to the GDS and the hand-off views, ran the whole sign-off
-on both configurations, then the own checks on both layouts, in about 54
-minutes on 15 cores. The clone's ECO netlist has the SHA-256 of the working
-tree's (af83707d), so the layout figures above, taken at a1b30f7, are the
-released layout's.
-
-- Release 1.1: SIGNOFF PASS, 28 passed, setup +32.3 ps and hold +1.4 ps as in
-  its release run.
-- Release 1.2: SIGNOFF PASS, 29 passed. Setup +21.1 ps at SS (a descriptor
-  read into table 0's first mix), hold +6.4 ps at FF (ring write data into
-  the descriptor macro), in both modes. Frozen 7 of 7, IR drop 1.59% VDD and
-  1.73% VSS, DRC and LVS clean, gate-level simulation 24 of 24, mutants 26 of
-  30 and control 19 of 20, coverage 99.4% of lines and branches.
-- Own checks on the ECO layout (``make eco1_checks``): scan shift through 32
-  chains, known outputs after every reset, start utilization 62.0%, SLVT
-  10.8%, core_clk 220.7 ps insertion and 45.3 ps skew, lanes 45.4 ps skew at
-  most, Gray spread 136.1 ps and launch 207.3 ps (``runs/eco1/``).
-- Skew runs on the ECO's routed netlist (``make eco1_bench_gate``, run
-  skew_gate_eco1_66): both pass with 510 results and a margin of 29.
-
-After those records were committed (commit 796d7c9), the clone was brought to
-that commit and ``signoff run signoff/oloron_atcam_eco1.toml -j 10 --release``
-gave SIGNOFF PASS with 30 passed and nothing open; the record check passed
-17 of 17 items (run release_66, 1,924 s, ``runs/release_66.txt``).
-``runs/release_views_eco1.rst`` lists release 1.2's views.
-
-The lock check reads N/A in the clone and passes in the working tree (run
-lock_66). ``runs/signoff_66.txt`` holds the excerpt.
+Release 1.2 is signed off. The clean-clone ``make signoff`` of commit f724028
+(run signoff_66) gave SIGNOFF PASS for both releases and passed the own checks
+on both layouts, and ``--release`` on that build (run release_66) gave SIGNOFF
+PASS with nothing open. The clone's ECO netlist has the SHA-256 of the working
+tree's (af83707d), so the figures above, taken at a1b30f7, are the released
+layout's. The release record (``runs/release.rst``, Release 1.2) gives the
+runs, figures and views, and ``runs/signoff_66.txt`` and
+``runs/release_66.txt`` hold the excerpts.
 
 What failed or went unchecked
 -----------------------------

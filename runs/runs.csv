@@ -90,3 +90,4 @@ lock_66,2026-12-23,f22019d,lock,2,,,,,,,,"signoff run --only lock in the working
 release_66,2026-12-23,796d7c9,release,2,43163,8270.3,21.1,0.0,6.4,0,0,"signoff run signoff/oloron_atcam_eco1.toml -j 10 --release in the clean clone of signoff_66 brought to 796d7c9: SIGNOFF PASS, 30 passed, record 17 of 17, nothing open, 1,924 s; make eco1_release_record wrote runs/release_views_eco1.rst there, the committed views equal to the built ones"
 eco1_probe_66,2026-12-23,5944e2e,ECO probe,2,,,,,,,,"make eco1_probe after the cone step took a content hash: the renamed register stops the cone step with an error, as it must; make eco1_final then reran only the cone step once and left the final database as it was"
 ci_clone_66,2026-12-23,6a72723,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME after release 1.2 was signed off and the cone step took a content hash: 21 passed, 0 failed in 1,493 s; the commits after it change the README and records only"
+ci_clone_66_stopped,2026-12-23,84389de,CI,2,,,,,,,,"stopped: .ci/run in a clean clone was stopped in its first step, because the next commit changed the cone step that CI runs; ci_clone_66 ran on the later commit instead"
