@@ -12,6 +12,9 @@ S1 replaces the fix of R10. The fix of S4 went into the RTL after the freeze.
 Rows E1 to E10 come from a review of the ECO 1 plan (a bucket address of its
 own for each table, release 1.2) by an engineer who read only the statement
 of work, the interface specification and that plan, before any patch.
+Rows D1 to D10 come from a review of the plan of derivative S45 by an
+engineer who read only the statement of work, the interface specification,
+the floorplan record and that plan, before any RTL or flow change.
 
 .. list-table::
    :header-rows: 1
@@ -419,6 +422,97 @@ of work, the interface specification and that plan, before any patch.
        bench runs at TABLES 1 and 3 as well.
      - ``make eco1_bench_tables``; hash spread model agreement over three
        tables.
+   * - D1
+     - S45's first ID, 0x0A7C4522, puts 0x22 in the low byte, which the
+       register map gives as TABLES. Software that reads TABLES = 34 loops
+       its TABLE_BASE writes into TABLE_SIZE and PROFILE and its seed writes
+       into the next descriptor's mask.
+     - high
+     - The low byte stays TABLES, and the part code in bits 15 to 8 names the
+       part and its bucket address (0x45, release 1.2's). S45 reads
+       0x0A7C4502. The interface specification lists the ID of each release.
+     - The derivative's bench reads ID over the ring and requires 0x0A7C45 in
+       bits 31 to 8 and TABLES in bits 7 to 0.
+   * - D2
+     - S45 has 25 macros against the statement of work's 21, and draws
+       68 mW of macro power against 60, and the plan did not say so.
+     - medium
+     - The plan states that S45 is a derivative part with a macro list of its
+       own and limits locked apart, and that the statement of work's list
+       stays that of releases 1.1 and 1.2.
+     - The floorplan check counts 25 macros on S45 and 21 on release 1.1.
+   * - D3
+     - The plan named no sign-off configuration for S45, which is neither the
+       released design nor an ECO of it.
+     - medium
+     - ``signoff/oloron_atcam_s45.toml`` includes only the derivative's locked
+       limits, and ``make signoff`` runs it beside the two releases.
+     - ``make signoff``, with SIGNOFF PASS for all three configurations.
+   * - D4
+     - With the reorder buffer at the north edge of the centre, the band above
+       the stores was cut into two halves of 95.84 x 33 um. At least 680 lane
+       and key bits would then cross the buffer on M6 alone (about 610
+       tracks), and the compare and hash could not sit beside both store
+       groups.
+     - medium
+     - The reorder buffer stands on the south edge in line with the stores,
+       so the band runs unbroken, and the TX pins stand over the centre's
+       channel. No unit is fenced, and the placer puts the compare and hash
+       near the centre.
+     - Placement and global route of S45, and the SS report of the store reads
+       into the hash and compare (S45 run record).
+   * - D5
+     - The macro power density rises 1.33 times under a 256x64 against a
+       256x128 and 1.19 times in the narrower lane slots. Scaling release
+       1.2's drop gives up to 2.2% on an unchanged grid.
+     - medium
+     - The drop is measured on the first routed layout, and the macros' M5
+       grid is tightened above 1.8% on either rail. The plan's grid text now
+       matches the settings.
+     - Sign-off's static IR drop on S45 with 2 mW per lane buffer and 4 mW per
+       256x64.
+   * - D6
+     - The plan's rounded sections summed to 347.20 um in a core of
+       347.17 um, and its rounded origins lay off the site and M4 grids.
+     - low
+     - The slots take what the other sections leave, and every macro origin
+       is snapped to the site grid in x and the M4 grid in y.
+     - The floorplan check on S45 tests every macro origin against both
+       grids.
+   * - D7
+     - The arrangement table gave the rejected arrangement a wider centre. With
+       equal centres both two-tier arrangements give the same slots, so the
+       stated reason for the choice did not hold.
+     - low
+     - The table now uses one centre and gives the real trade, lane word
+       against store read, and the choice rests on the store reads, which
+       release 1.2 found scarcer.
+     - S45 run record: setup of the store reads and of the lane words.
+   * - D8
+     - The die goal of 28,850 um2 had no source in the plan. Against release
+       1.1's 28,600 um2 the S45 die of 28,660 um2 fails.
+     - low
+     - The plan cites the derivative's locked limits, where the goal is
+       derived at 62% and 4.5:1 with the 2.16 um ring.
+     - Sign-off's die area goal on S45 and the floorplan check, which reads
+       the goal from the layout's limits file.
+   * - D9
+     - The plan claimed 9 of 11 reissue cycles and that only cycle 2 grows,
+       without a table, while the store reads into the hash also move.
+     - low
+     - The plan gives the loop's cycles with their worst wires in both
+       layouts.
+     - The bench's escalation assertion (request at most 7 cycles after the
+       last bucket) on the derivative's RTL and routed netlist, and the SS
+       report.
+   * - D10
+     - The plan said that S45's views were those of release 1.2, but the die
+       changes from 320.17 x 88.56 to 351.49 x 81.54 um and every pin moves.
+     - low
+     - The integration notes give S45's outline and pin positions. Its ports,
+       constraints and port budgets are release 1.2's, and its abstract and
+       timing views are its own.
+     - ``views/s45`` with the sign-off command's rebuilt check.
 
 The review also listed figures that the plan had left open (the bucket field
 layout, the hash, the ring frame format and the far-end latency). All but the

@@ -10,6 +10,15 @@ which at 62% gives 3.76:1. In S45 each of those stores is built from two
 the area again. S45 is laid out anew from its own synthesis and released as
 S45 1.0. Releases 1.1 and 1.2 stay as they are and keep their builds.
 
+S45 is a derivative part, not a change to the released design. Its macro list
+departs from the statement of work's (25 macros, with the context and
+descriptor stores in eight 256x64 instead of four 256x128), and its limits are
+locked apart in ``signoff/oloron_atcam_s45.limits.toml``, the limits of
+release 1.1 with a cell ceiling of 86,000 and a die area goal of 28,850 um2.
+Its sign-off configuration, ``signoff/oloron_atcam_s45.toml``, includes that
+file and no other limits file. The statement of work's macro list stays that
+of releases 1.1 and 1.2.
+
 What changes
 ------------
 
@@ -25,11 +34,17 @@ sources under ``build/s45/src``.
 - The ID register names the part and its bucket-address function (interface
   specification, register map). Releases 1.1 and 1.2 both read 0x0A7C01nn,
   so software cannot tell which bucket address to compute. S45 reads
-  0x0A7C4522 at TABLES = 2.
+  0x0A7C45nn, where part code 0x45 means S45 with release 1.2's bucket
+  address, and the low byte stays TABLES, so software that reads TABLES
+  from the low byte still finds 2. The interface specification lists the ID
+  of each release, and the derivative's patch changes the testbench's ID
+  check to 0x0A7C45 with TABLES in the low byte.
 
-Ports, port names, clocks, modes, constraints and timing views are those of
-release 1.2. TABLES stays 2, and all 16 lane buffers, the eight 256x64 store
-macros and the reorder buffer stay at full size.
+Ports, port names, clocks, modes and constraints are those of release 1.2.
+The abstract is new, since the die and every pin move (integration notes),
+and the timing views are written again from the S45 layout. TABLES stays 2,
+and all 16 lane buffers, the eight 256x64 store macros and the reorder buffer
+stay at full size.
 
 Outline
 -------
@@ -70,7 +85,9 @@ floorplan check holds the layout to them.
      - 351.49 x 81.54 um = 28,660 um2 (goal at most 28,850 um2)
 
 The margin ring stays at 2.16 um, the width of the ring in releases 1.1 and
-1.2, and the die then meets the goal with 190 um2 to spare. At this ring the
+1.2, and the die then meets the derivative's goal of 28,850 um2 (its locked
+limits, derived there at 62% and 4.5:1 with this ring) with 190 um2 to spare.
+Release 1.1's goal of 28,600 um2 does not apply to S45. At this ring the
 die stays within the goal up to C = 6,669 um2, 1.7% above release 1.2's
 synthesis, and the floorplan check compares the die with the goal on every
 run.
@@ -83,75 +100,127 @@ the PHY's order (RX 0 to 7, TX, RX 8 to 15) with each lane clock in the middle
 of its data pins, the lookup and result ports at the north centre, and the
 ring and test ports on the west edge, as in release 1.2.
 
-At 77.22 um the height holds a 42 um macro and 33 um of rows above it, but
-never two macros one above the other. We counted three arrangements of the
-nine 256x64 and the 16 lane buffers (8.36 um wide, 12.36 um with halos):
+At 77.22 um the height holds a 42 um macro with 33 um of rows above it, two
+tiers of lane buffers with a 13.2 um band above them, or a store and a lane
+buffer with 1.2 um between their halos, which leaves no rows. We counted the
+arrangements of the nine 256x64 and the 16 lane buffers (8.36 um wide,
+12.36 um with halos) with the same centre of 31.52 um:
 
-.. list-table:: Width of the strip, in um, for a core of 347.17 um
+.. list-table:: Arrangements for a core of 347.17 um
    :header-rows: 1
 
    * - arrangement
-     - macros
-     - lanes and centre
-     - total
+     - width
+     - RX 0 pins to the middle
+     - context to descriptor
    * - one tier of 16 lane slots, stores at the ends
-     - 4 x 47.92
-     - 16 x 12.36 + 27.2
-     - 416.6
+     - 421 um, too wide
+     - none
+     - none
    * - two tiers, stores at the ends as in release 1.2
-     - 4 x 47.92
-     - 8 x 13.36 + 48.6
-     - slots of 13.36 um, 1.0 um of rows beside the buffers
+     - slots of 15.50 um
+     - about 70 um
+     - about 290 um
    * - two tiers, stores along the south edge of the middle
-     - 4 x 47.92 + 27.2
-     - 8 x 16.04
-     - 347.17
+     - slots of 15.50 um
+     - about 170 um
+     - about 120 um
 
 A store takes 47.92 um: its two halves face each other across a channel of
 6.48 um between their halos, so that the address, enable and write nets are
-shared in one channel and both halves' data leave through it. Only the third
-arrangement leaves rows beside the lane buffers, so we take it. From west to
-east:
+shared in one channel and both halves' data leave through it. The two-tier
+arrangements have the same width, and the choice turns on which wire is
+scarcer. Release 1.2's worst setup paths are the store reads into the hash
+and compare (descriptor into table 0's first mix at +21.1 ps, context into the
+compare at +35 ps at placement in the floorplan record), and these sit in
+stages of the reissue loop that cannot be pipelined. With the stores at the
+ends of a strip 10% longer, they would lose about 10% more wire. The lane
+word has a cycle of its own for the transport (cycle 2 below), with about
+110 ps of wire against 658 ps. We take the stores along the middle.
 
-.. list-table:: Sections of the core
+.. list-table:: Sections of the core, west to east
    :header-rows: 1
 
    * - section
      - width
      - contents
    * - lane slots 0 to 3
-     - 4 x 16.04 um
+     - 4 x 15.50 um
      - RX 0 to 7, two tiers of buffers at each slot's outer end as in release
-       1.2, with the band above the upper tier (13.2 um) for the lane words
+       1.2, with the 13.2 um band above the upper tier for the lane words
    * - context
      - 2 x 47.92 um
-     - context low, then context high, each a facing pair at the south edge
+     - context low, then context high, each a facing pair on the south edge
    * - centre
-     - 27.2 um
-     - the reorder buffer at the north edge under the result pins, pins facing
-       west into a 6.48 um channel, and the TX buffer and lane logic at the
-       south edge under the TX pins
+     - 31.52 um
+     - a 10.8 um channel under the TX pins, then the reorder buffer on the
+       south edge, pins facing the channel
    * - descriptor
      - 2 x 47.92 um
-     - descriptor low, then descriptor high, each a facing pair at the south
+     - descriptor low, then descriptor high, each a facing pair on the south
        edge
    * - lane slots 4 to 7
-     - 4 x 16.04 um
+     - 4 x 15.50 um
      - RX 8 to 15
 
-The stores stand at the south edge of the middle, with no halo against the
-core's edge. The 33 um band above them runs on from the lane slots' north
-band and carries the lane words, ``deskew``, the gearbox, ``compare``,
-``pass_seq`` and ``hash_issue``. The context pairs lie on the lookup side of
-the centre and the descriptor pairs on the result side, so that a context read
-rises straight into the compare and the hash, and a descriptor read straight
-into ``hash_issue``. The lookup pins lie over that band and the west half of
-the reorder buffer, as in release 1.2, where they lay over its centre.
+The slots take what the other sections leave, so their width follows from
+the synthesized area. All nine 256x64 stand on the core's south edge, where
+they need no halo, so the 33 um band above them runs unbroken from one lane
+region to the other, and the lane regions' 13.2 um bands open into it. The
+band carries the lane words, ``deskew``, the gearbox, ``compare``,
+``pass_seq``, ``hash_issue``, the TX buffer and the result registers. No unit
+is fenced. The compare and the hash read from both the context and the
+descriptor pairs, so the placer is left to put them near the centre, where the
+worst read runs about 90 um across and 40 um up, against about 140 um in
+release 1.2. The lookup and result pins lie over the band, where in release
+1.2 part of them lay over the reorder buffer. The TX pins (132, at a pitch of
+0.112 um) stand over the centre's channel and the halos beside it, and the
+lane pins at 0.116 um (134 in a slot).
 
 Every macro stands upright (R0 or MY) with its origin on the site grid in x
 and on the M4 track grid (0.048 um) in y. The floorplan script finds the
 macros by master and instance name, places them from these sections, and stops
-when a section is narrower than what it holds.
+when a slot is narrower than a lane buffer with its halos or when the count of
+macros is not 25. The floorplan check holds the die to the goal of the
+layout's limits file.
+
+Reissue loop
+------------
+
+No stage of the loop moves, so it stays at 9 of its 11 cycles (plan, reissue
+loop). The wire changes as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - worst wire, release 1.2
+     - worst wire, S45
+   * - 1
+     - lane buffer read into the lane output register
+     - inside the slot
+     - inside the slot
+   * - 2
+     - lane word to the deskew register
+     - about 130 um
+     - about 220 um
+   * - 3, 4
+     - gearbox, compare
+     - inside the band
+     - inside the band
+   * - 5
+     - merge with the context best, escalation decision
+     - context read, about 140 um
+     - about 90 um
+   * - 6 to 8
+     - key masked with the descriptor, hash
+     - descriptor read, about 140 um
+     - about 130 um
+   * - 9
+     - request into the TX buffer
+     - centre
+     - centre
 
 Macro power
 -----------
@@ -163,32 +232,33 @@ By the statement of work a two-clock macro draws 2 mW and a 256x64 4 mW:
 The 8 mW more come from the specification's figure for a pair of 256x64
 against one 256x128 (6 mW). The stores' 32 mW now lie along the south edge of
 the middle, and the lane buffers' 32 mW at both ends of the strip, where in
-release 1.2 the stores stood at the ends and the lanes between them. The power
-grid is unchanged: M5 and M6 straps, an M5 grid of its own over each macro,
-and M7 supply pins 5.4 um apart along the whole strip.
+release 1.2 the stores stood at the ends and the lanes between them. A 256x64
+draws 5.7 uW/um2 by these figures against 4.3 for a 256x128, and the lane
+slots are 19% narrower, so the local density rises by 1.2 to 1.3 times. The
+grid stays that of release 1.2 at first: M5 and M6 straps, an M5 grid of its
+own over each macro, and M7 strap pairs 5.4 um apart along the whole strip.
+Scaled by the density, release 1.2's 1.59% and 1.73% would reach 1.9% to
+2.2%, so the drop is measured on the first routed layout, and the M5 grid over
+the macros is tightened if it exceeds 1.8% on either rail.
 
 What we expect against release 1.2
 ----------------------------------
 
 - Setup. Release 1.2's worst path (+21.1 ps at SS) runs from a descriptor
   read at the strip's east end into table 0's first mix in the middle. In S45
-  the descriptor pairs lie below ``hash_issue``, so this path should gain. The
-  lane words grow longer instead: RX 0 now starts about 170 um from the
-  centre, against 100 um before, and has one cycle (cycle 2 of the reissue
-  loop) for the transport into the deskew register. Taking about 0.5 ps/um for a
-  buffered wire at SS, the worst lane word should lose about 35 ps from a
-  cycle of 678 ps that holds only the buffer's read register and wire.
-- Reissue loop. It stays at 9 of its 11 cycles, since no stage moves. The
-  strip is 10% longer, and only cycle 2 carries the extra wire.
-- Clock trees. core_clk's sinks at the ends lie about 25 um further from the
-  north-centre root, so insertion should grow by some 15 ps from 220.7 ps; the
-  macros lie nearer the root. The lane trees stay inside their slots.
+  the store reads are shorter by up to 50 um, so these paths should gain 5 to
+  25 ps at about 0.5 ps/um of buffered wire at SS. The lane words grow longer
+  instead, by about 90 um or 45 ps, in a cycle that holds only the buffer's
+  read register and the wire. The store figures rest on the 256x64's
+  typical-only view with the 10% derate, and are estimates.
+- Clock trees. core_clk's farthest sinks lie about 9 um further from the
+  north-centre root, and the macros nearer it, so insertion should change by
+  under 10 ps from 220.7 ps. The lane trees stay inside their slots.
 - Hold. The store inputs need about 50 ps of hold at every corner, and now the
-  inputs of eight macros share the rows above the stores. Hold cells should
+  inputs of eight macros share the channels and the band above the stores. Hold cells should
   grow with the number of macro inputs (74 on a 256x64 against 138 on a
   256x128, so 592 against 552 on the stores).
-- IR drop. The stores' power spreads over eight columns in the middle
-  instead of four at the ends, and the lane buffers' power over the ends. With
-  8 mW more we expect a drop near release 1.2's 1.6% to 1.7%.
-- Gray buses. They stay inside their lane slots, which are 16.04 um wide
+- IR drop. As in the macro power section, up to 2.2% on the present grid,
+  which the first routed layout decides.
+- Gray buses. They stay inside their lane slots, which are 15.50 um wide
   against 19.1 um, so spread and launch should change little.
