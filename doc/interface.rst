@@ -167,8 +167,10 @@ Bucket address
 ~~~~~~~~~~~~~~
 
 The bucket address depends on the release. Software that places rules must
-compute it with the function of the release that it runs on, because the ID
-register reads the same in both.
+compute it with the function of the release that it runs on. S45 1.0 uses
+release 1.2's function, and its ID register's part code 0x45 says so.
+Releases 1.1 and 1.2 both read part code 0x01, so software must learn from
+elsewhere which of the two it runs on.
 
 For table t of a pass in release 1.2, with descriptor mask M and seed S, and
 the table's base B and size code N (registers TABLE_BASE and TABLE_SIZE):
@@ -581,8 +583,9 @@ are in the core domain and reset by the core reset.
    * - 0x0000
      - ID
      - RO
-     - 0x0A7C01nn
-     - nn is TABLES
+     - see below
+     - Bits 31 to 16 are the family (0x0A7C), bits 15 to 8 the part code and
+       bits 7 to 0 TABLES. The ID table below gives each part code.
    * - 0x0001
      - CONTROL
      - RW
@@ -679,6 +682,30 @@ are in the core domain and reset by the core reset.
      - none
      - a = 4f + p. Words 0 to 4 are mask bits 32w+31 to 32w, word 5 + t is the
        seed of table t; words of absent tables read 0.
+
+.. list-table:: ID register of each release
+   :header-rows: 1
+
+   * - release
+     - ID at TABLES = 2
+     - bits 15 to 8
+     - bits 7 to 0
+     - bucket address
+   * - 1.1
+     - 0x0A7C0102
+     - 0x01
+     - TABLES
+     - release 1.1's
+   * - 1.2
+     - 0x0A7C0102
+     - 0x01
+     - TABLES
+     - release 1.2's
+   * - S45 1.0
+     - 0x0A7C4502
+     - 0x45
+     - TABLES
+     - release 1.2's
 
 Counters count up to 0xFFFFFFFF and hold there.
 
