@@ -12,14 +12,21 @@ set macro_masters {fakeregfile_64x64 fakeram_256x128 fakeram_256x64}
 set corner_libs {slow SS fast FF}
 
 # FLOORPLAN
+# Releases 1.1 and 1.2 stand their 256x128 stores as columns at the strip's ends, which sets the core
+# height. A layout with 256x64 stores along the middle takes the height from the area instead.
+set strip_layout end_columns
 set utilization 0.62
 set aspect 4.5
+set aspect_tolerance 0.05
+set macro_count 21
 set core_margin 2.16
 set row_height 0.27
 set site_width 0.054
 set macro_halo 2.0
 set pair_channel 16.2
 set centre_width 48.6
+set store_channel 6.48
+set centre_channel 10.8 ;# the TX pins stand over it
 if {[info exists ::env(FLOW_CORE_HEIGHT)]} {
   set core_height $::env(FLOW_CORE_HEIGHT) ;# an outline for trials
 }
@@ -104,3 +111,11 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # TRIAL ROUTE
 set trial_route_all [expr {[info exists ::env(FLOW_ROUTE_ALL)] ? $::env(FLOW_ROUTE_ALL) : 1}]
 set trial_route_seconds 1500
+
+# DERIVATIVE
+# A derivative's settings file overrides the values above, and names its own limits and pending rows.
+set limits_file signoff/oloron_atcam.limits.toml
+set pending_suffix ""
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

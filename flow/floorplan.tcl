@@ -16,9 +16,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The 256x128 macros stand upright, so each is a full-height column. A column stands against the
 # core's north and south edges with no halo there, since no row lies beyond it, and the lowest core
 # of whole row pairs that holds it sets the height. The width then follows from the area at the
-# target utilization, so the aspect ratio is what remains.
-set column_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getHeight]]
-set least_height [snap_up $column_height [expr {2 * $row_height}]]
+# target utilization, so the aspect ratio is what remains. With 256x64 stores no macro sets the
+# height, which then follows from the area at the target aspect, to the nearest row pair.
+if {$strip_layout eq "end_columns"} {
+  set column_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getHeight]]
+  set least_height [snap_up $column_height [expr {2 * $row_height}]]
+} else {
+  set column_height 0.0
+  set least_height [snap [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect)}] [expr {2 * $row_height}]]
+}
 if {[info exists core_height]} {
   puts [format "core height %.2f um given in the settings" $core_height]
 } else {
@@ -87,7 +93,26 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     # Macro pins lie on M4 at 0.288 um steps from 0.06, so each origin goes onto the 0.048 um M4 grid.
     set y [snap_up [expr {$foot + $tier * $tier_height}] 0.048]
-  } elseif {[regexp {(context|descriptor)_(lo|hi)} $name -> pair half]} {
+  } elseif {$strip_layout eq "middle_stores" && [regexp {(context|descriptor)_(lo|hi)\.u_(low|high)} $name -> pair half part]} {
+    # The two macros of a store face each other across its channel, the low one on the west, and
+    # stand on the core's south edge, where no row lies below them.
+    lassign [dict get $sections ${pair}_$half] west east
+    if {$part eq "low"} {
+      set x [snap_up [expr {$core_margin + $west + $macro_halo}] $site_width]
+      set orientation MY
+    } else {
+      set x [snap_down [expr {$core_margin + $east - $macro_halo - $width}] $site_width]
+      set orientation R0
+    }
+    set y [snap_up $core_margin 0.048]
+  } elseif {$strip_layout eq "middle_stores" && $master eq "fakeram_256x64" && [string match *u_rob* $name]} {
+    # The reorder buffer stands on the south edge at the east side of the centre, in line with the
+    # stores, so that the band above them runs the whole strip. Its pins face the channel on the west.
+    lassign [dict get $sections centre] west east
+    set x [snap_down [expr {$core_margin + $east - $macro_halo - $width}] $site_width]
+    set y [snap_up $core_margin 0.048]
+    set orientation R0
+  } elseif {$strip_layout eq "end_columns" && [regexp {(context|descriptor)_(lo|hi)} $name -> pair half]} {
     # Both macros of a pair face the centre, so the outer one's buses cross only the inner one.
     lassign [dict get $sections $pair] west east
     set inner [expr {$pair eq "context" ? "hi" : "lo"}]
@@ -99,7 +124,7 @@ foreach inst [[ord::get_db_block] getInsts] {
       set x [snap_up [expr {$core_margin + $west + $macro_halo}] $site_width]
     }
     set y [snap_up $core_margin 0.048]
-  } elseif {$master eq "fakeram_256x64"} {
+  } elseif {$strip_layout eq "end_columns" && $master eq "fakeram_256x64"} {
     lassign [dict get $sections centre] west east
     set x [snap [expr {$core_margin + ($west + $east - $width) / 2}] $site_width]
     set y [snap_down [expr {$core_top - $macro_halo - $height}] 0.048]
@@ -115,6 +140,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   lappend placed $name
 }
 puts "placed [llength $placed] macros"
+if {[llength $placed] != $macro_count} {
+  puts "ERROR FLOORPLAN: [llength $placed] macros placed, not $macro_count"
+  exit 1
+}
 
 # MACRO FIT
 # Every macro must lie inside the core, and its halo clear of every other macro's.

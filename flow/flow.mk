@@ -1,5 +1,7 @@
 FLOW_DIR := build
-FLOW_COMMON := flow/config.tcl flow/procs.tcl flow/open.tcl $(FLOW_HOOKS)
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+FLOW_COMMON := flow/config.tcl flow/procs.tcl flow/open.tcl $(FLOW_HOOKS) $(FLOW_SETTINGS)
 
 .PHONY: floorplan pins pdn scan_swap place route_trial cts global_route route eco_fast eco final gds picture check_floorplan
 
@@ -57,16 +59,16 @@ $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final/$(TOP).odb flow/gds.py
 picture: $(FLOW_DIR)/place/layout.png
 
 $(FLOW_DIR)/place/layout.png: $(FLOW_DIR)/place/$(TOP).odb flow/picture.tcl
-	$(LAYOUT_VIEWER) $(LAYOUT_VIEWER_OPTIONS) flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1 \
+	FLOW_BUILD=$(FLOW_DIR) $(LAYOUT_VIEWER) $(LAYOUT_VIEWER_OPTIONS) flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/place/picture.log; exit 1; }
 
 $(FLOW_DIR)/final/layout.png: $(FLOW_DIR)/final/$(TOP).odb flow/picture.tcl
-	PICTURE_STAGE=final $(LAYOUT_VIEWER) $(LAYOUT_VIEWER_OPTIONS) flow/picture.tcl > $(FLOW_DIR)/final/picture.log 2>&1 \
+	FLOW_BUILD=$(FLOW_DIR) PICTURE_STAGE=final $(LAYOUT_VIEWER) $(LAYOUT_VIEWER_OPTIONS) flow/picture.tcl > $(FLOW_DIR)/final/picture.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/final/picture.log; exit 1; }
 
 # FLOORPLAN AND SCAN CHECK
 check_floorplan: $(FLOW_DIR)/place/$(TOP).odb
-	@$(PNR) $(PNR_OPTIONS) $(PNR_THREADS) scripts/check_floorplan.tcl > $(FLOW_DIR)/place/check_floorplan.log 2>&1; \
+	@FLOW_BUILD=$(FLOW_DIR) $(PNR) $(PNR_OPTIONS) $(PNR_THREADS) scripts/check_floorplan.tcl > $(FLOW_DIR)/place/check_floorplan.log 2>&1; \
 	status=$$?; grep -e '^ok' -e '^open' -e '^FAIL' -e 'CHECK' $(FLOW_DIR)/place/check_floorplan.log; exit $$status
 
 # ECO RERUN

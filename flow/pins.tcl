@@ -59,9 +59,12 @@ for {set lane 0} {$lane < 16} {incr lane} {
 }
 
 # TX LANES
-lassign [dict get $sections centre] west east
+# They take the whole centre, or only its channel where a macro stands on the centre's south edge.
+set tx_section [expr {[dict exists $sections tx] ? "tx" : "centre"}]
+lassign [dict get $sections $tx_section] west east
 set names [concat [bus tx_data 0 63] [list "tx_ctrl\[0\]" tx_rst_n tx_clk] [bus tx_data 64 127] [list "tx_ctrl\[1\]"]]
 place_edge_pins $names south $pin_layer_vertical [expr {$core_margin + $west}] [expr {$core_margin + $east}]
+lassign [dict get $sections centre] west east
 
 # LOOKUP, RESULT AND CORE
 # The core clock enters at the middle of the strip. Lookups lie west of it, toward the context

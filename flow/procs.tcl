@@ -4,7 +4,10 @@
 # buffers of two lanes, one above the other, and its south edge carries both lanes' pins, the
 # lower-numbered lane on the west half.
 proc strip_sections {core_width} {
-  global macro_halo pair_channel centre_width
+  global macro_halo pair_channel centre_width strip_layout
+  if {$strip_layout eq "middle_stores"} {
+    return [middle_sections $core_width]
+  }
   set column [[ord::get_db] findMaster fakeram_256x128]
   set column_width [ord::dbu_to_microns [$column getWidth]]
   set pair [expr {2 * ($column_width + 2 * $macro_halo) + $pair_channel}]
@@ -26,6 +29,42 @@ proc strip_sections {core_width} {
     set x [expr {$x + $slot}]
   }
   lappend sections descriptor [list $x [expr {$x + $pair}]]
+  return $sections
+}
+
+# With 256x64 stores the macros stand along the south edge of the middle, and four lane slots lie at
+# each end. Each store is a facing pair of macros with a channel between them, context low and high
+# west of the centre and descriptor low and high east of it. The centre holds the reorder buffer on
+# its east side, and the TX pins over its channel and the halos on either side.
+proc middle_sections {core_width} {
+  global macro_halo store_channel centre_channel
+  set store [[ord::get_db] findMaster fakeram_256x64]
+  set store_width [ord::dbu_to_microns [$store getWidth]]
+  set pair [expr {2 * ($store_width + 2 * $macro_halo) + $store_channel}]
+  set centre [expr {$store_width + 2 * $macro_halo + $centre_channel}]
+  set slot [expr {($core_width - 4 * $pair - $centre) / 8.0}]
+  set sections {}
+  set x 0.0
+  foreach first {0 2 4 6 context centre descriptor 8 10 12 14} {
+    if {$first in {context descriptor}} {
+      lappend sections $first [list $x [expr {$x + 2 * $pair}]]
+      lappend sections ${first}_lo [list $x [expr {$x + $pair}]]
+      lappend sections ${first}_hi [list [expr {$x + $pair}] [expr {$x + 2 * $pair}]]
+      set x [expr {$x + 2 * $pair}]
+      continue
+    }
+    if {$first eq "centre"} {
+      lappend sections centre [list $x [expr {$x + $centre}]]
+      lappend sections tx [list [expr {$x - $macro_halo}] [expr {$x + $centre_channel + $macro_halo}]]
+      set x [expr {$x + $centre}]
+      continue
+    }
+    set half [expr {$x + $slot / 2}]
+    lappend sections slot[expr {$first / 2}] [list $x [expr {$x + $slot}]]
+    lappend sections rx$first [list $x $half]
+    lappend sections rx[expr {$first + 1}] [list $half [expr {$x + $slot}]]
+    set x [expr {$x + $slot}]
+  }
   return $sections
 }
 

@@ -67,8 +67,10 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# A derivative's own targets stand under its suffix, so that a row of the releases leaves them shut.
 proc target {key ok message} {
-  global open_rows
+  global open_rows pending_suffix
+  set key $key$pending_suffix
   if {$ok} {
     if {[dict exists $open_rows $key]} {
       fail "$message, but signoff/pending still lists $key"
@@ -82,24 +84,49 @@ proc target {key ok message} {
   }
 }
 
-# The outline must follow from the synthesized areas: the core is as low as the macro columns
-# allow, and as wide as the area at the target utilization asks.
+# The outline must follow from the synthesized areas. With end columns the core is as low as the
+# columns allow and as wide as the area at the target utilization asks. Otherwise the height is the
+# nearest row pair to the area's at the target aspect, and the width follows from the area.
 set channel [open $build/floorplan/outline.txt]
 regexp {cells ([0-9.]+) um2, macros ([0-9.]+) um2} [read $channel] -> synth_cells synth_macros
 close $channel
-set column [[ord::get_db] findMaster fakeram_256x128]
-set least_height [snap_up [microns [$column getHeight]] [expr {2 * $row_height}]]
-set expected_width [snap_down [expr {($synth_cells + $synth_macros) / $utilization / $least_height}] $site_width]
+set area_needed [expr {($synth_cells + $synth_macros) / $utilization}]
+if {$strip_layout eq "end_columns"} {
+  set column [[ord::get_db] findMaster fakeram_256x128]
+  set least_height [snap_up [microns [$column getHeight]] [expr {2 * $row_height}]]
+  set basis "the columns and the areas"
+} else {
+  set least_height [snap [expr {sqrt($area_needed / $aspect)}] [expr {2 * $row_height}]]
+  set basis "the areas at the target aspect"
+}
+set expected_width [snap_down [expr {$area_needed / $least_height}] $site_width]
 set start [expr {($synth_cells + $synth_macros) / $core_area}]
 if {abs([microns [$core dy]] - $least_height) > 0.01 || abs([microns [$core dx]] - $expected_width) > 0.01} {
-  fail [format "core %.2f x %.2f um, not the %.2f x %.2f um that the columns and the areas give" \
-    [microns [$core dx]] [microns [$core dy]] $expected_width $least_height]
+  fail [format "core %.2f x %.2f um, not the %.2f x %.2f um that %s give" \
+    [microns [$core dx]] [microns [$core dy]] $expected_width $least_height $basis]
 } else {
-  pass [format "core %.2f x %.2f um from the columns and the areas" $expected_width $least_height]
+  pass [format "core %.2f x %.2f um from %s" $expected_width $least_height $basis]
+}
+
+# DIE AREA
+# The goal comes from the limits file of the layout.
+set channel [open $limits_file]
+set limits [read $channel]
+close $channel
+if {![regexp {figure = "die_area_um2"\s+max = ([0-9.]+)} $limits -> die_goal]} {
+  fail "no die area goal in $limits_file"
+} else {
+  set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+  if {$die_area > $die_goal} {
+    fail [format "die %.2f x %.2f um = %.0f um2, above the goal of %.0f um2" [microns [$die dx]] [microns [$die dy]] $die_area $die_goal]
+  } else {
+    pass [format "die %.2f x %.2f um = %.0f um2 within the goal of %.0f um2" [microns [$die dx]] [microns [$die dy]] $die_area $die_goal]
+  }
 }
 target utilization_start [expr {$start >= $utilization - 0.0005}] \
   [format "start utilization %.2f%% against %.0f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
-target aspect_ratio [expr {abs($core_aspect - $aspect) <= 0.02}] [format "aspect %.3f against %.1f" $core_aspect $aspect]
+target aspect_ratio [expr {abs($core_aspect - $aspect) <= $aspect_tolerance}] \
+  [format "aspect %.3f against %.2f to %.2f" $core_aspect [expr {$aspect - $aspect_tolerance}] [expr {$aspect + $aspect_tolerance}]]
 puts [format "     placed utilization %.1f%% (cells, taps and macros over the core)" [expr {100 * $used}]]
 
 # MACROS
@@ -114,6 +141,12 @@ foreach inst [$block getInsts] {
   set orientation [$inst getOrient]
   if {$orientation ni {R0 R180 MX MY}} {
     fail "[$inst getName] is turned $orientation"
+  }
+  # The placed location is the lower left corner of the box, whatever the orientation.
+  set origin_x [[$inst getBBox] xMin]
+  set origin_y [[$inst getBBox] yMin]
+  if {$origin_x % [ord::microns_to_dbu $site_width] != 0 || $origin_y % [ord::microns_to_dbu 0.048] != 0} {
+    fail [format "[$inst getName] origin (%.3f, %.3f) is off the site or M4 track grid" [microns $origin_x] [microns $origin_y]]
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     fail "[$inst getName] is not fixed ([$inst getPlacementStatus])"
@@ -130,10 +163,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $macros] != 21} {
-  fail "[llength $macros] macros, not 21"
+if {[llength $macros] != $macro_count} {
+  fail "[llength $macros] macros, not $macro_count"
 } elseif {$failures == $before} {
-  pass "21 macros, each R0, R180, MX or MY, inside the core, halos clear of each other"
+  pass "$macro_count macros, each R0, R180, MX or MY, on the site and track grids, inside the core, halos clear of each other"
 }
 
 # KEEP-OUTS
