@@ -23,6 +23,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include flow/handoff.mk
 -include flow/eco1.mk
+-include flow/s45.mk
 include tools/equiv.mk
 
 # The equivalence check takes the last netlist of the flow, with its scan chains stitched.
