@@ -512,3 +512,73 @@ must know from the part's documentation which release it drives and compute
 that release's function. In release 1.1 a table of size code 17 or more
 reaches only 2^16 of its buckets. The hand-off views of release 1.2 are in
 ``views/eco1/``, and those of release 1.1 stay in ``views/``.
+
+S45 1.0
+-------
+
+S45 is a derivative part of release 1.2. Its function, ports, port names,
+clocks, modes, constraints and port budgets are those of release 1.2, and
+only the outline, the macros and the ID register differ. Each of the four
+256x128 stores is built from two fakeram_256x64 side by side, so the block
+holds 25 macros, and the core meets both the 62% starting utilization and the
+4.5:1 aspect. Its ID register reads 0x0A7C4502 at TABLES = 2, and part code
+0x45 tells software to compute release 1.2's bucket address (interface
+specification, Registers).
+
+.. list-table:: Macros of S45
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - count
+   * - ``u_rx_lane[n].u_lane.u_buffer.u_macro``
+     - fakeregfile_64x64
+     - 16
+   * - ``u_pass_seq.u_context_lo.u_low``, ``.u_high`` and the same for
+       ``u_context_hi``
+     - fakeram_256x64
+     - 4
+   * - ``u_profile_table.u_descriptor_lo.u_low``, ``.u_high`` and the same
+       for ``u_descriptor_hi``
+     - fakeram_256x64
+     - 4
+   * - ``u_rob.u_store.u_macro``
+     - fakeram_256x64
+     - 1
+
+The block is 350.03 x 81.54 um [S], with a core of 345.71 x 77.22 um
+(4.48:1) inside the same 2.16 um ring as the releases. Pins keep their edges,
+layers and sizes, and their order along each edge, but every position moves.
+
+.. list-table:: Pin positions of S45 [S]
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - position
+   * - RX 0 to 7, 67 pins a lane, each clock among its data
+     - south
+     - x 2.2 to 63.4 um, 7.6 um a lane
+   * - TX 0 and 1
+     - south
+     - x 157.3 to 172.0 um, ``tx_clk`` at 164.7 um
+   * - RX 8 to 15
+     - south
+     - x 286.7 to 347.8 um
+   * - lookup
+     - north
+     - x 139.6 to 174.7 um
+   * - ``core_rst_n``, ``core_clk``
+     - north
+     - x 174.9 and 175.1 um
+   * - result
+     - north
+     - x 175.3 to 186.6 um
+   * - ring, scan and test
+     - west
+     - y 2.4 to 79.2 um
+
+Figures marked [S] come from the routed layout of S45 (the S45 run record).
+The hand-off views of S45 are in ``views/s45/``. Its abstract is its own, and
+its timing views are written from its own layout, so a top built for release
+1.2 must take them again.
