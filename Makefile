@@ -25,6 +25,7 @@ include tools/tools.mk
 -include flow/eco1.mk
 -include flow/s45.mk
 include tools/equiv.mk
+-include tools/store_equiv.mk
 
 # The equivalence check takes the last netlist of the flow, with its scan chains stitched.
 flow: synth place early equiv_placed
