@@ -92,3 +92,11 @@ s45_same_function: $(S45_SOURCE)/applied eco1_source
 	fi
 	@grep 'FAIL' $(S45_PROBE_SOURCE).log
 	@echo "same function probe: the changed hash failed the comparison, as it must"
+
+# README PICTURE
+# doc/layout_s45.png is generated here from the routed layout's picture and committed.
+.PHONY: s45_readme_picture
+
+s45_readme_picture: $(S45_SOURCE)/applied
+	$(MAKE) --no-print-directory $(S45_VARS) $(S45_DIR)/final/layout.png
+	convert $(S45_DIR)/final/layout.png -resize 1000x -colors 64 doc/layout_s45.png

@@ -29,3 +29,18 @@ oloron_atcam_eco1,setup_slack_ns,0.021146
 oloron_atcam_eco1,synth_cells,43163
 oloron_atcam_eco1,timed_endpoints,54682
 oloron_atcam_eco1,wire_length_um,617197
+oloron_atcam_s45,bench_cycles_per_bucket,2.752
+oloron_atcam_s45,bench_min_buffer_margin,29
+oloron_atcam_s45,cell_area_um2,8203.71
+oloron_atcam_s45,core_area_um2,26695.6
+oloron_atcam_s45,die_area_um2,28541.3
+oloron_atcam_s45,excepted_endpoints,2228
+oloron_atcam_s45,exceptions,18
+oloron_atcam_s45,hold_slack_ns,0.003902
+oloron_atcam_s45,max_delays_ns,0.6
+oloron_atcam_s45,period_ns,0.6779
+oloron_atcam_s45,power_mw,233.688
+oloron_atcam_s45,setup_slack_ns,0.027417
+oloron_atcam_s45,synth_cells,42114
+oloron_atcam_s45,timed_endpoints,54762
+oloron_atcam_s45,wire_length_um,628309
