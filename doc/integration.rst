@@ -472,10 +472,10 @@ What the timing views leave out
 Open items
 ----------
 
-Releases 1.1 and 1.2 each have SIGNOFF PASS from the sign-off command. The
-specification's targets that it does not judge stand in the pending list of
-the sign-off configurations: the aspect ratio for both releases, and one
-hash spread target for release 1.2.
+Releases 1.1 and 1.2 and S45 1.0 each have SIGNOFF PASS from the sign-off
+command. The specification's targets that it does not judge stand in the
+pending list of the sign-off configurations: the aspect ratio for both
+releases, which S45 meets, and one hash spread target for release 1.2.
 
 .. list-table::
    :header-rows: 1

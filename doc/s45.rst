@@ -60,7 +60,9 @@ buffers, 64 um with their halos), so
    A = (C + M) / 0.62,   H = sqrt(A / 4.5) to the nearest row pair (0.54 um),   W = A / H down to the site grid (0.054 um)
 
 The figures below take C from release 1.2's synthesis (commit f724028), since
-the store change adds no cells. The floorplan stage computes them again from
+the store change adds no cells. The derivative's own synthesis later gave
+6,487.8 um2, and with it a core of 345.71 x 77.22 um (4.48:1) and a die of
+28,541 um2 (S45 run record). The floorplan stage computes them again from
 the derivative's own netlist and writes them to ``outline.txt``, and the
 floorplan check holds the layout to them.
 

@@ -91,3 +91,13 @@ release_66,2026-12-23,796d7c9,release,2,43163,8270.3,21.1,0.0,6.4,0,0,"signoff r
 eco1_probe_66,2026-12-23,5944e2e,ECO probe,2,,,,,,,,"make eco1_probe after the cone step took a content hash: the renamed register stops the cone step with an error, as it must; make eco1_final then reran only the cone step once and left the final database as it was"
 ci_clone_66,2026-12-23,6a72723,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME after release 1.2 was signed off and the cone step took a content hash: 21 passed, 0 failed in 1,493 s; the commits after it change the README and records only"
 ci_clone_66_stopped,2026-12-23,84389de,CI,2,,,,,,,,"stopped: .ci/run in a clean clone was stopped in its first step, because the next commit changed the cone step that CI runs; ci_clone_66 ran on the later commit instead"
+synth_s45,2026-12-23,da6a5a1,synthesis,2,42114,16348.7,-94.0,-32760.7,,,,"S45's patched sources: the two-macro store wrapper and ID 0x0A7C4502; ideal clocks and fan-out wires; cell area 6,487.8 um2 at the floorplan"
+trial_s45_t0,2026-12-23,4a738a6,global route,2,,,12.4,0.0,,420,,"S45 as planned after review: stores and reorder buffer along the south edge of the middle; start 62.0%, aspect 4.477; placement setup +32.2 ps; 420 tracks over on 415 gcell edges, 1.6% of the die over 100%; wire 754,123 um; detailed route 0 violations"
+trial_s45_t1,2026-12-23,4a738a6,global route,2,,,-100.2,,,1405,,"rejected: the first plan's reorder buffer at the north edge of the centre (scratch change); placement +36.7 ps; worst path deskew word to read register across the buffer; wire 797,235 um"
+trial_s45_t2,2026-12-23,4a738a6,global route,2,,,-103.7,,,25172,,"rejected: store pairs at the strip's ends as in release 1.2 (scratch change); placement +40.5 ps; worst path context read into table 0's first mix; 11.0% of the die over 100%; wire 885,573 um"
+route_s45,2026-12-23,4a738a6,routed and filled,2,57020,18446,21.3,0.0,4.9,0,0,"make s45_gds in the working tree: flow stages 117 s at 8 threads; flow figures; 96 hold cells at global route"
+signoff_s45_wt,2026-12-23,f5ee33a,whole sign-off,2,42114,8203.7,27.4,0.0,3.9,0,0,"signoff run signoff/oloron_atcam_s45.toml -j 12 --record in the working tree before the views were committed: SIGNOFF PASS, 29 passed; IR 1.49% VDD, 1.47% VSS; die 28,541 um2; mutants 26 of 30, control 19 of 20; coverage 99.4%; power 233.7 mW; wire 628,309 um"
+checks_s45_wt,2026-12-23,f5ee33a,own checks,2,,,,,,,,"make s45_checks: scan shift 32 chains, reset unknowns none, start utilization 62.0%, final 69.1%, SLVT 6.1%, Gray spread 110.4 ps and launch 175.2 ps, core_clk 203.1 ps insertion and 36.6 ps skew, lanes up to 42.7 ps skew; make s45_check_floorplan: pass"
+skew_gate_s45_wt,2026-12-23,f5ee33a,skew runs,2,,,,,,,,"make s45_bench_gate on S45's routed netlist: skew-plus and skew-minus pass, 510 results each, none lost or reordered, minimum margin 29 blocks"
+store_proof_s45,2026-12-23,a218d38,store proof,2,,,,,,,,"make s45_store_proof: the equivalence checker finds the two-macro store equal to the 256x128 store (about 30 s) and the copy with swapped read halves different; the first probe, halves swapped on both sides, changed no function and was replaced"
+same_function_s45,2026-12-23,277f36b,source comparison,2,,,,,,,,"make s45_same_function: only the store wrapper and the two ID lines differ from release 1.2's sources; the copy with one hash rotation changed fails"
