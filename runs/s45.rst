@@ -64,6 +64,12 @@ Its first run failed all eight MY macros and the lane buffers as off the
 grid, because it read the origin that the database gives a mirrored instance
 (its east edge). It now reads the lower left corner of the box, which is the
 placed location in every orientation, and release 1.1's layout passes it too.
+The die area item was seen to fail once, on S45's layout with a scratch
+limits file whose goal was 28,000 um2:
+
+.. code-block:: text
+
+   FAIL die 350.03 x 81.54 um = 28541 um2, above the goal of 28000 um2
 
 Floorplan trials
 ----------------
@@ -111,7 +117,8 @@ register across the reorder buffer (``u_deskew.word_q[756]`` to
 ``u_hash_issue.g_table[0].u_pipe.first_mixed[30]``), the path the plan
 expected to lose at the ends, and its overflow lies over the context pairs.
 We took T0. Its detailed route had no violation, so no separate trial route
-was run.
+was run. T1 and T2 were not taken to a detailed route, since both missed setup
+by about 100 ps at global route.
 
 Layout and sign-off
 -------------------
@@ -175,6 +182,12 @@ probe only because its name matching broke, and it was dropped once the
 checker served. The reference reads the models' X handling as written, and
 the check is two-state, so what a model does on an unknown enable, write or
 address is not compared.
+
+A weakness remains. In a trial run a second fault, one half's address bit 0
+tied low so that pairs of words alias, left the checker undecided at a 300 s
+budget (exit 2), where an open-tool miter over the full state mapping refuted
+it in 3 s. The committed probe is the read-side swap, which the checker
+refutes, and an undecided result fails both the proof and the probe.
 
 Against release 1.2
 -------------------
