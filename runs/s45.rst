@@ -167,12 +167,9 @@ Store proof
 ``make s45_store_proof`` (run store_proof_s45) builds the two-macro store
 with its 256x64 models as registers (89,635 cells, 32,896 registers) and the
 256x128 store's reference, and the equivalence checker finds them equal in
-about 30 s. A copy with the read halves swapped is found different:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): ... with registers free (not paired one to one), assuming the golden powers up in whatever state serves
-   Verdict: NOT-EQUIVALENT (exit 1)
+about 30 s, with registers free and the reference in whatever power-up state
+serves. A copy with the read halves swapped is found different (its verdicts
+are in ``tools/store_equiv_67.txt``).
 
 The first probe swapped the halves on both the write and the read side. That
 changes no function, and the checker rightly found the copy equal, so the
