@@ -1,6 +1,98 @@
 Releases
 ========
 
+S45 1.0
+-------
+
+S45 1.0 of ``oloron_atcam`` is the derivative of release 1.2 whose four
+256x128 stores are each built from two 256x64 macros: the RTL, bench and model
+of release 1.1 with ``eco/eco1.patch`` and ``s45/s45.patch`` applied and the
+store wrapper of ``s45/rtl``, laid out anew by the release flow with
+``flow/s45_settings.tcl`` (commit f5ee33a; ``runs/s45.rst``). Its hand-off
+views are in ``views/s45/``; those of releases 1.1 and 1.2 stay as they are.
+
+Release run
+~~~~~~~~~~~
+
+We cloned the repository at f5ee33a into an empty folder, with an empty build
+folder and an empty HOME, and ran::
+
+   make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record
+
+It rebuilt releases 1.1 and 1.2 and S45 from committed files to the GDS and
+the hand-off views, ran the whole sign-off command with ``--record`` on the
+three configurations, and then the project's own checks on the three
+layouts, in 99 minutes on 15 cores (run signoff_67).
+
+- Release 1.1: SIGNOFF PASS, 28 passed, setup +32.3 ps and hold +1.4 ps as in
+  its release run. Its final DEF has the SHA-256 of the build before this
+  session's flow changes (db28ab9e).
+- Release 1.2: SIGNOFF PASS, 29 passed, setup +21.1 ps and hold +6.4 ps, and
+  its final DEF is again 5fe93191.
+- S45: SIGNOFF PASS, 28 passed in both modes and at every corner. Setup
+  +27.4 ps at SS, hold +3.9 ps at FF, IR drop 1.49% on VDD and 1.47% on VSS,
+  die 28,541 um2 against 28,850.
+- Own checks on the three layouts pass, and for S45 also the floorplan check
+  (62.01%, 4.477:1, 25 macros on the grids), the store proof, the source
+  comparison with release 1.2 and the skew runs on the routed netlist (510
+  results each, margin 29).
+- The clone's S45 routed netlist and DEF have the SHA-256 of the working
+  tree's (5fbabd5d and 7508553f), and its abstract and timing views equal the
+  committed ones. ``runs/signoff.csv`` came out unchanged.
+- The lock check reads N/A in the clone. ``runs/signoff_67.txt`` holds the
+  excerpt.
+
+``--release`` on the same build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the same build we ran::
+
+   signoff run signoff/oloron_atcam_s45.toml -j 12 --release --out build/signoff/s45_release
+
+It gave SIGNOFF PASS with 29 passed; lock, frozen, antenna, levels and faults
+read N/A. The record check passed 17 of 17 items, so every figure of S45 in
+``runs/signoff.csv`` agrees with the build, and the rebuilt check found the
+committed views equal to the built ones. It took 1,631 s (run release_67) and
+reported nothing open. ``make s45_release_record`` then wrote
+``runs/release_views_s45.rst`` in the clone. ``runs/release_67.txt`` holds the
+excerpt. Commit f5ee33a is tagged s45-1.0.
+
+Runs behind the README's figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figures
+     - run
+     - commit
+   * - sign-off verdict, die area, setup, hold, IR drop, DRC and LVS,
+       gate-level simulation, cycles per bucket, buffer margin, coverage,
+       mutants, and the own checks
+     - signoff_67
+     - f5ee33a
+   * - ``--release`` verdict and record check
+     - release_67
+     - f5ee33a
+   * - floorplan trials
+     - trial_s45_t0 to trial_s45_t2
+     - 4a738a6
+   * - CI with the S45 steps
+     - ci_clone_67
+     - df684e2
+
+Views
+~~~~~
+
+``runs/release_views_s45.rst`` lists every view of S45 with its size and
+SHA-256, as ``make s45_release_record`` wrote it in the release clone.
+
+Open rows
+~~~~~~~~~
+
+None. The aspect ratio row of ``signoff/pending`` is that of releases 1.1 and
+1.2, and S45 meets it.
+
 Release 1.2
 -----------
 
