@@ -79,7 +79,7 @@ Runs behind the README's figures
      - 4a738a6
    * - CI with the S45 steps
      - ci_clone_67
-     - df684e2
+     - fa5c847
 
 Views
 ~~~~~

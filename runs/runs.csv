@@ -104,3 +104,4 @@ same_function_s45,2026-12-23,277f36b,source comparison,2,,,,,,,,"make s45_same_f
 signoff_67,2026-12-23,f5ee33a,whole sign-off,2,42114,8203.7,27.4,0.0,3.9,0,0,"release run of S45 1.0: make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record in a clean clone with an empty build folder and HOME, 99 min; release 1.1 SIGNOFF PASS 28 passed (+32.3/+1.4 ps, final DEF db28ab9e as before); release 1.2 SIGNOFF PASS 29 passed (+21.1/+6.4 ps, final DEF 5fe93191); S45 SIGNOFF PASS 28 passed, lock N/A in the clone, IR 1.49%/1.47%, die 28,541 um2; own checks on all three pass; S45 floorplan check, store proof, source comparison and skew runs (510 results each, margin 29) pass; S45 netlist and DEF equal the working tree's; runs/signoff.csv unchanged"
 release_67,2026-12-23,f5ee33a,release,2,42114,8203.7,27.4,0.0,3.9,0,0,"signoff run signoff/oloron_atcam_s45.toml -j 12 --release on the build of signoff_67: SIGNOFF PASS, 29 passed, record 17 of 17, rebuilt 6 of 6, nothing open, 1,631 s; make s45_release_record wrote runs/release_views_s45.rst there; tagged s45-1.0"
 ci_clone_67_busy,2026-12-23,df684e2,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME, run alongside make signoff of signoff_67: 26 passed, 0 failed in 2,218 s; the S45 steps took about 4 min"
+ci_clone_67,2026-12-23,fa5c847,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME on a quiet machine after S45's release: 26 passed, 0 failed in 1,782 s; the commits after it change the README and records only"
