@@ -108,7 +108,7 @@ signoff: gds handoff eco1_handoff s45_handoff
 	  $(MAKE) --no-print-directory eco1_checks || status=1; \
 	  signoff run $(S45_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/s45 > build/signoff/s45.log 2>&1 || status=1; \
 	  grep -v '^        note' build/signoff/s45.log | tail -40; \
-	  for check in s45_checks s45_check_floorplan s45_store_proof s45_same_function s45_bench_gate; do \
+	  for check in s45_early s45_checks s45_check_floorplan s45_store_proof s45_same_function s45_bench_gate; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	  done; \
 	  exit $$status

@@ -15,7 +15,7 @@ S45_VARS = FLOW_DIR=$(S45_DIR) SYNTH_DIR=$(S45_DIR)/synth FLOW_SETTINGS=$(S45_SE
   SIGNOFF_CONFIG=$(S45_CONFIG) PLACED_DEF=$(S45_DIR)/place/$(TOP).def PLACED_NETLIST=$(S45_DIR)/place/$(TOP).v \
   EARLY_DIR=build/signoff/s45_early_place EQUIV_DIR=$(S45_DIR)/equiv EQUIV_RTL="$(S45_RTL)"
 
-.PHONY: s45 s45_source s45_views s45_release_record s45_checks s45_bench s45_bench_gate s45_signoff
+.PHONY: s45 s45_source s45_views s45_release_record s45_checks s45_bench s45_bench_gate
 
 s45: s45_gds
 

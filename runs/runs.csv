@@ -105,3 +105,4 @@ signoff_67,2026-12-23,f5ee33a,whole sign-off,2,42114,8203.7,27.4,0.0,3.9,0,0,"re
 release_67,2026-12-23,f5ee33a,release,2,42114,8203.7,27.4,0.0,3.9,0,0,"signoff run signoff/oloron_atcam_s45.toml -j 12 --release on the build of signoff_67: SIGNOFF PASS, 29 passed, record 17 of 17, rebuilt 6 of 6, nothing open, 1,631 s; make s45_release_record wrote runs/release_views_s45.rst there; tagged s45-1.0"
 ci_clone_67_busy,2026-12-23,df684e2,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME, run alongside make signoff of signoff_67: 26 passed, 0 failed in 2,218 s; the S45 steps took about 4 min"
 ci_clone_67,2026-12-23,fa5c847,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME on a quiet machine after S45's release: 26 passed, 0 failed in 1,782 s; the commits after it change the README and records only"
+early_s45_wt,2026-12-23,4a738a6,early sign-off,2,,,,,,,,"make s45_early in the working tree on S45's placed DEF: SIGNOFF PARTIAL with 5 passed (sdc 25 of 25, 54,762 timed endpoints, 18 exceptions) and nothing failed, 4 min 39 s; not part of signoff_67, added to make signoff afterwards"
