@@ -14,7 +14,10 @@ own for each table, release 1.2) by an engineer who read only the statement
 of work, the interface specification and that plan, before any patch.
 Rows D1 to D10 come from a review of the plan of derivative S45 by an
 engineer who read only the statement of work, the interface specification,
-the floorplan record and that plan, before any RTL or flow change.
+the floorplan record and that plan, before any RTL or flow change. Rows V1 to
+V7 come from a review of the S45 1.1 plan (balanced chains, spare cells, hold
+margin) by an engineer who read only the statement of work, the interface
+specification, the S45 plan and its floorplan record, before any flow change.
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +516,71 @@ the floorplan record and that plan, before any RTL or flow change.
        constraints and port budgets are release 1.2's, and its abstract and
        timing views are its own.
      - ``views/s45`` with the sign-off command's rebuilt check.
+   * - V1
+     - The plan set the scan outputs on core_clk before ``func.sdc`` was read,
+       and ``ports.sdc`` then set ``scan_out[0]`` to ``scan_out[17]`` on the
+       lane, TX and ring clocks again. In shift, with 1 ns of hold uncertainty
+       between clocks, ``scan_out[0]`` would miss hold by about 0.85 ns.
+     - high
+     - ``ports.sdc`` takes the chains' end clock from a variable that the
+       S45 1.1 mode files set before they read the mode's file, so each
+       output delay is set once, on core_clk.
+     - Sign-off slack of S45 1.1 in both modes, whose scan output paths end
+       on core_clk (output_setup and output_hold items).
+   * - V2
+     - Spare flops stitched with the rest would make chains of 389 and fail
+       the count of 12,388; left out, they and the 18 latches would fail the
+       rule that every other register is a synchronizer stage.
+     - medium
+     - Spares are named ``spare_*``, created after stitching and left out of
+       the chains. The floorplan check follows chains through lockup latches
+       and requires one at each change of domain, on the launching clock.
+     - Floorplan check on the placed S45 1.1 layout, seen to fail on a copy
+       with one lockup latch taken out.
+   * - V3
+     - A cluster needs 7.8 um of row, and the lane strips (2.95 um) and store
+       channels (6.48 um) are narrower, so snapping a cluster there moves it
+       into the band. The bottom of a descriptor channel then lies 44 um or
+       more from every spare. The plan's 26 um figure named no metric.
+     - medium
+     - Every cell of a cluster starts at the cluster's point and the
+       detailed placer spreads them over the nearest rows. One cluster per
+       lane buffer and one per store or centre channel, 33 in all. The metric
+       is Euclidean, from row points to cell centres.
+     - Own spare check on the final layout (largest distance per kind), seen
+       to fail on S45 1.0 and on a copy without one cluster's XOR gates.
+   * - V4
+     - ``scan_en`` is held by case analysis in both modes, so its change
+       between shift and capture is never timed. A lane clock pin 1 ns late
+       could see the new value on an edge that should still shift.
+     - medium
+     - An own timing script times ``scan_en`` to every SE pin at SS and FF
+       without case analysis, and the integration notes give the window in
+       which the tester may change it.
+     - ``make s451_scan_enable`` on the routed layout.
+   * - V5
+     - Without ``crossings.sdc`` in shift, the reset ports' paths into the
+       reset synchronizers' first stages would be timed for hold against
+       their own clocks with a minimum delay of 0, and miss by about 20 ps.
+     - medium
+     - The shift exception ends on every path into a synchronizer's first
+       stage, from any source, the reset ports included.
+     - Sign-off hold in shift at FF.
+   * - V6
+     - The plan's lockup formula subtracted the latch and wire delay from the
+       hold margin, where they add to it, and said nothing of the latch
+       landing on another leaf than the flop before it.
+     - low
+     - Formula corrected (4.03 ns at FF with the capture 1 ns late). The path
+       into the latch is a same-clock hold path that the func repair covers.
+     - Sign-off slack in shift, and the scan shift simulation with the other
+       clock pins 1 ns late and 1 ns early against core_clk.
+   * - V7
+     - The plan gave 0.1 uW for a spare flop's clock pin, where the Liberty
+       energy gives about 1.2 uW at 1.475 GHz.
+     - low
+     - Figure corrected: about 30 uW for the 33 spare flops.
+     - The power by group in the S45 1.1 record.
 
 The review also listed figures that the plan had left open (the bucket field
 layout, the hash, the ring frame format and the far-end latency). All but the

@@ -264,3 +264,233 @@ What we expect against release 1.2
   which the first routed layout decides.
 - Gray buses. They stay inside their lane slots, which are 15.50 um wide
   against 19.1 um, so spread and launch should change little.
+
+S45 1.1
+-------
+
+S45 1.1 is a new layout of S45 from its own synthesis, with the same RTL and
+function, for a chip team that tapes it out. It changes four things that S45
+1.0's records show: the scan chains are balanced across domains, spare cells
+are placed for metal-only fixes, hold keeps a margin for the chip's flat
+timing, and the power record is split by group. Ports, clocks, the functional
+constraints, the uncertainties, the 5% OCV and the 10% macro derate stay.
+Scan, lockup latches and spare cells are netlist changes of the layout stage,
+as scan already is. The outline, macro placement and pins stay S45 1.0's.
+The build runs in ``build/s451`` from ``flow/s451_settings.tcl`` over the
+release flow, and its sign-off configuration ``signoff/oloron_atcam_s451.toml``
+includes the locked S45 limits file and no other.
+
+Scan chains
+~~~~~~~~~~~
+
+S45 1.0 keeps every chain inside one domain, so the 14 core chains hold 699
+or 700 flops while the lane chains hold 145, the TX chain 164 and the ring
+chain 108. A pattern shifts for as long as the longest chain, 700 cycles.
+The 12,388 scan flops over 32 chains give a mean of 387.1, so in S45 1.1 every
+chain holds 387 or 388 flops and a pattern shifts in 388 cycles.
+
+.. list-table:: Chain plan
+   :header-rows: 1
+
+   * - chains
+     - first segment
+     - lockup latch
+     - second segment
+     - scan_in timed on
+     - scan_out timed on
+   * - 0 to 15
+     - RX lane n, 145 flops, in its slot
+     - one, on rx_clk n
+     - 242 or 243 core flops
+     - rx_clk n
+     - core_clk
+   * - 16
+     - TX, 164 flops
+     - one, on tx_clk
+     - 223 or 224 core flops
+     - tx_clk
+     - core_clk
+   * - 17
+     - ring, 108 flops
+     - one, on ring_clk
+     - 279 or 280 core flops
+     - ring_clk
+     - core_clk
+   * - 18 to 31
+     - core, 387 or 388 flops
+     - none
+     -
+     - core_clk
+     - core_clk
+
+Each chain visits at most two domains, so there are 18 lockup points, one a
+chain. The core flops are sorted west to east and cut into consecutive slices
+in the order of the chains along the strip: the ring and RX 0 to 7 at the
+west end, seven core chains, TX at the centre, seven core chains, then RX 8 to
+15 at the east end. A mixed chain's core slice therefore starts near its own
+lane slot. Inside each segment the flops keep S45 1.0's order, a snake across
+the strip with the registers of each clock gate kept together.
+
+The lockup element is a latch that is open while the launching clock is low
+(``DLLx1``), hung on the same clock net as the last flop of the first segment
+and placed beside it. It holds that flop's old value through the first half
+of the next cycle. With the launching clock arriving at A and the capturing
+clock at B, both 10 ns test clocks, the latch opens at A's falling edge and
+the next flop captures at B's rising edge. With t_latch the latch's delay from
+its clock and t_wire the wire to the next SI pin:
+
+- hold slack: 5 ns - (B - A) + t_latch + t_wire - t_hold, so hold holds for B
+  up to about 5 ns later than A (4.03 ns of slack at FF with B 1 ns late)
+- setup slack: 5 ns + (B - A) - t_latch - t_wire - t_setup, so setup holds for
+  B up to about 4.8 ns earlier than A (about 3.8 ns of slack at SS with B 1 ns
+  early)
+
+A pin-to-pin skew of the test clock of 1 ns either way therefore leaves about
+4 ns of margin at both ends of the budget and at both corners. Without the
+latch, a flop launching on A straight into a flop on B has only the
+clock-to-output time (about 40 ps at FF) against 1 ns of late B, and the chain
+drops a bit. The tree builder may put the latch on another leaf of A's tree
+than the flop before it, so the path into the latch is a same-clock hold path,
+which the flow's hold repair covers in func. The integration notes give the
+1 ns as the budget that the PHY must meet on the clock pins in shift.
+
+Synchronizer stages keep their plain flops and stay out of the chains, so no
+chain can end on one. Spare flops (below) are named ``spare_*``, are created
+after stitching and stay out of the chains too. Every chain ends on a core
+register, so every ``scan_out[n]`` is timed on core_clk in both modes with its
+200 ps budget. That is the only change to the functional constraints' ports.
+``ports.sdc`` takes the chains' end clock from a variable that
+``constraints/func_s451.sdc`` and ``constraints/shift_s451.sdc`` set before
+they read the mode's file, so the output delays are set once, on core_clk.
+
+Shift constraints
+~~~~~~~~~~~~~~~~~
+
+``constraints/shift_s451.sdc`` times the 19 test clocks together. Each pin
+keeps its clock name and 10 ns period, and every pair of different clocks gets
+1 ns of setup and hold uncertainty for the pin-to-pin skew. The functional
+crossing bounds of ``crossings.sdc`` are not read in this mode, because their
+clock-to-clock hold cuts would also cut the lockup points. In their place two
+exceptions, each with its reason in ``constraints/scan_lockup.sdc``, end only
+on pins that shift does not use: every path into a scan flop's D pin
+(``scan_en`` selects SI while the chains shift), and every path into the D pin
+of a synchronizer's first stage, whose samples no chain reads. The second also
+takes the reset ports' paths into the reset synchronizers, which
+``crossings.sdc`` bounds in func. No exception ends on an SI pin, a latch or a
+scan output.
+
+``scan_en`` is held at 1 in shift and at 0 in func by case analysis, so
+neither mode times its change between shift and capture. Its buffer tree of
+S45 1.0 (fanout 32 a level) stays. An own timing script times ``scan_en`` from
+the port to every SE pin at SS and FF without case analysis, and the
+integration notes give the window in which the tester may change it, with the
+clock pins up to 1 ns apart.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only fix needs the gates that a fix here would take, near the logic it
+changes. The ASAP7 library has no 2-to-1 mux, so its place is taken by an
+``AO22x1`` with the select inverted by the cluster's inverter.
+
+.. list-table:: Spare kit (one cluster)
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area um2
+     - use
+   * - INVx2
+     - 2
+     - 0.117
+     - inversions, mux select
+   * - BUFx2
+     - 2
+     - 0.146
+     - buffering, delay
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 0.350
+     - gating and decode
+   * - AOI21x1, OAI21x1
+     - 2 each
+     - 0.467
+     - and-or logic
+   * - XOR2x1
+     - 2
+     - 0.350
+     - parity, compare, hash
+   * - AO22x1
+     - 2
+     - 0.262
+     - 2-to-1 mux with an inverter
+   * - SDFHx1
+     - 1
+     - 0.365
+     - a register, core_clk in the band, the local lane clock in a lane slot
+   * - TIELOx1
+     - 1
+     - 0.044
+     - ties every input of the cluster low
+
+A cluster is 2.10 um2 and 7.8 um of row. The clusters stand on a pattern
+derived from the floorplan:
+
+- one beside each of the 16 lane buffers, on the side toward the middle and
+  at its mid-height, with its flop on that lane's clock
+- a row of 12 along the middle of the band above the stores, at a pitch of
+  30 um
+- one in each column of rows beside the stores (the four store channels and
+  the centre channel) where no cluster stands within 20 um, five in all
+
+That is 33 clusters, 69.3 um2 or 1.07% of S45's synthesized cell area
+(6,487.8 um2). The lane strips are 2.95 um wide and the store channels 6.48 um,
+narrower than a cluster, so the flow places every cell of a cluster at the
+cluster's point and the detailed placer spreads them over the nearest rows.
+The start utilization stays 62.0% at the floorplan, where the synthesized
+netlist is placed. The spares add 0.26% of the core when they are placed after
+global placement, as scan does. An own check measures the largest Euclidean
+distance from the rows, sampled at 1 um along each fourth row, to the centre of
+the nearest spare of each kind on the final layout, and fails above 40 um.
+
+The spare gates are placed after global placement, marked dont_touch, and
+keep their places through detailed placement, repair and the tree. A spare
+flop is not marked, because a dont_touch register stops the tree builder. Its
+clock pin is on its domain's clock from the start, so that the tree builder
+balances it like any other sink: a fix that takes it then needs no clock
+wire, and it moves no tree's skew. The price is its clock pin's power, about
+1.2 uW a flop on core_clk and 0.7 uW on a lane clock, some 30 uW for all 33.
+Its D, SI and SE are tied low, so it holds 0 and never switches. The spare
+flops stay out of the chains.
+
+A metal-only fix may use M1 to M7 and every via. The base layers, the cells
+and the tie cells stay. The record gives the routing left near each spare as
+the free tracks on M2 and M3 in the 10 um around it at the final stage.
+
+Hold margin
+~~~~~~~~~~~
+
+S45 1.0 met hold by +3.9 ps at FF, on ``lkp_key[91]`` into
+``u_admit.key[91]``. When a chip times a block flat, hold inside the block has
+read 4 to 6 ps worse than in the block's own sign-off, so S45 1.1 keeps at
+least +6 ps at every corner in both modes. The sign-off configuration adds a
+goal on ``hold_slack_ns`` of at least 0.006.
+
+The cause, traced on S45 1.0's rebuilt layout (same DEF as released), is the
+routed repair's trigger. The ECO passes repair only when some slack is
+negative, so their 5 ps margin was never applied to a layout whose hold was
+already positive. The lookup key's register sits behind the key clock gate,
+21.5 ps after the mean clock arrival that the port budget counts from, and the
+path kept the single delay cell that the repair after the tree had given it.
+In S45 1.1 the routed repair runs wherever hold lies below its target, and
+the target rises from 5 to 15 ps (10 to 15 ps after the tree): the sign-off's
+extraction reads short paths up to 7.2 ps below the flow's (an RX input at
+SS).
+
+Records
+~~~~~~~
+
+The power by group of release 1.2, S45 1.0 and S45 1.1 comes from the
+sign-off's own power figures on the workload of one whole sign-off run, with
+the rise of S45 over release 1.2 split into the macros' own Liberty power and
+the statement of work's 8 mW. Power is not tuned.
