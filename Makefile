@@ -24,6 +24,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/eco1.mk
 -include flow/s45.mk
+-include flow/s451.mk
 include tools/equiv.mk
 -include tools/store_equiv.mk
 
@@ -91,14 +92,15 @@ equiv_routed: final
 	$(MAKE) equiv EQUIV_NETLIST=build/final/$(TOP).v
 
 # WHOLE SIGN-OFF
-# Rebuilds release 1.1, its functional ECO (release 1.2) and derivative S45 to GDS and hand-off
-# views, runs every check of the sign-off command on each, then the project's own checks on each.
+# Rebuilds release 1.1, its functional ECO (release 1.2), derivative S45 1.0 and S45 1.1 to GDS and
+# hand-off views, runs every check of the sign-off command on each, then the project's own checks on
+# each.
 .PHONY: signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
 
-signoff: gds handoff eco1_handoff s45_handoff
+signoff: gds handoff eco1_handoff s45_handoff s451_handoff
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1; status=$$?; \
 	  grep -v '^        note' build/signoff/full.log | tail -40; \
@@ -111,6 +113,11 @@ signoff: gds handoff eco1_handoff s45_handoff
 	  for check in s45_early s45_checks s45_check_floorplan s45_store_proof s45_same_function s45_bench_gate; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	  done; \
+	  signoff run $(S451_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/s451 > build/signoff/s451.log 2>&1 || status=1; \
+	  grep -v '^        note' build/signoff/s451.log | tail -40; \
+	  for check in s451_early s451_checks s451_check_floorplan s451_bench_gate; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	  done; \
 	  exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -118,7 +125,7 @@ signoff: gds handoff eco1_handoff s45_handoff
 # the function step runs the other twelve.
 ci:
 	scripts/ci.sh function bench-extra bench-probe bench-tables mutant_proof synth place check_floorplan check_scan early route eco eco_recheck eco_probe final gds routed_checks equiv_routed \
-	  eco1_final eco1_function eco1_equiv s45_synth s45_store_proof s45_same_function s45_place s45_check_floorplan
+	  eco1_final eco1_function eco1_equiv s451_synth s45_store_proof s45_same_function s451_place s451_check_floorplan s451_scan
 
 # BENCH RUNS BEYOND THE SIGN-OFF BENCH
 .PHONY: bench-extra

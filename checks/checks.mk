@@ -15,7 +15,7 @@ CHECK_ENV = CHECK_THREADS=$(CHECK_THREADS) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHE
 
 include tools/checks.mk
 
-.PHONY: checks check_scan check_reset check_area check_clocks
+.PHONY: checks check_scan check_reset check_area check_clocks check_scan_enable check_spares
 
 # Every check runs, and the target fails if any of them failed.
 checks:
@@ -28,6 +28,23 @@ checks:
 # SCAN SHIFT
 check_scan:
 	@SIMULATE="$(CHECK_SCAN_SIM)" checks/scan_shift.sh $(CHECK_NETLIST) $(CHECKS_DIR)/scan
+
+# A copy of the netlist with the first lockup latch taken out must fail the shift at one end of the
+# skew budget.
+.PHONY: check_scan_probe
+check_scan_probe:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tests/cases/remove_lockup.py $(CHECK_NETLIST) scan_lockup_0 $(CHECKS_DIR)/scan_probe.v
+	@if SIMULATE="$(CHECK_SCAN_SIM)" checks/scan_shift.sh $(CHECKS_DIR)/scan_probe.v $(CHECKS_DIR)/scan_probe; then \
+	  echo "ERROR scan probe: the shift passed without a lockup latch"; exit 1; \
+	fi
+	@echo "scan probe: the shift failed without the lockup latch, as it must"
+
+# SCAN ENABLE WINDOW
+check_scan_enable:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_THREADS=$(CHECK_THREADS) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) LAYOUT="$(CHECK_LAYOUT)" \
+	  checks/layout_check.sh checks/scan_enable.tcl $(CHECKS_DIR)/scan_enable.log scan_enable
 
 # UNKNOWN OUTPUTS AFTER RESET
 check_reset:
@@ -48,3 +65,11 @@ check_clocks:
 	@mkdir -p $(CHECKS_DIR)
 	@$(CHECK_ENV) CHECK_REPORTS=$(CHECK_REPORTS) CHECK_WORK=$(CHECKS_DIR) LAYOUT="$(CHECK_LAYOUT)" \
 	  checks/layout_check.sh checks/clock_gray.tcl $(CHECKS_DIR)/clock_gray.log gray_buses clock_trees
+
+# SPARE CELLS
+# Kept out of the release checks, since only a layout with spare clusters can pass.
+.PHONY: check_spares
+check_spares:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_THREADS=$(CHECK_THREADS) CHECK_DB=$(CHECK_DB) LAYOUT="$(CHECK_LAYOUT)" \
+	  checks/layout_check.sh checks/spare_cells.tcl $(CHECKS_DIR)/spare_cells.log spare_cells spare_reach spare_room

@@ -39,7 +39,8 @@ set_output_delay {*}$outside(ring_clk) -max 5000 $ring_outputs
 set_output_delay {*}$outside(ring_clk) -min 0 $ring_outputs
 
 # SCAN CHAINS
-# Chains 0 to 15 hold one RX lane each, chain 16 the TX domain, chain 17 the ring and 18 to 31 the core.
+# Chains 0 to 15 begin in one RX lane each, chain 16 in the TX domain, chain 17 in the ring and 18 to 31
+# in the core.
 for {set chain 0} {$chain < 32} {incr chain} {
   if {$chain < 16} {
     set chain_clock rx_clk_$chain
@@ -55,6 +56,14 @@ for {set chain 0} {$chain < 32} {incr chain} {
   }
   set_input_delay {*}$outside($chain_clock) -max 200 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside($chain_clock) -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside($chain_clock) -max 200 [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$outside($chain_clock) -min 0 [get_ports "scan_out\[$chain\]"]
+  # A layout whose chains all end on core registers times every scan output on core_clk.
+  set end_clock $chain_clock
+  if {[info exists scan_chain_ends]} {
+    set end_clock $scan_chain_ends
+  }
+  if {![info exists outside($end_clock)]} {
+    set outside($end_clock) [at_mean_arrival $end_clock]
+  }
+  set_output_delay {*}$outside($end_clock) -max 200 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside($end_clock) -min 0 [get_ports "scan_out\[$chain\]"]
 }

@@ -34,4 +34,11 @@ foreach {reset_port reset_clock} $reset_clocks {
   set_input_delay {*}$outside($reset_clock) -min 0 [get_ports $reset_port]
 }
 
-source $constraints/crossings.sdc
+# CROSSINGS
+# Chains that cross domains through lockup latches time the test clocks together, and the functional
+# crossing bounds, whose hold cuts would also cut the lockup points, are left out.
+if {[info exists scan_chain_ends]} {
+  source $constraints/scan_lockup.sdc
+} else {
+  source $constraints/crossings.sdc
+}

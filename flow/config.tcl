@@ -4,6 +4,7 @@ set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/$design.v"}]
 set sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
+set mode_constraints {func constraints/func.sdc shift constraints/shift.sdc} ;# for the hand-off views
 
 # LIBRARIES
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -61,6 +62,7 @@ set core_chains {18 31}
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude {*stage1_q* *stage2_q*}
 set scan_en_fanout 32
+set scan_plan domains ;# one domain a chain
 
 # PLACEMENT AND REPAIR
 set routing_layers M2-M7
@@ -101,6 +103,7 @@ set top_routing_layer M7
 # below the flow's.
 set eco_setup_margin 0
 set eco_hold_margin 5
+set eco_hold_trigger 0 ;# a pass repairs only when hold is below this, in ps
 # Sign-off's extraction read slews on long port nets up to 7.5% above the flow's, so slews aim 12%
 # under the cells' 320 ps limit.
 set eco_max_slew 280

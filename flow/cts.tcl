@@ -9,10 +9,11 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # UNLOADED BUFFERS
 # Scan stitching removes the buffers and ties that it leaves driving nothing. One found here would
-# be read as a second driver of a scan output in a netlist written from the layout.
+# be read as a second driver of a scan output in a netlist written from the layout. Spare cells,
+# held by dont_touch, drive nothing until a fix takes them.
 set unloaded {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
+  if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
     continue
   }
   set loaded 0

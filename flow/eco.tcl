@@ -29,13 +29,13 @@ proc extract_corners {folder args} {
   }
 }
 
-proc violations {} {
+proc violations {{hold_floor 0}} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
   puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew, capacitance and fanout violators" $setup $hold $electrical]
-  return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+  return [expr {$setup < 0 || $hold < $hold_floor || $electrical > 0}]
 }
 
 # ROUTED DESIGN
@@ -47,7 +47,7 @@ set digest_before [layout_digest $folder/before.def]
 extract_corners $folder {*}$open_net_extraction_options
 report_stage $folder/reports_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/reports_before/electrical.txt
-set failing [violations]
+set failing [violations $eco_hold_trigger]
 
 if {$failing} {
   # REPAIR

@@ -84,7 +84,7 @@ if {$view eq "layout"} {
 # Each mode's constraints are written out flat on the routed design, so that the port delays taken
 # at the mean register arrival become plain values against a named reference pin.
 if {$view in {func shift}} {
-  read_sdc constraints/$view.sdc
+  read_sdc [dict get $mode_constraints $view]
   write_sdc -digits 4 $work/$view.sdc
 
   # The writer names the slow corner's library in every set_driving_cell, which fails in a session

@@ -11,6 +11,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# SPARE CELLS
+if {[info exists spare_kit]} {
+  source flow/spares.tcl
+}
+
 # PORT BUFFERS
 buffer_ports
 

@@ -91,23 +91,99 @@ foreach inst [$block getInsts] {
 # CORE CHAINS
 # Core registers are cut into slices across the strip, west to east, one chain a slice.
 lassign $core_chains first_core last_core
-set slices [expr {$last_core - $first_core + 1}]
 set core_flops {}
 foreach inst [dict get $domains core] {
   lappend core_flops [list [lindex [centre $inst] 0] $inst]
 }
 set core_flops [lsort -integer -index 0 $core_flops]
-set count [llength $core_flops]
-for {set slice 0} {$slice < $slices} {incr slice} {
-  set from [expr {$slice * $count / $slices}]
-  set to [expr {($slice + 1) * $count / $slices - 1}]
-  set insts {}
-  foreach item [lrange $core_flops $from $to] {
-    lappend insts [lindex $item 1]
-  }
-  dict set domains [expr {$first_core + $slice}] $insts
-}
 dict unset domains core
+
+if {$scan_plan eq "domains"} {
+  set slices [expr {$last_core - $first_core + 1}]
+  set count [llength $core_flops]
+  for {set slice 0} {$slice < $slices} {incr slice} {
+    set from [expr {$slice * $count / $slices}]
+    set to [expr {($slice + 1) * $count / $slices - 1}]
+    set insts {}
+    foreach item [lrange $core_flops $from $to] {
+      lappend insts [lindex $item 1]
+    }
+    dict set domains [expr {$first_core + $slice}] [gated_snake $insts $band]
+  }
+  dict for {chain insts} $domains {
+    if {$chain < $first_core} {
+      dict set domains $chain [gated_snake $insts $band]
+    }
+  }
+} else {
+  # BALANCED CHAINS
+  # Every chain takes the same share of all scan flops. A lane, TX or ring chain begins with its
+  # own domain's registers and ends on a core slice, through a lockup latch between the two. The
+  # core slices follow the chains' order along the strip, so a mixed chain's slice lies nearest its
+  # own segment: the heads west of the middle, half the core chains, the heads in the middle, the
+  # other core chains, then the heads east of the middle.
+  set total [llength $core_flops]
+  dict for {chain insts} $domains {
+    incr total [llength $insts]
+  }
+  set core [$block getCoreArea]
+  set west [expr {[$core xMin] + [$core dx] / 3}]
+  set east [expr {[$core xMax] - [$core dx] / 3}]
+  set heads {west {} middle {} east {}}
+  dict for {chain insts} $domains {
+    set x 0.0
+    foreach inst $insts {
+      set x [expr {$x + [lindex [centre $inst] 0]}]
+    }
+    set x [expr {$x / [llength $insts]}]
+    set side [expr {$x < $west ? "west" : $x > $east ? "east" : "middle"}]
+    dict lappend heads $side [list $x $chain]
+  }
+  set order {}
+  foreach side {west middle east} {
+    set sorted {}
+    foreach item [lsort -real -index 0 [dict get $heads $side]] {
+      lappend sorted [lindex $item 1]
+    }
+    dict set heads $side $sorted
+  }
+  set core_only {}
+  for {set chain $first_core} {$chain <= $last_core} {incr chain} {
+    lappend core_only $chain
+  }
+  set half [expr {[llength $core_only] / 2}]
+  set order [concat [dict get $heads west] [lrange $core_only 0 [expr {$half - 1}]] \
+    [dict get $heads middle] [lrange $core_only $half end] [dict get $heads east]]
+
+  set used 0
+  foreach chain $order {
+    set length [expr {$total / $scan_chains + ($chain >= $scan_chains - $total % $scan_chains)}]
+    set head {}
+    if {[dict exists $domains $chain]} {
+      set head [gated_snake [dict get $domains $chain] $band]
+    }
+    set share [expr {$length - [llength $head]}]
+    if {$share < 0} {
+      puts "ERROR SCAN: chain $chain has [llength $head] registers in its own domain, more than $length"
+      exit 1
+    }
+    set insts {}
+    foreach item [lrange $core_flops $used [expr {$used + $share - 1}]] {
+      lappend insts [lindex $item 1]
+    }
+    incr used $share
+    set slice [gated_snake $insts $band]
+    if {[llength $head] > 0 && [llength $slice] > 0} {
+      dict set domains $chain [concat $head [list lockup] $slice]
+    } else {
+      dict set domains $chain [concat $head $slice]
+    }
+  }
+  if {$used != [llength $core_flops]} {
+    puts "ERROR SCAN: $used of [llength $core_flops] core registers were given to chains"
+    exit 1
+  }
+}
 
 # STITCHING
 set scan_en [[$block findBTerm scan_en] getNet]
@@ -123,8 +199,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $input connect $net
   }
-  set flops [gated_snake [dict get $domains $chain] $band]
-  foreach inst $flops {
+  set flops {}
+  set previous ""
+  foreach inst [dict get $domains $chain] {
+    # LOCKUP LATCH
+    # The latch is open while the launching clock is low, so the first core register still sees the
+    # last head register's old value when the test clock reaches it up to half a period late.
+    if {$inst eq "lockup"} {
+      set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_lockup] scan_lockup_$chain]
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm D] connect $net
+      set net [odb::dbNet_create $block scan_lockup_${chain}_q]
+      [$latch findITerm Q] connect $net
+      $latch setLocation [[$previous getBBox] xMin] [[$previous getBBox] yMin]
+      $latch setPlacementStatus PLACED
+      puts "chain $chain: lockup latch on [clock_port [$previous findITerm CLK]] after [$previous getName]"
+      continue
+    }
+    lappend flops $inst
+    set previous $inst
     [$inst findITerm SI] connect $net
     [$inst findITerm SE] connect $scan_en
     set output [$inst findITerm QN]

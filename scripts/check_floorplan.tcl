@@ -291,6 +291,8 @@ proc reached {net} {
       set pin_name [[$pin getMTerm] getName]
       if {[string match SDFH* $master] && $pin_name eq "SI"} {
         lappend found $pin
+      } elseif {[string match DLL* $master] && $pin_name eq "D"} {
+        lappend found $pin
       } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin_name eq "A"} {
         lappend nets [[$inst findITerm Y] getNet]
       }
@@ -299,14 +301,20 @@ proc reached {net} {
   return $found
 }
 
+# In the balanced plan a chain may pass from its own domain into the core once, through a lockup
+# latch on the launching register's clock.
 set chain_of {}
 set total 0
+set longest 0
+set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set count 0
   set domains {}
   set last ""
   set ended 0
+  set latch ""
+  set domain ""
   while {$net ne "NULL" && !$ended} {
     set found [reached $net]
     set net NULL
@@ -321,10 +329,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       if {[dict exists $chain_of [$inst getName]]} {
         continue
       }
+      if {[string match DLL* [[$inst getMaster] getName]]} {
+        set latch_clock [clock_port [$inst findITerm CLK]]
+        if {$latch ne "" || $latch_clock ne $domain} {
+          fail "chain $chain: latch [$inst getName] on $latch_clock after a register on $domain"
+        }
+        set latch [$inst getName]
+        dict set chain_of $latch $chain
+        set net [[$inst findITerm Q] getNet]
+        continue
+      }
       set net [[$inst findITerm QN] getNet]
       incr count
       dict set chain_of [$inst getName] $chain
-      dict set domains [clock_port [$inst findITerm CLK]] 1
+      set next [clock_port [$inst findITerm CLK]]
+      if {$domain ne "" && $next ne $domain} {
+        if {$latch eq ""} {
+          fail "chain $chain passes from $domain to $next at [$inst getName] without a lockup latch"
+        } else {
+          incr lockups
+        }
+      } elseif {$latch ne "" && $next eq $domain} {
+        fail "chain $chain: latch $latch stands inside one domain"
+      }
+      if {$next ne $domain} {
+        set latch ""
+      }
+      set domain $next
+      dict set domains $domain 1
       set last [$inst getName]
     }
     if {[llength [lsearch -all -glob $found *dbITerm]] > 1} {
@@ -337,9 +369,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     continue
   }
   set expected [expr {$chain < 16 ? "rx_clk\[$chain\]" : $chain == 16 ? "tx_clk" : $chain == 17 ? "ring_clk" : "core_clk"}]
-  if {[dict keys $domains] ne [list $expected]} {
+  if {$scan_plan eq "domains" && [dict keys $domains] ne [list $expected]} {
     fail "chain $chain holds registers of [dict keys $domains], not only $expected"
   }
+  if {$scan_plan ne "domains"} {
+    set allowed [lsort -unique [list $expected core_clk]]
+    if {[lindex [dict keys $domains] 0] ne $expected || [llength [dict keys $domains]] > [llength $allowed]
+        || [llength [lsort -unique [concat $allowed [dict keys $domains]]]] > [llength $allowed]} {
+      fail "chain $chain holds registers of [dict keys $domains] in that order, not $expected then core_clk"
+    }
+    set expected [join [dict keys $domains] " then "]
+  }
+  set longest [expr {max($longest, $count)}]
   foreach pattern $scan_exclude {
     if {[string match $pattern $last]} {
       fail "chain $chain ends on synchronizer $last"
@@ -359,7 +400,7 @@ foreach inst [$block getInsts] {
       set excluded 1
     }
   }
-  if {[string match SDFH* $master] && ![dict exists $chain_of $name]} {
+  if {[string match SDFH* $master] && ![dict exists $chain_of $name] && ![string match spare_* $name]} {
     lappend unchained $name
   }
   if {[string match SDFH* $master] && $excluded} {
@@ -372,7 +413,15 @@ foreach inst [$block getInsts] {
 if {[llength $unchained] > 0} {
   fail "[llength $unchained] registers outside the chains: [lrange $unchained 0 4]"
 } else {
-  pass "$total registers in $scan_chains chains, every other register a synchronizer stage"
+  pass "$total registers in $scan_chains chains, every other register a synchronizer stage or a spare"
+}
+
+# Balanced chains may be at most 5% above the mean.
+set limit [expr {int(floor(1.05 * $total / $scan_chains))}]
+if {$scan_plan ne "domains" && $longest > $limit} {
+  fail "longest chain holds $longest registers, above $limit (mean [format %.1f [expr {double($total) / $scan_chains}]] plus 5%)"
+} else {
+  pass "longest chain $longest registers, so $longest shift cycles a pattern; $lockups lockup latches"
 }
 
 # SCAN ENABLE
@@ -404,7 +453,12 @@ while {[llength $nets] > 0} {
   }
   set widest [expr {max($widest, $fanout)}]
 }
-set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] {string match SDFH* [[$inst getMaster] getName]}] 1]]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    incr scan_flops
+  }
+}
 if {$loads < $scan_flops || $inverted > 0} {
   fail "scan_en reaches $loads SE pins of $scan_flops scan flops, $inverted of them inverted"
 } elseif {$widest > 2 * $scan_en_fanout} {
