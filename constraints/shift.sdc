@@ -35,8 +35,9 @@ foreach {reset_port reset_clock} $reset_clocks {
 }
 
 # CROSSINGS
-# Chains that cross domains through lockup latches time the test clocks together, and the functional
-# crossing bounds, whose hold cuts would also cut the lockup points, are left out.
+# Chains that cross domains through lockup latches time the test clocks together, and bound the
+# functional crossings on their data pins alone, since the clock-to-clock hold cuts of crossings.sdc
+# would also cut the lockup points.
 if {[info exists scan_chain_ends]} {
   source $constraints/scan_lockup.sdc
 } else {

@@ -582,3 +582,70 @@ Figures marked [S] come from the routed layout of S45 (the S45 run record).
 The hand-off views of S45 are in ``views/s45/``. Its abstract is its own, and
 its timing views are written from its own layout, so a top built for release
 1.2 must take them again.
+
+S45 1.1
+-------
+
+S45 1.1 is S45 laid out again for tape-out. Function, ports, pins, outline,
+macros, clocks, modes and functional constraints are S45 1.0's, and its ID
+register reads the same. Three things differ at the block's edge: the scan
+chains, the spare cells, and the timing views, which are written from its own
+layout and are in ``views/s451/``.
+
+.. list-table:: Chains of S45 1.1 [S1]
+   :header-rows: 1
+
+   * - chains
+     - domains in shift order
+     - flops
+     - lockup latch
+   * - 0 to 15
+     - ``rx_clk[n]`` (145 flops), then ``core_clk``
+     - 387
+     - ``scan_lockup_n``, on ``rx_clk[n]``
+   * - 16
+     - ``tx_clk`` (164 flops), then ``core_clk``
+     - 387
+     - ``scan_lockup_16``, on ``tx_clk``
+   * - 17
+     - ``ring_clk`` (108 flops), then ``core_clk``
+     - 387
+     - ``scan_lockup_17``, on ``ring_clk``
+   * - 18 to 27
+     - ``core_clk``
+     - 387
+     - none
+   * - 28 to 31
+     - ``core_clk``
+     - 388
+     - none
+
+A pattern shifts in 388 cycles, against 700 in S45 1.0. Every ``scan_in[n]``
+is timed on the clock of its chain's first domain, and every ``scan_out[n]``
+on ``core_clk``, with the 200 ps budgets of the releases. A lockup latch is
+open while its clock is low, so the core flop after it still takes the last
+lane, TX or ring flop's old value when the test clock reaches the two clock
+pins up to about 4 ns apart.
+
+The PHY and the chip must keep the test clock's skew between any two clock
+pins of the block within 1 ns, either way, in shift. The shift constraints
+(``constraints/shift_s451.sdc``) time every path between clocks with that
+much uncertainty, and the scan shift simulation flushes every chain with the
+lane, TX and ring pins 1 ns late and then 1 ns early against ``core_clk``.
+``scan_en`` may change from 0.91 to 8.32 ns after the test clock's edge at the
+``core_clk`` pin [S1]. The window is measured with all clock pins up to 1 ns
+apart, at SS and FF on the routed layout, by ``make s451_scan_enable``.
+
+The block holds 33 clusters of spare cells [S1] for metal-only fixes. Each
+holds two each of INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1 and
+AO22x1 (a 2-to-1 mux with one of the inverters), one SDFHx1 and one TIELOx1
+that ties every input low. The gates are named ``spare_<cluster>_<cell>_<copy>``
+and the flops ``spare_<cluster>_flop``. Sixteen flops stand beside the lane
+buffers on their lane's clock, and the other 17 on ``core_clk``, each already
+on its clock tree. Every point of the standard-cell rows lies within 31.5 um of
+a spare of each kind. A fix keeps the base layers and may rewire M1 to M7 and
+their vias; near the clusters 8% of the M2 and 19% of the M3 track length is
+in use (medians over 10 um windows).
+
+Figures marked [S1] come from the routed layout of S45 1.1 (the S45 1.1 run
+record).

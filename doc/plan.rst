@@ -786,9 +786,12 @@ Scan
      - 108
    * - 18 to 31
      - core_clk, balanced
-     - 694 or 695
+     - 699 or 700
 
-Synchronizer flops stay out of the chains, and no chain ends on a
+The core chains hold 9,796 flops in all, 699 in four chains and 700 in ten,
+as built in releases 1.1 and 1.2 and S45 1.0. S45 1.1 balances the chains
+across domains instead, 387 or 388 flops each, with lockup latches (S45 plan,
+S45 1.1). Synchronizer flops stay out of the chains, and no chain ends on a
 synchronizer's first stage. Flops are swapped to the scan flop after the
 floorplan and stitched by location after the first global placement. The scan
 flop has only an inverted output, so the chains invert.

@@ -370,14 +370,14 @@ Shift constraints
 keeps its clock name and 10 ns period, and every pair of different clocks gets
 1 ns of setup and hold uncertainty for the pin-to-pin skew. The functional
 crossing bounds of ``crossings.sdc`` are not read in this mode, because their
-clock-to-clock hold cuts would also cut the lockup points. In their place two
-exceptions, each with its reason in ``constraints/scan_lockup.sdc``, end only
-on pins that shift does not use: every path into a scan flop's D pin
-(``scan_en`` selects SI while the chains shift), and every path into the D pin
-of a synchronizer's first stage, whose samples no chain reads. The second also
-takes the reset ports' paths into the reset synchronizers, which
-``crossings.sdc`` bounds in func. No exception ends on an SI pin, a latch or a
-scan output.
+clock-to-clock hold cuts would also cut the lockup points. In their place
+``constraints/scan_lockup.sdc`` keeps the same 600 ps bound with hold cut on
+the paths from another clock into the D pins of the registers that a crossing
+reaches: every synchronizer's first stage, the TX lane's data register, the
+ring node's captured request and response, and each lane's control flag
+register. The reset ports keep their bound into the reset synchronizers. No exception
+ends on an SI pin, a latch or a scan output, so the lockup points are timed
+with the full skew.
 
 ``scan_en`` is held at 1 in shift and at 0 in func by case analysis, so
 neither mode times its change between shift and capture. Its buffer tree of
