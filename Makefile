@@ -125,7 +125,7 @@ signoff: gds handoff eco1_handoff s45_handoff s451_handoff
 # the function step runs the other twelve.
 ci:
 	scripts/ci.sh function bench-extra bench-probe bench-tables mutant_proof synth place check_floorplan check_scan early route eco eco_recheck eco_probe final gds routed_checks equiv_routed \
-	  eco1_final eco1_function eco1_equiv s451_synth s45_store_proof s45_same_function s451_place s451_check_floorplan s451_scan
+	  eco1_final eco1_function eco1_equiv s451_synth s45_store_proof s45_same_function s451_place s451_check_floorplan s451_scan s451_equiv_placed
 
 # BENCH RUNS BEYOND THE SIGN-OFF BENCH
 .PHONY: bench-extra
