@@ -106,3 +106,14 @@ release_67,2026-12-23,f5ee33a,release,2,42114,8203.7,27.4,0.0,3.9,0,0,"signoff r
 ci_clone_67_busy,2026-12-23,df684e2,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME, run alongside make signoff of signoff_67: 26 passed, 0 failed in 2,218 s; the S45 steps took about 4 min"
 ci_clone_67,2026-12-23,fa5c847,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME on a quiet machine after S45's release: 26 passed, 0 failed in 1,782 s; the commits after it change the README and records only"
 early_s45_wt,2026-12-23,4a738a6,early sign-off,2,,,,,,,,"make s45_early in the working tree on S45's placed DEF: SIGNOFF PARTIAL with 5 passed (sdc 25 of 25, 54,762 timed endpoints, 18 exceptions) and nothing failed, 4 min 39 s; not part of signoff_67, added to make signoff afterwards"
+slack_s45_rebuilt,2026-12-24,5d3509a,slack,2,42114,,27.4,0.0,3.9,,,"S45 1.0 rebuilt with the S45 1.1 flow scripts: final DEF 7508553f as released (releases 1.1 and 1.2 also rebuilt to db28ab9e and 5fe93191); --only slack read +27.4/+3.9 ps, hold on lkp_key[91] behind the key clock gate 21.5 ps after the mean arrival; the routed repair had not run since no slack was negative"
+slack_s451_t1,2026-12-24,5d3509a,slack,2,42114,,16.4,0.0,4.5,0,0,"S45 1.1 first layout: tree hold target 15 ps, routed target 11 ps applied only on negative slack, so no routed repair; hold +4.5 ps at SS on rx_ctrl[3]; rejected"
+slack_s451_t2,2026-12-24,5d3509a,slack,2,42114,,16.4,0.0,4.7,0,0,"routed repair below 11 ps: FF 6.9 to 10.0 ps (83 cells), SS 9.4 to 11.9 ps in the flow, but sign-off read +4.7 ps at SS on rx_data[125] (delay cell output 4.67 against 5.29 fF, capture clock 1.9 ps later); rejected"
+slack_s451_t3,2026-12-24,5d3509a,slack,2,42114,,16.4,0.0,13.3,0,0,"routed repair below 15 ps: FF 6.9 to 14.7 ps (171 cells, 31 new), SS 14.8 to 15.2 ps; sign-off +16.4 ps setup at SS, hold +13.3 ps at FF and +14.9 ps at SS; taken"
+early_s451_a,2026-12-24,5d3509a,early sign-off,2,,,,,,,,"make s451_early with a false path into every scan D pin and synchronizer first stage in shift: constrained FAIL (no bound on the paths into synchronizer stages and one flag register, 36 clock pairs); the other early checks passed"
+sdc_s451_b,2026-12-24,5d3509a,slack and constraints,2,,,,,,,,"shift crossings bounded with -through the D pins of each crossing's unit: the shift timer had not finished after 25 minutes; stopped, nothing judged"
+sdc_s451_c,2026-12-24,5d3509a,slack and constraints,2,,,,,,,,"shift crossings bounded from every other clock into every D pin of each clock: slack passed but the shift audit had not finished after 25 minutes; stopped"
+sdc_s451_d,2026-12-24,12bf802,slack and constraints,2,,,16.4,0.0,13.3,,,"shift crossings bounded into the D pins of the registers a crossing reaches: --only slack,constrained,exceptions,sdc PASS (36, 19, 3 and 25 items), 2,318 s; lockup setup +3.80 ns at SS with 1 ns skew"
+checks_s451_wt,2026-12-24,5d3509a,own checks,2,,,,,,,,"make s451_checks on S45 1.1's final layout: scan shift at +1 and -1 ns (28 x 387, 4 x 388), reset unknowns, start 62.0% and final 69.6%, SLVT 5.9%, Gray 139.1/195.3 ps, core_clk 214.9/34.9 ps, spares 33 clusters 69.3 um2 reach 31.5 um, scan_en window 0.91 to 8.32 ns, lockup probe fails as it must"
+power_wt,2026-12-24,12bf802,power,2,,,,,,,,"--only power on the rebuilt layouts (eco1_power_wt, s45_power_wt, s451_power_wt): 208.68, 233.69 and 233.97 mW; macros 181.60, 206.42, 206.42 mW"
+equiv_s451_wt,2026-12-24,12bf802,equivalence,2,,,,,,,,"make s451_equiv_placed: the equivalence checker finds S45 1.1's placed netlist with lockup latches and spares equal to the RTL; --only equiv,rtl on the final layout passed"

@@ -1,0 +1,266 @@
+S45 1.1 run record
+==================
+
+S45 1.1 is S45 1.0's RTL and floorplan laid out again with balanced scan
+chains, lockup latches, spare cells and a larger hold margin (S45 plan, S45
+1.1). It is built by ``make s451_final`` in ``build/s451`` from
+``flow/s451_settings.tcl`` over the release flow. Its own synthesis gave the
+same 42,114 cells as S45 1.0's, and the floorplan, macro places and pins are
+S45 1.0's: core 345.71 x 77.22 um, start utilization 62.01%, die 28,541 um2.
+
+.. image:: ../doc/floorplan_s451.png
+   :alt: placed S45 1.1 with its units, macros and spare cells in colour
+
+The picture (``make s451_floorplan_picture``) is the placement: macros
+hatched, registers coloured by unit, gates that synthesis named only by number
+grey, spare cells red and lockup latches white. The 16 lane clusters stand in
+the strips beside the lane buffers, 12 run along the band, and five stand in
+the store channels and the centre channel.
+
+Before the change: S45 1.0 rebuilt
+----------------------------------
+
+``make s45_final`` with this commit's flow scripts rebuilt S45 1.0's final DEF
+with the SHA-256 of its release, 7508553f, and releases 1.1 and 1.2 rebuilt to
+db28ab9e and 5fe93191. ``signoff run signoff/oloron_atcam_s45.toml --only
+slack`` on that rebuild (run slack_s45_rebuilt) read hold +3.9 ps at FF, as
+released. The path:
+
+.. code-block:: text
+
+   clock core_clk at the mean register arrival     112.4  input external delay (ref u_rx_lane[9] head register)
+   lkp_key[91] (in)                                113.1
+   input5557/Y (BUFx2)                             128.4
+   hold11402/Y (HB2xp67)                           152.4  data arrival
+   u_admit.u_key_gate.u_icg/GCLK, 24-sink leaf     133.9  clock at u_admit.key[91]
+   + 8.0 uncertainty + 6.6 hold                    148.5  required
+                                                     3.9  slack (MET)
+
+The key register sits behind the admission key's clock gate, 21.5 ps after
+the mean arrival that the port budget counts from, and its path kept the one
+delay cell that the repair after the tree gave it against placement
+estimates. The routed repair (``flow/eco.tcl``) then did nothing, because it
+ran only when some slack was negative, so its 5 ps margin never applied to a
+layout whose hold was already positive. That is the cause of the +3.9 ps.
+
+Hold trials
+-----------
+
+Each trial is a full layout from the same netlist, judged by ``signoff run
+signoff/oloron_atcam_s451.toml --only slack``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree repair, routed repair target, runs when hold below
+     - routed repair
+     - sign-off hold, worst path
+     - setup at SS
+   * - slack_s451_t1
+     - 15 ps, 11 ps, 0 ps
+     - none (no negative slack)
+     - +4.5 ps at SS, ``rx_ctrl[3]`` into lane 3's capture register
+     - +16.4 ps
+   * - slack_s451_t2
+     - 15 ps, 11 ps, 11 ps
+     - FF 6.9 to 10.0 ps (83 cells changed), SS 9.4 to 11.9 ps
+     - +4.7 ps at SS, ``rx_data[125]`` into lane 1's capture register
+     - +16.4 ps
+   * - slack_s451_t3
+     - 15 ps, 15 ps, 15 ps
+     - FF 6.9 to 14.7 ps (171 cells changed, 31 new), SS 14.8 to 15.2 ps
+     - +13.3 ps at FF (a lane buffer's write data), +14.9 ps at SS
+     - +16.4 ps
+
+In t2 the flow read 11.9 ps on the RX input where sign-off read 4.7 ps. The
+sign-off's extraction gives the delay cell's output net 4.67 fF against the
+flow's 5.29 fF, so the data arrives 4.6 ps sooner, and the capture clock 1.9 ps
+later. t3 keeps a 15 ps target for that 7.2 ps and took the committed layout.
+
+Hold margin's cost: the repair after the tree placed 1,982 delay cells against
+S45 1.0's 1,256 (core_clk registers 354 against 201, scan shift 197 against
+69, 256x64 inputs 204 against 164, lane buffer inputs 843 against 533, RX
+inputs 372 against 274), and the routed repair 31 more. The final cell area
+rose from 18,446 to 18,579 um2 with the spares and latches, and the final
+utilization from 69.1% to 69.6%.
+
+Setup at SS reads +16.4 ps against S45 1.0's +27.4 ps, on a configuration
+counter's increment (``u_config.counter_q[5]``). We did not trace the 11 ps.
+
+Shift constraints
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - functional crossings in shift
+     - result
+   * - early_s451_a
+     - false path into every scan flop's D pin and every synchronizer's first
+       stage
+     - the constraint check failed: no bound on the paths into 36 pairs'
+       synchronizer stages and one flag register (``crossings/shift``)
+   * - sdc_s451_b
+     - 600 ps bound with hold cut through the D pins of each crossing's unit
+     - the shift timer had not finished after 25 minutes, stopped
+   * - sdc_s451_c
+     - the same from every other clock into every D pin of each clock
+     - the shift timer had not finished after 25 minutes, stopped
+   * - sdc_s451_d
+     - the same into the D pins of the registers that a crossing reaches
+     - slack, constrained, exceptions and sdc pass (2,318 s)
+
+``sdc_s451_d`` is committed in ``constraints/scan_lockup.sdc``. The register
+list came from the timer: on the routed layout, every path between two
+different clocks ends on a synchronizer's first stage, the TX lane's data
+register, the ring node's captured request or response, a lane's control flag
+register, or the SI pin after a lockup latch.
+
+Chains
+------
+
+``make s451_check_floorplan`` on the placed layout:
+
+.. code-block:: text
+
+   ok   12388 registers in 32 chains, every other register a synchronizer stage or a spare
+   ok   longest chain 388 registers, so 388 shift cycles a pattern; 18 lockup latches
+   ok   scan_en reaches 12432 SE pins, largest fanout 32
+
+It was seen to fail on a copy with ``scan_lockup_3`` taken out and its nets
+joined: ``FAIL chain 3 passes from rx_clk[3] to core_clk at
+u_rx_lane\[0\].u_lane.head_data_q\[35\]$_DFF_P_ without a lockup latch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S45 1.0
+     - S45 1.1
+   * - chains, flops each
+     - 16 of 145, 164, 108, 14 of 699 or 700
+     - 28 of 387, 4 of 388
+   * - shift cycles a pattern
+     - 700
+     - 388
+   * - lockup latches
+     - none
+     - 18, one on each chain 0 to 17
+
+The scan shift simulation (``make s451_scan`` on the placed netlist in CI,
+and ``check_scan`` of ``make s451_checks`` on the routed one) flushes every
+chain with the lane, TX and ring clock pins 1 ns late and then 1 ns early
+against ``core_clk``. Both passes find all 32 lengths and the 12,388 flops.
+The probe copy without ``scan_lockup_0`` fails at -1000 ps, with the lanes
+early, as it must:
+
+.. code-block:: text
+
+   SCAN chain 0: 387 flops, skew 1000 ps
+   SCAN chain 0: the pattern does not come out at skew -1000 ps (0 of 160 samples unknown)
+   SCAN FAIL: 1 faults
+
+In the sign-off's shift timing (sdc_s451_d) the worst setup path is a lockup
+point, ``scan_lockup_2`` into the first core register of chain 2, at +3.80 ns
+at SS with the 1 ns skew. No lockup path is among the worst hold paths there;
+a timer session on the routed layout with the same constraints read +3.97 ns of
+hold at FF on ``scan_lockup_0``'s path.
+
+``make s451_scan_enable`` times ``scan_en`` into every SE pin without case
+analysis: it may change from 0.91 to 8.32 ns after the test clock's edge at the
+``core_clk`` pin, a window of 7.41 ns, with the clock pins up to 1 ns apart;
+it reaches the SE pins 357 to 692 ps after the port. With 5 ns of skew in a
+scratch copy of the shift constraints the window closes (-0.59 ns) and the
+check fails.
+
+Spare cells
+-----------
+
+``make s451_spares`` on the final layout:
+
+.. code-block:: text
+
+   spare_cells: PASS, 33 clusters, 594 cells, 69.3 um2, on build/s451/final/oloron_atcam.odb
+     kind                     count   largest um  at                   over
+     INVx2                       66         22.5  (114.2, 79.0)        all rows
+     XOR2x1                      66         22.6  (259.5, 2.3)         all rows
+     AO22x1                      66         22.5  (265.2, 79.0)        all rows
+     SDFHx1 on core_clk          17         24.1  (301.9, 44.4)        band rows
+     SDFHx1 on a lane clock      16         31.5  (347.9, 79.0)        lane region rows
+   spare_reach: PASS, largest distance 31.5 um (SDFHx1 on a lane clock), limit 40 um, over 12125 sample points
+   spare_room: 33 windows of 10 um on the cluster centroids, M2 median 8.4% used, M3 median 19.0% used
+
+Every gate kind lies within 22.5 to 23.3 um of every row point. The 69.3 um2
+are 1.07% of the synthesized cell area. Near the clusters, signal wires use
+3.8 to 28.9% of the M2 track length (median 8.4%) and 4.5 to 49.6% of M3
+(median 19.0%), so a fix has at least 1,480 um of free M2 and 1,392 um of free
+M3 in each 10 um window. The check failed on S45 1.0's layout (no spares) and
+on a copy of S45 1.1's without cluster 31's two XOR gates (53.7 um from the
+bottom of a descriptor channel).
+
+Power by group
+--------------
+
+From the sign-off's power check on the workload at TT (runs eco1_power_wt,
+s45_power_wt, s451_power_wt, each ``--only power`` on the rebuilt layout), in
+mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.2
+     - S45 1.0
+     - S45 1.1
+   * - macros
+     - 181.60
+     - 206.42
+     - 206.42
+   * - clock network
+     - 9.54
+     - 9.59
+     - 9.80
+   * - registers
+     - 14.25
+     - 14.30
+     - 14.37
+   * - combinational logic
+     - 3.30
+     - 3.38
+     - 3.37
+   * - total
+     - 208.68
+     - 233.69
+     - 233.97
+   * - internal
+     - 136.89
+     - 152.72
+     - 153.02
+   * - switching
+     - 8.99
+     - 9.68
+     - 9.66
+   * - leakage
+     - 2.80
+     - 3.29
+     - 3.29
+
+The internal, switching and leakage rows leave out the statement of work's
+macro figures (60 mW in release 1.2, 68 mW in S45), which the command adds to
+the macros' own Liberty power. S45's rise of 25.0 mW over release 1.2 is the
+macros':
+
+- The statement of work's figures: eight 256x64 at 4 mW in place of four
+  256x128 at 6 mW, 8 mW.
+- The macros' own Liberty power, 16.4 mW. Both fakeram views charge
+  1.345 pJ at each clock edge whatever their size, 3.97 mW at 1.475 GHz, and
+  0.129 mW of leakage, so the four 256x128 drew 16.52 mW and the eight 256x64
+  draw 32.95 mW.
+- The lane buffers' input switching, 0.4 mW.
+
+The clock network, registers and logic move by under 0.1 mW each. S45 1.1
+adds 0.28 mW to S45 1.0, 0.21 mW of it in the clock network, which now clocks
+33 spare flops and 18 latches. Power is not a target here, and nothing was
+tuned for it.
