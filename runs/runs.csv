@@ -117,3 +117,5 @@ sdc_s451_d,2026-12-24,12bf802,slack and constraints,2,,,16.4,0.0,13.3,,,"shift c
 checks_s451_wt,2026-12-24,5d3509a,own checks,2,,,,,,,,"make s451_checks on S45 1.1's final layout: scan shift at +1 and -1 ns (28 x 387, 4 x 388), reset unknowns, start 62.0% and final 69.6%, SLVT 5.9%, Gray 139.1/195.3 ps, core_clk 214.9/34.9 ps, spares 33 clusters 69.3 um2 reach 31.5 um, scan_en window 0.91 to 8.32 ns, lockup probe fails as it must"
 power_wt,2026-12-24,12bf802,power,2,,,,,,,,"--only power on the rebuilt layouts (eco1_power_wt, s45_power_wt, s451_power_wt): 208.68, 233.69 and 233.97 mW; macros 181.60, 206.42, 206.42 mW"
 equiv_s451_wt,2026-12-24,12bf802,equivalence,2,,,,,,,,"make s451_equiv_placed: the equivalence checker finds S45 1.1's placed netlist with lockup latches and spares equal to the RTL; --only equiv,rtl on the final layout passed"
+ci_clone_68,2026-12-24,5ad364d,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME, run beside make signoff of signoff_68: 28 passed, 0 failed in 2,249 s; S45 1.1's synthesis, placement, floorplan and chain check, skewed scan shift with its probe and placed equivalence took S45 1.0's place"
+signoff_68,2026-12-24,d562160,whole sign-off,2,42114,8336.9,16.4,0.0,13.3,0,0,"release run of S45 1.1: make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record in a clean clone with an empty build folder and HOME, 166 min; release 1.1 SIGNOFF PASS 28 (DEF db28ab9e), release 1.2 SIGNOFF PASS 29 (DEF 5fe93191), S45 1.0 SIGNOFF PASS 28 (DEF 7508553f), S45 1.1 SIGNOFF PASS 28 (DEF c94a03e4 as in the working tree), IR 1.69%/1.47%, power 234.0 mW; own checks of all four pass; S45 1.1 rows added to runs/signoff.csv"

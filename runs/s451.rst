@@ -264,3 +264,119 @@ The clock network, registers and logic move by under 0.1 mW each. S45 1.1
 adds 0.28 mW to S45 1.0, 0.21 mW of it in the clock network, which now clocks
 33 spare flops and 18 latches. Power is not a target here, and nothing was
 tuned for it.
+
+Sign-off
+--------
+
+The clean-clone ``make signoff`` of commit d562160 (run signoff_68,
+``runs/signoff_68.txt``) rebuilt all four designs and gave SIGNOFF PASS for
+each. For S45 1.1, 28 passed, with the lock N/A in the clone:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  constrained  19 of 19 items passed, 2503 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: bench_cycles_per_bucket=2.752 bench_min_buffer_margin=29 synth_cells=42114 die_area_um2=28541 core_area_um2=26696 cell_area_um2=8336.9 wire_length_um=6.291e+05 power_mw=233.97 period_ns=0.6779 setup_slack_ns=0.016442 hold_slack_ns=0.013289 timed_endpoints=54798 exceptions=22 excepted_endpoints=2264 max_delays_ns=0.6
+   SIGNOFF PASS oloron_atcam_s451: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+- Setup +16.4 ps at SS, hold +13.3 ps at FF and +14.9 ps at SS, the same in
+  both modes; the goal on ``hold_slack_ns`` (at least 6 ps) passed.
+- IR drop 1.69% on VDD, at a core_clk buffer in the middle of the band, and
+  1.47% on VSS, against S45 1.0's 1.49% and 1.47%. We did not trace the
+  rise of 0.2 points and did not change the grid.
+- Coverage 99.4% of lines, mutants 26 of 30 (19 of 20 in control logic), the
+  same survivors as S45 1.0. Gate-level simulation 24 of 24, DRC and LVS
+  clean.
+- The own checks and the skew runs on the routed netlist (510 results each,
+  margin 29) passed, and the clone's final DEF (c94a03e4), netlist and views
+  equal the working tree's. Releases 1.1, 1.2 and S45 1.0 rebuilt to their
+  released DEFs.
+
+Against S45 1.0 and release 1.2
+-------------------------------
+
+Release 1.2 and S45 1.0 figures are from signoff_67 (S45 1.0's record), S45
+1.1's from signoff_68.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - S45 1.0
+     - S45 1.1
+   * - scan chains, shift cycles a pattern
+     - 16 of 145, 164, 108, 14 of 699 or 700; 700
+     - the same; 700
+     - 28 of 387, 4 of 388; 388
+   * - lockup latches
+     - none
+     - none
+     - 18
+   * - spare cells
+     - none
+     - none
+     - 33 clusters, 594 cells, 69.3 um2, largest distance 31.5 um
+   * - hold, worst at any corner and mode
+     - +6.4 ps, ring write data into the descriptor macro
+     - +3.9 ps, ``lkp_key[91]`` into its admission register
+     - +13.3 ps at FF, lane 3's write data into its buffer
+   * - setup at SS, worst path
+     - +21.1 ps, a descriptor read into table 0's first mix
+     - +27.4 ps, ``lkp_valid`` into the reorder buffer's count
+     - +16.4 ps, a configuration counter's increment
+   * - power at the workload
+     - 208.7 mW
+     - 233.7 mW
+     - 234.0 mW
+   * - die, core
+     - 28,402 um2, 316.39 x 84.24 um (3.76:1)
+     - 28,541 um2, 345.71 x 77.22 um (4.48:1)
+     - the same as S45 1.0
+   * - start and final utilization
+     - 62.0%, 69.4%
+     - 62.0%, 69.1%
+     - 62.0%, 69.6%
+   * - synthesized cells
+     - 43,163
+     - 42,114
+     - 42,114
+   * - wire length
+     - 617,197 um
+     - 628,309 um
+     - 629,099 um
+   * - IR drop, VDD and VSS
+     - 1.59% and 1.73%
+     - 1.49% and 1.47%
+     - 1.69% and 1.47%
+   * - core_clk insertion and skew
+     - 220.7 ps, 45.3 ps
+     - 203.1 ps, 36.6 ps
+     - 214.9 ps, 34.9 ps
+   * - lane trees, worst skew
+     - 45.4 ps
+     - 42.7 ps
+     - 47.8 ps
+   * - Gray buses, spread and launch
+     - 136.1 ps, 207.3 ps
+     - 110.4 ps, 175.2 ps
+     - 139.1 ps, 195.3 ps
+   * - delay cells after the tree
+     - not counted this way
+     - 1,256
+     - 1,982
+   * - SLVT share
+     - 10.8%
+     - 6.1%
+     - 5.9%
+   * - flow run time to GDS, 8 threads
+     - about 140 s, and about 140 s more for the ECO
+     - 117 s
+     - 140 s
+
+The core_clk tree grew by 11.8 ps of insertion with 17 spare flops and the
+delay cells, and the Gray buses' spread by 29 ps, within their 200 ps. The
+lane trees took one spare flop and, in lanes with a lockup point, one latch
+each.

@@ -44,3 +44,18 @@ oloron_atcam_s45,setup_slack_ns,0.027417
 oloron_atcam_s45,synth_cells,42114
 oloron_atcam_s45,timed_endpoints,54762
 oloron_atcam_s45,wire_length_um,628309
+oloron_atcam_s451,bench_cycles_per_bucket,2.752
+oloron_atcam_s451,bench_min_buffer_margin,29
+oloron_atcam_s451,cell_area_um2,8336.9
+oloron_atcam_s451,core_area_um2,26695.6
+oloron_atcam_s451,die_area_um2,28541.3
+oloron_atcam_s451,excepted_endpoints,2264
+oloron_atcam_s451,exceptions,22
+oloron_atcam_s451,hold_slack_ns,0.013289
+oloron_atcam_s451,max_delays_ns,0.6
+oloron_atcam_s451,period_ns,0.6779
+oloron_atcam_s451,power_mw,233.966
+oloron_atcam_s451,setup_slack_ns,0.016442
+oloron_atcam_s451,synth_cells,42114
+oloron_atcam_s451,timed_endpoints,54798
+oloron_atcam_s451,wire_length_um,629099
