@@ -1,6 +1,56 @@
 Releases
 ========
 
+S45 1.1
+-------
+
+S45 1.1 of ``oloron_atcam`` is S45 1.0's RTL laid out again with balanced scan
+chains and lockup latches, spare cells and a larger hold margin, by the release
+flow with ``flow/s451_settings.tcl`` (commit d562160; ``runs/s451.rst``). Its
+hand-off views are in ``views/s451/``; those of releases 1.1, 1.2 and S45 1.0
+stay as they are.
+
+Release run
+~~~~~~~~~~~
+
+We cloned the repository at d562160 into an empty folder, with an empty build
+folder and an empty HOME, and ran::
+
+   make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record
+
+It rebuilt releases 1.1 and 1.2, S45 1.0 and S45 1.1 from committed files to
+the GDS and the hand-off views, ran the whole sign-off command with
+``--record`` on the four configurations, and then the project's own checks on
+the four layouts, in 166 minutes on 15 cores, beside a CI run for its first 45 minutes (run signoff_68).
+
+- Release 1.1: SIGNOFF PASS, 28 passed. Final DEF db28ab9e, as released.
+- Release 1.2: SIGNOFF PASS, 29 passed. Final DEF 5fe93191, as released.
+- S45 1.0: SIGNOFF PASS, 28 passed. Final DEF 7508553f, as released.
+- S45 1.1: SIGNOFF PASS, 28 passed in both modes and at every corner. Setup
+  +16.4 ps at SS, hold +13.3 ps at FF (goal at least 6 ps), IR drop 1.69% on
+  VDD and 1.47% on VSS, die 28,541 um2 against 28,850. Its own checks, the
+  floorplan and chain check, the early sign-off and the skew runs on the
+  routed netlist passed.
+- The clone's S45 1.1 netlist and DEF have the SHA-256 of the working tree's
+  (7155272b and c94a03e4), and its views equal the committed ones.
+- ``runs/signoff_68.txt`` holds the excerpt.
+
+``--release`` on the same build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the same build we ran::
+
+   signoff run signoff/oloron_atcam_s451.toml -j 12 --release --out build/signoff/s451_release
+
+It gave SIGNOFF PASS with 29 passed; lock, frozen, antenna, levels and faults
+read N/A. The record check passed 17 of 17 items, so every figure of S45 1.1
+in ``runs/signoff.csv`` agrees with the build, and the rebuilt check found the
+committed views equal to the built ones (6 of 6). It took 2,351 s (run
+release_68) and reported nothing open. ``make s451_release_record`` then wrote
+``runs/release_views_s451.rst`` in the clone, at commit 652745f, which adds
+records only to d562160. ``runs/release_68.txt`` holds the excerpt. Commit
+d562160 is tagged s45-1.1.
+
 S45 1.0
 -------
 

@@ -119,3 +119,4 @@ power_wt,2026-12-24,12bf802,power,2,,,,,,,,"--only power on the rebuilt layouts 
 equiv_s451_wt,2026-12-24,12bf802,equivalence,2,,,,,,,,"make s451_equiv_placed: the equivalence checker finds S45 1.1's placed netlist with lockup latches and spares equal to the RTL; --only equiv,rtl on the final layout passed"
 ci_clone_68,2026-12-24,5ad364d,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME, run beside make signoff of signoff_68: 28 passed, 0 failed in 2,249 s; S45 1.1's synthesis, placement, floorplan and chain check, skewed scan shift with its probe and placed equivalence took S45 1.0's place"
 signoff_68,2026-12-24,d562160,whole sign-off,2,42114,8336.9,16.4,0.0,13.3,0,0,"release run of S45 1.1: make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record in a clean clone with an empty build folder and HOME, 166 min; release 1.1 SIGNOFF PASS 28 (DEF db28ab9e), release 1.2 SIGNOFF PASS 29 (DEF 5fe93191), S45 1.0 SIGNOFF PASS 28 (DEF 7508553f), S45 1.1 SIGNOFF PASS 28 (DEF c94a03e4 as in the working tree), IR 1.69%/1.47%, power 234.0 mW; own checks of all four pass; S45 1.1 rows added to runs/signoff.csv"
+release_68,2026-12-24,d562160,release,2,42114,8336.9,16.4,0.0,13.3,0,0,"signoff run signoff/oloron_atcam_s451.toml -j 12 --release on the build of signoff_68: SIGNOFF PASS, 29 passed, record 17 of 17, rebuilt 6 of 6, nothing open, 2,351 s; make s451_release_record wrote runs/release_views_s451.rst; tagged s45-1.1"
