@@ -21,7 +21,8 @@ folder and an empty HOME, and ran::
 It rebuilt releases 1.1 and 1.2, S45 1.0 and S45 1.1 from committed files to
 the GDS and the hand-off views, ran the whole sign-off command with
 ``--record`` on the four configurations, and then the project's own checks on
-the four layouts, in 166 minutes on 15 cores, beside a CI run for its first 45 minutes (run signoff_68).
+the four layouts, in 166 minutes on 15 cores, beside a CI run for its first 45
+minutes (run signoff_68).
 
 - Release 1.1: SIGNOFF PASS, 28 passed. Final DEF db28ab9e, as released.
 - Release 1.2: SIGNOFF PASS, 29 passed. Final DEF 5fe93191, as released.
