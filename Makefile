@@ -25,6 +25,9 @@ include tools/tools.mk
 -include flow/eco1.mk
 -include flow/s45.mk
 -include flow/s451.mk
+-include flow/s452.mk
+-include flow/s452_function.mk
+-include checks/masks.mk
 include tools/equiv.mk
 -include tools/store_equiv.mk
 

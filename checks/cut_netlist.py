@@ -16,8 +16,9 @@ cut_masters = ("DFF", "SDF", "ICG", "fake")
 cut_outputs = ("QN", "Q", "GCLK", "rd_out", "rdata_out")
 held_pins = ("SI", "SE")
 physical = ("TAPCELL", "FILLER", "DECAP")
+lockups = ("DLL",)
 
-inputs, outputs, lines, kept = [], [], [], []
+inputs, outputs, lines, kept, lockup_nets = [], [], [], [], []
 position = 0
 for match in instance.finditer(body):
     master, name, connections = match.group(2), match.group(3), match.group(4)
@@ -27,8 +28,18 @@ for match in instance.finditer(body):
     position = match.end()
     if master.startswith(physical):
         continue
+    # A lockup latch drives only a scan input, which is held, so it goes with the rest of scan.
+    if master.startswith(lockups):
+        for pin, net in connection.findall(connections):
+            if pin == "Q":
+                lockup_nets.append(net.strip())
+        continue
     if not master.startswith(cut_masters):
         kept.append(match.group(0))
+        continue
+    # A register that drives nothing, such as a spare flop, is no part of the logic.
+    driven = [net.strip() for pin, net in connection.findall(connections) if pin in cut_outputs]
+    if not any(driven):
         continue
     base = re.sub(r"\W", "_", name.lstrip("\\"))
     for pin, net in connection.findall(connections):
@@ -46,6 +57,23 @@ for match in instance.finditer(body):
                 lines.append(f"  output {port};\n  assign {port} = {driver};\n")
 kept.append(body[position:])
 body = "".join(kept)
+# Buffers and inverters after a lockup latch go with it, and nothing else may read it.
+scan_nets = set(lockup_nets)
+changed = True
+while changed:
+    changed = False
+    for match in list(instance.finditer(body)):
+        master, connections = match.group(2), match.group(4)
+        pins = {pin: net.strip() for pin, net in connection.findall(connections)}
+        if pins.get("A") in scan_nets and master.startswith(("BUF", "HB", "INV", "CKINV")):
+            scan_nets.add(pins.get("Y"))
+            body = body.replace(match.group(0), "", 1)
+            changed = True
+            break
+for net in sorted(scan_nets):
+    pins = re.findall(r"\.(\w+)\(\s*" + re.escape(net) + r"\s*\)", body)
+    if not net or pins:
+        sys.exit(f"cut_netlist: FAIL, {source}: lockup latch output {net} reaches pins {pins}, not only scan inputs")
 
 # SCAN
 head = re.sub(r",\s*scan_out\b", "", head)
