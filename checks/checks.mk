@@ -1,6 +1,7 @@
 CHECKS_DIR ?= build/checks
 CHECK_REPORTS ?= runs
 CHECK_RTL_ROOT ?= .
+SPARES_USED ?=
 
 # LAYOUT STAGE
 # The checks take the latest layout and the latest netlist that the flow has written.
@@ -71,5 +72,5 @@ check_clocks:
 .PHONY: check_spares
 check_spares:
 	@mkdir -p $(CHECKS_DIR)
-	@CHECK_THREADS=$(CHECK_THREADS) CHECK_DB=$(CHECK_DB) LAYOUT="$(CHECK_LAYOUT)" \
+	@CHECK_THREADS=$(CHECK_THREADS) CHECK_DB=$(CHECK_DB) SPARES_USED=$(SPARES_USED) LAYOUT="$(CHECK_LAYOUT)" \
 	  checks/layout_check.sh checks/spare_cells.tcl $(CHECKS_DIR)/spare_cells.log spare_cells spare_reach spare_room

@@ -72,9 +72,26 @@ dict for {master copies} $spare_kit {
 }
 set kinds [concat $gate_kinds [list $core_flop $lane_flop]]
 
+# SPARES IN USE
+# After a metal-only ECO its report lists the spares that it used. They still count in their
+# clusters, and only the others count as free for the distances below.
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set channel [open $::env(SPARES_USED)]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] >= 4} {
+      dict set used [lindex $words 3] 0
+    }
+  }
+  close $channel
+}
+
 # SPARE CELLS
 # The flop is left without dont_touch by the flow so that the tree builder can balance it.
 set problems {}
+set used_kinds [dict create]
 set centres [dict create]
 set clusters [dict create]
 set cluster_kinds [dict create]
@@ -109,6 +126,24 @@ foreach inst [$block getInsts] {
     lappend problems "$name has lost its dont_touch"
   }
   dict incr cluster_kinds "$cluster $kind"
+  if {[dict exists $used $name]} {
+    dict set used $name 1
+    dict incr used_kinds $kind
+    set connected 0
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$pin getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$pin isOutputSignal] || ![string match TIE* [[[driver $net] getInst] getMaster] getName]]} {
+        set connected 1
+      }
+    }
+    if {!$connected} {
+      lappend problems "$name is listed in use but is still tied"
+    }
+    continue
+  }
   dict lappend centres $kind {*}$centre
 
   foreach pin [$inst getITerms] {
@@ -134,6 +169,19 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+
+dict for {name found} $used {
+  if {!$found} {
+    lappend problems "$name is listed in use but is no spare"
+  }
+}
+if {[dict size $used]} {
+  set in_use {}
+  dict for {kind count} $used_kinds {
+    lappend in_use "$count $kind"
+  }
+  puts "  in use by an ECO: [join $in_use {, }]; the distances below count free spares only"
 }
 
 # Every cluster holds the whole kit, its flop and its tie.

@@ -62,7 +62,7 @@ s452_eco: s452_start
 	$(MAKE) --no-print-directory $(S452_DIR)/final/$(TOP).gds
 
 $(S452_DIR)/eco/inputs.sha: FORCE
-	@scripts/stage_hash.sh $@ "s452 eco $(PNR_THREADS)" $(FLOW_COMMON) flow/s451_settings.tcl flow/s45_settings.tcl \
+	@scripts/stage_hash.sh $@ "s452 eco $(PNR_THREADS)" flow/config.tcl flow/procs.tcl flow/open.tcl flow/s451_settings.tcl flow/s45_settings.tcl \
 	  flow/s452_settings.tcl flow/s452_edit.tcl flow/s452_route.tcl flow/s452_splice.py eco/s452_spares.txt $(S452_START).def
 
 $(S452_DIR)/eco/routed.def: $(S452_DIR)/eco/inputs.sha
@@ -159,3 +159,51 @@ s452_equiv_probe: s452_synth s452_start
 	@grep -q 'netlist_equiv: FAIL, the netlists differ' $(S452_DIR)/netlist_equiv_probe.log \
 	  || { echo "ERROR S45 1.2 probe: the proof failed for another reason, see $(S452_DIR)/netlist_equiv_probe.log"; exit 1; }
 	@echo "s452 equivalence probe: S45 1.1's routed netlist differs from the patched synthesis, as it must"
+
+# COMPARE POINTS
+# The points of u_config where S45 1.1's routed netlist differs from the patched synthesis, which
+# the ECO must change. The proof beside it fails, as it must, and leaves the cut netlists behind.
+.PHONY: s452_points
+s452_points: s452_equiv_probe
+	python3 scripts/compare_points.py --cut $(S452_DIR)/netlist_equiv_probe --unit u_config --out $(S452_DIR)/points
+
+# HAND-OFF VIEWS, COMMITTED VIEWS AND RELEASE RECORD
+S452_VIEWS_DIR := views/s452
+S452_HANDOFF_VIEWS := $(subst $(HANDOFF_DIR)/,$(S452_DIR)/handoff/,$(HANDOFF_VIEWS))
+S452_HANDOFF_VARS = HANDOFF_BUILD=$(S452_DIR) FLOW_SETTINGS=flow/s452_settings.tcl
+
+.PHONY: s452_handoff s452_views s452_release_record
+
+s452_handoff: s452_eco
+	$(MAKE) --no-print-directory $(S452_HANDOFF_VARS) handoff
+
+s452_views: s452_handoff
+	$(MAKE) --no-print-directory $(S452_HANDOFF_VARS) views VIEWS_DIR=$(S452_VIEWS_DIR)
+
+s452_release_record: s452_handoff
+	VIEWS_DIR=$(S452_VIEWS_DIR) RECORD_TITLE="Hand-off views of S45 1.2" RECORD_TARGET="make s452_release_record" \
+	  scripts/release_record.sh runs/release_views_s452.rst $(S452_DIR)/eco/inputs.sha $(S452_HANDOFF_VIEWS)
+
+# OWN CHECKS
+# S45 1.1's checks on the ECO's final layout: scan shift with skewed clock pins and its lockup probe,
+# resets, areas, clock trees and Gray buses, the spare cells as they stand after the ECO, and the
+# scan enable window. Start utilization and aspect are S45 1.1's floorplan, which the ECO keeps.
+S452_CHECK_VARS = FLOW_SETTINGS=flow/s452_settings.tcl CHECK_STAGE=final CHECK_DB=$(S452_DIR)/final/$(TOP).odb \
+  CHECK_NETLIST=$(S452_DIR)/final/$(TOP).v CHECK_SPEF=$(S452_DIR)/final/$(TOP).spef \
+  CHECK_FLOORPLAN_DB=$(S451_DIR)/floorplan/$(TOP).odb CHECK_RTL_ROOT=$(S452_SOURCE) CHECK_REPORTS=runs/s452 \
+  CHECKS_DIR=$(S452_DIR)/checks SPARES_USED=$(S452_DIR)/eco/spares_used.txt
+
+.PHONY: s452_checks s452_bench_gate
+
+s452_checks: s452_eco $(S452_SOURCE)/applied
+	@mkdir -p runs/s452
+	@status=0; \
+	for check in checks check_spares check_scan_enable check_scan_probe; do \
+	  $(MAKE) --no-print-directory $(S452_CHECK_VARS) $$check || status=1; \
+	done; \
+	exit $$status
+
+# The acceptance skew runs at +200 and -200 ppm on the ECO's routed netlist.
+s452_bench_gate: s452_eco $(S452_SOURCE)/applied
+	$(MAKE) --no-print-directory bench-gate NETLIST=$(S452_DIR)/final/$(TOP).v BENCH_GATE_DIR=$(S452_DIR)/bench_gate \
+	  BENCH_SOURCES="$(S452_BENCH_SOURCES)"
