@@ -207,3 +207,24 @@ s452_checks: s452_eco $(S452_SOURCE)/applied
 s452_bench_gate: s452_eco $(S452_SOURCE)/applied
 	$(MAKE) --no-print-directory bench-gate NETLIST=$(S452_DIR)/final/$(TOP).v BENCH_GATE_DIR=$(S452_DIR)/bench_gate \
 	  BENCH_SOURCES="$(S452_BENCH_SOURCES)"
+
+# The two runs of S45 1.2 on its routed netlist.
+.PHONY: s452_gate s452_function
+s452_gate: s452_eco
+	$(MAKE) --no-print-directory s452_gate_tests NETLIST=$(S452_DIR)/final/$(TOP).v
+
+# FUNCTION CHECKS OF THE SIGN-OFF COMMAND ON S45 1.2
+s452_function: s452_source s452_synth
+	mkdir -p build/signoff
+	signoff run $(S452_CONFIG) -j 8 --only lock,design,bench --out build/signoff/s452_function > build/signoff/s452_function.log 2>&1 \
+	  || { tail -40 build/signoff/s452_function.log; exit 1; }
+	tail -8 build/signoff/s452_function.log
+
+# PICTURE
+# doc/eco_s452.png is the ECO's wiring over S45 1.1's near u_config, generated here and committed.
+.PHONY: s452_picture
+s452_picture: s452_eco
+	$(GDS_PYTHON) flow/eco_picture.py --old $(S452_START).gds --new $(S452_DIR)/final/$(TOP).gds \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt --top $(TOP) --window 180 54 226 72 \
+	  --spares $(S452_DIR)/eco/spares_used.txt --out $(S452_DIR)/eco_picture.png --width 1600
+	convert $(S452_DIR)/eco_picture.png -colors 64 doc/eco_s452.png
