@@ -49,8 +49,8 @@ in ``runs/signoff.csv`` agrees with the build, and the rebuilt check found the
 committed views equal to the built ones (6 of 6). It took 2,351 s (run
 release_68) and reported nothing open. ``make s451_release_record`` then wrote
 ``runs/release_views_s451.rst`` in the clone, at commit 652745f, which adds
-records only to d562160. ``runs/release_68.txt`` holds the excerpt. Commit
-d562160 is tagged s45-1.1.
+records only to d562160. ``runs/release_68.txt`` holds the excerpt. S45 1.1 is
+the layout of commit d562160.
 
 S45 1.0
 -------
@@ -106,7 +106,7 @@ read N/A. The record check passed 17 of 17 items, so every figure of S45 in
 committed views equal to the built ones. It took 1,631 s (run release_67) and
 reported nothing open. ``make s45_release_record`` then wrote
 ``runs/release_views_s45.rst`` in the clone. ``runs/release_67.txt`` holds the
-excerpt. Commit f5ee33a is tagged s45-1.0.
+excerpt. S45 1.0 is the layout of commit f5ee33a.
 
 Runs behind the README's figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -4,7 +4,9 @@ passed=0
 failed=0
 for target in "$@"; do
   echo "== $target"
+  start=$(date +%s)
   if make --no-print-directory "$target"; then
+    echo "== $target passed in $(( $(date +%s) - start )) s"
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
