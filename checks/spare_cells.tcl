@@ -135,7 +135,8 @@ foreach inst [$block getInsts] {
       if {$net eq "NULL" || [$pin getSigType] in {POWER GROUND}} {
         continue
       }
-      if {[$pin isOutputSignal] || ![string match TIE* [[[driver $net] getInst] getMaster] getName]]} {
+      set source [driver $net]
+      if {[$pin isOutputSignal] || $source eq "NULL" || ![string match TIE* [[[$source getInst] getMaster] getName]]} {
         set connected 1
       }
     }

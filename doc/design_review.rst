@@ -582,6 +582,133 @@ specification, the S45 plan and its floorplan record, before any flow change.
      - Figure corrected: about 30 uW for the 33 spare flops.
      - The power by group in the S45 1.1 record.
 
+Rows W1 to W13 come from a review of the S45 1.2 ECO plan by an engineer who
+read only the statement of work, the interface specification, S45 1.1's run
+and release records, the S45 1.1 part of the S45 plan, and the ECO plan with
+its spare list. The ECO stage had already been written and run once on that
+plan. Its findings changed the spare list (W10) and the plan's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Writes of 0, 1, 511, 512, 513, 0xFFFF and 0xFFFF0000 evaluated gate by
+       gate: 0, 1, 511 and 0xFFFF0000 give ``any_9_15`` 0 and
+       ``next_bit_9`` 1, so bits 8 to 0 store 0 and bit 9 stores 1 (512);
+       512, 513 and 0xFFFF store themselves. Bit 11 is untouched. No failure.
+     - none
+     - None.
+     - Bench run ``s452_register`` on the RTL and on the routed netlist, and
+       the netlist proof against the patched synthesis.
+   * - W2
+     - A write during a running count loads all 16 bits on one edge, and the
+       counter compares with the new value from the next cycle. A write of
+       100 at count 300 takes the link down at 514 cycles. The plan did not
+       say that the compare is unchanged.
+     - none
+     - The plan says that the counter and compare are S45 1.1's.
+     - Bench run ``s452_timeout`` (time-out written as 1).
+   * - W3
+     - Busy and error responses never reach the core, so the new enables stay
+       low and D equals Q. The write response still carries the data as
+       sent. No failure.
+     - none
+     - None.
+     - Bench run ``s452_register`` (write responses).
+   * - W4
+     - Bit 9's new data input is 1 whenever the capture register holds 0, so
+       its reset to 0 now rests on its enable having the reset folded in. The
+       plan argued the reset for bits 8 to 0 only. A ring reset resets no
+       register.
+     - none
+     - The plan gives the bit 9 argument.
+     - Bench run ``s452_register`` (read-back after a core and a ring reset)
+       and the reset check on the routed netlist.
+   * - W5
+     - Shift is unchanged, but capture changes at eleven flops, so patterns
+       from S45 1.1's netlist mismatch on every S45 1.2 die. The capture
+       register's outputs also carry chain hops and are routed again.
+     - low
+     - The plan and the hand-off notes say that patterns come from S45 1.2's
+       netlist. Sign-off timing in shift covers the rerouted hops.
+     - Scan shift simulation on the routed netlist with skewed clock pins;
+       sign-off slack in shift at SS and FF.
+   * - W6
+     - The plan's rule that "an AOI21 or OAI21 with one input tied low is a
+       NAND2" holds only for AOI21's B and OAI21's A2: A1 of an AOI21 tied
+       low gives an inverter and B of an OAI21 a constant 1. The list itself
+       is right, and no input floats.
+     - none
+     - The plan names the pins.
+     - Netlist proof against the patched synthesis; sign-off's structure and
+       LVS checks.
+   * - W7
+     - ``any_9_15`` is an AOI21 driving 31 um, the slowest stage of the new
+       paths. By the plan's rates about 60 to 115 ps of setup slack remain,
+       and hold on the new paths is fine.
+     - low
+     - A spare BUFx2 of cluster 22 can drive the net if slew or slack is low.
+     - Sign-off slack and slew at SS and hold at FF on the ECO's extraction.
+   * - W8
+     - The AND5's E input is the inverted ``hit_id_q``, 1 in every other read,
+       so holding it at 1 changes bit 8 of the ID read only. The ID reads
+       0x0A7C4402 in both modes. No failure.
+     - none
+     - None.
+     - Bench run ``s452_register`` (ID read) on the RTL and the routed
+       netlist; netlist proof.
+   * - W9
+     - The plan said that the proof after the ECO covers the points outside
+       ``u_config``, which leaves the eleven rewired points unproved, and the
+       ECO rests on netlist facts (which pin is the enable, where the reset
+       sits, QN polarity). A reset in bit 9's old data net would reset the
+       part to 0x0A00 unseen.
+     - medium
+     - The routed netlist is proved equal to the patched synthesis at every
+       point, and the patched synthesis equal to the patched RTL.
+     - ``make s452_equiv`` and the sign-off command's equivalence checks on
+       the routed netlist.
+   * - W10
+     - The ECO took all four AO22 of clusters 22 and 23. A top-row point at
+       (205.2, 79.0) um then lies 47.4 um from the nearest AO22, beyond the
+       kit's reach of 40 um. The spare check on the first ECO layout read
+       exactly that and failed.
+     - medium
+     - ``write_low_nr`` is a NAND2 and an inverter of cluster 23, so that an
+       AO22 stays there. The largest distance is then 34.8 um (NAND2).
+     - The spare check on the ECO's final layout, with the ECO's spares
+       counted as used.
+   * - W11
+     - The plan named no sign-off configuration with a ``[frozen]`` table and
+       no test patch. A bench that checks the ID would fail against 0x44,
+       and a test that writes a time-out below 512 would wait 514 cycles.
+     - medium
+     - The plan's verification section names the configuration, the patch
+       with its runs and the repeated checks.
+     - ``make signoff`` with S45 1.2; the patched bench on the RTL and the
+       routed netlist.
+   * - W12
+     - The plan's slack range left out ``rdata_q[8]`` (41.1 ps), and "hold
+       only gains delay" fails for rerouted nets whose other sinks see
+       shorter wires or more load.
+     - low
+     - Range corrected; every path through the rerouted nets is timed again
+       rather than argued.
+     - Sign-off slack in both modes at SS and FF, and the changed paths'
+       slack in the run record.
+   * - W13
+     - At 512 the PHY and far end keep 76 cycles (51.5 ns), so the floor only
+       removes values that no far end can meet. The plan overclaimed.
+     - low
+     - The plan and the interface specification say so.
+     - None needed beyond W1.
+
 The review also listed figures that the plan had left open (the bucket field
 layout, the hash, the ring frame format and the far-end latency). All but the
 far-end latency are now fixed in the interface specification. The credit

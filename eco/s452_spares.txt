@@ -19,8 +19,11 @@ gate any_9_15    AOI21x1 22 A1=u_ring_node.capture_wdata_q[9]$_DFF_P_/QN A2=zero
 gate next_bit_9  AOI21x1 22 A1=u_ring_node.capture_wdata_q[9]$_DFF_P_/QN A2=any_10_15
 
 # Write enables of bits 8 to 0, held off when the value is below 512, so that those bits store 0.
-gate write_low    AO22x1 23 A1=_048703_/Y A2=any_9_15
-gate write_low_nr AO22x1 23 A1=_048705_/Y A2=any_9_15
+# The second is a NAND2 and an inverter, so that cluster 23 keeps an AO22 within reach of the band
+# between clusters 21 and 24.
+gate write_low      AO22x1  23 A1=_048703_/Y A2=any_9_15
+gate write_low_nr_n NAND2x1 23 A=_048705_/Y B=any_9_15
+gate write_low_nr   INVx2   23 A=write_low_nr_n
 
 move _048706_/B2 write_low
 move _048708_/B1 write_low

@@ -14,6 +14,17 @@ foreach macro $macro_masters {
 read_def $build/route/$design.def
 set block [ord::get_db_block]
 
+# DEF carries no dont_touch, so the spare gates and ties get it back, as the flow gave it. The
+# spare flops stay free for the tree builder.
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match *_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "spares held by dont_touch: $held"
+
 set open_nets [open_signal_nets $block]
 puts "nets without wires: [llength $open_nets] [lrange $open_nets 0 20]"
 if {[llength $open_nets] > 0} {
