@@ -649,3 +649,40 @@ in use (medians over 10 um windows).
 
 Figures marked [S1] come from the routed layout of S45 1.1 (the S45 1.1 run
 record).
+
+S45 1.2
+-------
+
+S45 1.2 is S45 1.1 with a metal-only functional change, made with its spare
+cells. Ports, pins, outline, macros, clocks, scan chains, modes and
+constraints are S45 1.1's, and so are the abstract's pins and obstructions.
+Its timing views are written from its own layout and are in
+``views/s452/``.
+
+Two things change for software:
+
+- RESPONSE_TIMEOUT has a floor. A write whose bits 15 to 0 are below 512
+  stores 512, and any other write stores them as before. Reads return the
+  stored value, the write response still carries the data as sent, and the
+  reset value stays 2,048. At 512 the PHY and the far end keep 76 core cycles
+  (51.5 ns) of the time-out between them, so a far end that needs more still
+  needs a larger value.
+- The ID register reads 0x0A7C4402 at TABLES = 2: part code 0x44, where S45
+  1.0 and S45 1.1 read 0x45. It is the only way to tell the die that applies
+  the floor.
+
+Scan shift is unchanged, but the capture values of the eleven changed
+registers follow the new logic, so test patterns must be generated from S45
+1.2's netlist.
+
+The change uses twelve spare gates, nine in cluster 22 (at 189.9, 62.0 um)
+and three in cluster 23 (at 220.1, 61.9 um), and changes the masks of M2 to
+M5 and V1 to V4 only [S2]. Every base layer, M1 and M6 to M9 are S45 1.1's.
+Cluster 22 keeps an INV, two BUF, a NOR2, an OAI21 and two XOR2, and cluster
+23 an AO22, a NAND2, an INV and two each of BUF, NOR2, AOI21, OAI21 and XOR2.
+Both keep their flop and tie cell, and the other 31 clusters are untouched.
+Every point of the rows still lies within 34.8 um of a free spare of each
+kind [S2].
+
+Figures marked [S2] come from the routed layout of S45 1.2 (the S45 1.2 run
+record).

@@ -380,3 +380,67 @@ The core_clk tree grew by 11.8 ps of insertion with 17 spare flops and the
 delay cells, and the Gray buses' spread by 29 ps, within their 200 ps. The
 lane trees took one spare flop and, in lanes with a lockup point, one latch
 each.
+
+Traces after the release
+------------------------
+
+Two figures of S45 1.1 fell against S45 1.0 and were left untraced at its
+release. Both were traced afterwards on the layouts of run signoff_68, with
+sign-off's own timing and drop scripts rerun in a scratch folder (runs
+trace_setup_69 and trace_ir_69). S45 1.1 stays as released.
+
+**Setup at SS, +27.4 to +16.4 ps.** On the worst path,
+``u_config.counter_q[5][1]`` into ``counter_q[5][24]``, the same 13 cells
+stand in the same places with the same sizes in both layouts, 15.4 and 15.1
+um of path. Only threshold voltages differ. The setup repair after global
+routing, which runs with a margin of 0 and trades slack for area, swapped
+6,886 cells to another Vt in S45 1.1 against 2,991 in S45 1.0. On this path
+it made the launch flop RVT (+27.1 ps) and four OR gates LVT (+28.5 ps, less
+10.8 ps for two swaps the other way). The clock costs 6.4 ps: the tree is
+11.8 ps deeper and the two registers no longer share a leaf buffer. Wires
+add 0.2 ps, and no delay cell, spare or lockup latch is on or beside the path.
+
+.. list-table:: The counter path at SS (ps)
+   :header-rows: 1
+
+   * - figure
+     - S45 1.0
+     - S45 1.1
+   * - launch clock, capture clock
+     - 194.5, 163.0
+     - 206.0, 173.1
+   * - launch flop clock to QN
+     - 90.7 (LVT)
+     - 117.9 (RVT)
+   * - data path, CLK to D
+     - 549.2
+     - 599.2
+   * - slack
+     - +74.5
+     - +16.4
+
+The squeeze is spread over the block: S45 1.1 has 47 endpoints under 30 ps
+at SS against 2 in S45 1.0, and the second worst (``u_tx_buffer`` Gray
+pointer) is 0.03 ps above the counter. S45 1.0's worst path, ``lkp_valid``
+into ``u_rob.outstanding[8]``, reads +24.3 ps in S45 1.1, because the port
+budget's reference clock moved 14.8 ps later with the deeper tree. Why the
+repair swapped twice as many cells was not separated: the two runs start
+from different tree and hold repairs (1,945 against 1,212 delay cells at
+the tree). A setup margin of 15 to 20 ps on that repair would be the fix to
+try in a new layout.
+
+**VDD drop, 1.49 to 1.69%.** The grid is identical in both layouts. The
+worst point is the root buffer of the deskew word gate's tree,
+``clkbuf_0__014636_`` (BUFx16f, 22.2 uW), which placement moved from a
+macro channel into the band, onto the VDD rail at y = 46.17 um. That rail is
+the first row above the central 256x64 macros, and the core M5 straps over
+them start at 46.232 um, so they miss it by 53 nm and it gets no via stack
+there. Between x = 60.5 and 289.5 um it is fed only where the nine
+full-height straps cross it, at spans of up to 48.6 um, where every other
+VDD rail is fed at least every 10.8 um. The buffer sits 21.4 um from the
+nearest feed. Rerunning sign-off's VDD analysis with the buffer's power
+removed, or with the same power one row up, gives 1.49% again, at the lane
+13 buffer macro as in S45 1.0. The rail was already the second worst place
+in S45 1.0 (9.59 mV). The fix for a new layout is M5 straps that reach that
+rail, or no clock buffer in that row. VSS stays at 1.47% because its straps
+reach the matching VSS rail.
