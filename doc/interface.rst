@@ -449,6 +449,17 @@ take at most 436 cycles, which leaves 1,612 cycles (1.09 us) for the PHY in
 both directions and the far end's SRAM. A far end that needs more must have
 RESPONSE_TIMEOUT raised before lookups start. The plan derives these figures.
 
+In S45 1.2 a write whose bits 15 to 0 are below 512 stores 512, and any
+other write stores bits 15 to 0 as before. A read returns the stored value,
+and the write response still carries the data as sent. The floor lies above
+the 436 cycles that the block itself, the lane skew and a full far-end queue
+can take, so it only removes values that no far end can meet. At 512 the PHY
+and the far end's SRAM keep 76 cycles (51.5 ns), and a far end that needs
+more must still have RESPONSE_TIMEOUT raised. It is 512 because that is the smallest power of two above 436, and the
+compare then reads only bits 15 to 9 (512 is stored when they are all 0).
+The window above holds with the stored value in place of the value written.
+Earlier releases store every value as written.
+
 Link up, link down and drain
 ----------------------------
 
@@ -609,7 +620,9 @@ are in the core domain and reset by the core reset.
      - RW
      - 2048
      - bits 15 to 0, the response time-out in core cycles. A value below the
-       worst response time takes the link down in normal traffic.
+       worst response time takes the link down in normal traffic. In S45 1.2
+       a write whose bits 15 to 0 are below 512 stores 512 (see Response
+       time-out).
    * - 0x0010 + n
      - LANE_STATUS n
      - RW
@@ -704,6 +717,16 @@ are in the core domain and reset by the core reset.
    * - S45 1.0
      - 0x0A7C4502
      - 0x45
+     - TABLES
+     - release 1.2's
+   * - S45 1.1
+     - 0x0A7C4502
+     - 0x45
+     - TABLES
+     - release 1.2's
+   * - S45 1.2
+     - 0x0A7C4402
+     - 0x44
      - TABLES
      - release 1.2's
 

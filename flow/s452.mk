@@ -9,8 +9,9 @@ S452_PROBE_PATCH ?=
 S452_RTL := $(addprefix $(S452_SOURCE)/,$(RTL_FILES))
 S452_BENCH_SOURCES := $(addprefix $(S452_SOURCE)/,$(BENCH_SOURCES))
 S452_CONFIG := signoff/$(TOP)_s452.toml
-# The bench runs of the design description: S45's, and S45 1.2's register and time-out runs.
-S452_TESTS := +test=s452_register +test=s452_timeout
+# Runs added to S45's twelve in the design description. The register and time-out checks of S45 1.2
+# close S45's profile_write and far_end_faults runs, since the bench may have twelve runs at most.
+S452_TESTS :=
 
 .PHONY: s452_source
 
