@@ -95,40 +95,48 @@ equiv_routed: final
 	$(MAKE) equiv EQUIV_NETLIST=build/final/$(TOP).v
 
 # WHOLE SIGN-OFF
-# Rebuilds release 1.1, its functional ECO (release 1.2), derivative S45 1.0 and S45 1.1 to GDS and
-# hand-off views, runs every check of the sign-off command on each, then the project's own checks on
-# each.
-.PHONY: signoff
+# Rebuilds S45 1.1 and its metal-only ECO, S45 1.2, to GDS and hand-off views, runs every check of
+# the sign-off command on each, then the project's own checks on each. Releases 1.1, 1.2 and S45 1.0
+# are rebuilt by make released, which compares them with their release records.
+.PHONY: signoff released
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
+S451_OWN_CHECKS := s451_early s451_checks s451_check_floorplan s451_bench_gate
+S452_OWN_CHECKS := s452_checks s452_bench_gate s452_gate masks masks_probe s452_equiv s452_equiv_probe s452_points \
+  s452_spare_probe s452_rtl_proof s452_bench_probe s452_gate_probe
 
-signoff: gds handoff eco1_handoff s45_handoff s451_handoff
+signoff: s451_handoff s452_handoff s452_synth
 	mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1; status=$$?; \
-	  grep -v '^        note' build/signoff/full.log | tail -40; \
-	  $(MAKE) --no-print-directory checks || status=1; \
-	  signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco1 > build/signoff/eco1.log 2>&1 || status=1; \
-	  grep -v '^        note' build/signoff/eco1.log | tail -40; \
-	  $(MAKE) --no-print-directory eco1_checks || status=1; \
-	  signoff run $(S45_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/s45 > build/signoff/s45.log 2>&1 || status=1; \
-	  grep -v '^        note' build/signoff/s45.log | tail -40; \
-	  for check in s45_early s45_checks s45_check_floorplan s45_store_proof s45_same_function s45_bench_gate; do \
+	signoff run $(S451_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/s451 > build/signoff/s451.log 2>&1; status=$$?; \
+	  grep -v '^        note' build/signoff/s451.log | tail -40; \
+	  for check in $(S451_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	  done; \
-	  signoff run $(S451_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/s451 > build/signoff/s451.log 2>&1 || status=1; \
-	  grep -v '^        note' build/signoff/s451.log | tail -40; \
-	  for check in s451_early s451_checks s451_check_floorplan s451_bench_gate; do \
+	  signoff run $(S452_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/s452 > build/signoff/s452.log 2>&1 || status=1; \
+	  grep -v '^        note' build/signoff/s452.log | tail -40; \
+	  for check in $(S452_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	  done; \
 	  exit $$status
+
+# RELEASED LAYOUTS
+# Each earlier release is rebuilt from the committed flow, and its final DEF and GDS must be those
+# of its release.
+released: gds eco1_gds s45_gds
+	@status=0; \
+	scripts/check_released.sh 1.1 build/final/$(TOP).def build/final/$(TOP).gds || status=1; \
+	scripts/check_released.sh 1.2 $(ECO1_DIR)/final/$(TOP).def $(ECO1_DIR)/final/$(TOP).gds || status=1; \
+	scripts/check_released.sh "S45 1.0" $(S45_DIR)/final/$(TOP).def $(S45_DIR)/final/$(TOP).gds || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # The bench step of CI runs only the two runs that the sign-off command's bench check lacks, since
 # the function step runs the other twelve.
 ci:
 	scripts/ci.sh function bench-extra bench-probe bench-tables mutant_proof synth place check_floorplan check_scan early route eco eco_recheck eco_probe final gds routed_checks equiv_routed \
-	  eco1_final eco1_function eco1_equiv s451_synth s45_store_proof s45_same_function s451_place s451_check_floorplan s451_scan s451_equiv_placed
+	  eco1_final eco1_function eco1_equiv s451_synth s45_store_proof s45_same_function s451_place s451_check_floorplan s451_scan s451_equiv_placed \
+	  s452_eco s452_spare_probe s452_equiv masks masks_probe s452_function
 
 # BENCH RUNS BEYOND THE SIGN-OFF BENCH
 .PHONY: bench-extra

@@ -144,11 +144,11 @@ s452_equiv: s452_synth s452_eco
 	  EQUIV_DIR=$(S452_DIR)/equiv EQUIV_RTL="$(S452_RTL)"
 	checks/netlist_equiv.sh $(S452_SYNTH_DIR)/$(TOP).v $(S452_DIR)/final/$(TOP).v $(S452_DIR)/netlist_equiv
 
-# The equivalence checker on the ECO's routed netlist against the patched RTL, whose unchanged logic
-# comes from S45's synthesis.
+# The equivalence checker on the ECO's routed netlist, whose unchanged logic comes from S45's
+# synthesis, against the patched synthesis. Only its exit 0 passes.
 s452_equiv_routed: s452_synth s452_eco
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(S452_DIR)/final/$(TOP).v EQUIV_STAGES=$(S451_DIR)/synth/stages \
-	  EQUIV_DIR=$(S452_DIR)/equiv_routed EQUIV_RTL="$(S452_RTL)"
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(S452_DIR)/final/$(TOP).v EQUIV_STAGES=$(S452_SYNTH_DIR)/stages \
+	  EQUIV_DIR=$(S452_DIR)/equiv_routed EQUIV_RTL=$(S452_SYNTH_DIR)/$(TOP).v EQUIV_PARAMETERS=
 
 # S45 1.1's routed netlist lacks the change, so the same proof against the patched synthesis must fail.
 .PHONY: s452_equiv_probe
