@@ -79,7 +79,7 @@ s452_rtl_proof: $(S452_SOURCE)/applied
 # GATE LEVEL
 # The two runs on a routed netlist given as NETLIST=. The netlist copy is made again on every call,
 # so that a second netlist never meets a build of the first.
-S452_GATE_DIR := $(S452_DIR)/bench_gate
+S452_GATE_DIR := $(S452_DIR)/gate_runs
 S452_GATE_PROBE_DIR := build/s452_gate_probe/bench_gate
 S452_GATE_PROBE_NETLIST := build/s451/final/$(TOP).v
 
