@@ -103,7 +103,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
 S451_OWN_CHECKS := s451_early s451_checks s451_check_floorplan s451_bench_gate
-S452_OWN_CHECKS := s452_checks s452_bench_gate s452_gate masks masks_probe s452_equiv s452_equiv_probe s452_points \
+S452_OWN_CHECKS := s452_checks s452_bench_gate s452_gate masks masks_probe s452_equiv s452_equiv_routed s452_equiv_probe s452_points \
   s452_spare_probe s452_rtl_proof s452_bench_probe s452_gate_probe
 
 signoff: s451_handoff s452_handoff s452_synth
@@ -136,7 +136,7 @@ released: gds eco1_gds s45_gds
 ci:
 	scripts/ci.sh function bench-extra bench-probe bench-tables mutant_proof synth place check_floorplan check_scan early route eco eco_recheck eco_probe final gds routed_checks equiv_routed \
 	  eco1_final eco1_function eco1_equiv s451_synth s45_store_proof s45_same_function s451_place s451_check_floorplan s451_scan s451_equiv_placed \
-	  s452_eco s452_spare_probe s452_equiv masks masks_probe s452_function
+	  s452_eco s452_spare_probe s452_equiv s452_equiv_routed masks masks_probe s452_function
 
 # BENCH RUNS BEYOND THE SIGN-OFF BENCH
 .PHONY: bench-extra

@@ -145,7 +145,7 @@ s452_equiv: s452_synth s452_eco
 	checks/netlist_equiv.sh $(S452_SYNTH_DIR)/$(TOP).v $(S452_DIR)/final/$(TOP).v $(S452_DIR)/netlist_equiv
 
 # The equivalence checker on the ECO's routed netlist, whose unchanged logic comes from S45's
-# synthesis, against the patched synthesis. Only its exit 0 passes.
+# synthesis, against the patched synthesis, as it was tried for release 1.2. Only its exit 0 passes.
 s452_equiv_routed: s452_synth s452_eco
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(S452_DIR)/final/$(TOP).v EQUIV_STAGES=$(S452_SYNTH_DIR)/stages \
 	  EQUIV_DIR=$(S452_DIR)/equiv_routed EQUIV_RTL=$(S452_SYNTH_DIR)/$(TOP).v EQUIV_PARAMETERS=
