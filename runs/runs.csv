@@ -102,7 +102,7 @@ skew_gate_s45_wt,2026-12-23,f5ee33a,skew runs,2,,,,,,,,"make s45_bench_gate on S
 store_proof_s45,2026-12-23,a218d38,store proof,2,,,,,,,,"make s45_store_proof: the equivalence checker finds the two-macro store equal to the 256x128 store (about 30 s) and the copy with swapped read halves different; the first probe, halves swapped on both sides, changed no function and was replaced"
 same_function_s45,2026-12-23,277f36b,source comparison,2,,,,,,,,"make s45_same_function: only the store wrapper and the two ID lines differ from release 1.2's sources; the copy with one hash rotation changed fails"
 signoff_67,2026-12-23,f5ee33a,whole sign-off,2,42114,8203.7,27.4,0.0,3.9,0,0,"release run of S45 1.0: make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record in a clean clone with an empty build folder and HOME, 99 min; release 1.1 SIGNOFF PASS 28 passed (+32.3/+1.4 ps, final DEF db28ab9e as before); release 1.2 SIGNOFF PASS 29 passed (+21.1/+6.4 ps, final DEF 5fe93191); S45 SIGNOFF PASS 28 passed, lock N/A in the clone, IR 1.49%/1.47%, die 28,541 um2; own checks on all three pass; S45 floorplan check, store proof, source comparison and skew runs (510 results each, margin 29) pass; S45 netlist and DEF equal the working tree's; runs/signoff.csv unchanged"
-release_67,2026-12-23,f5ee33a,release,2,42114,8203.7,27.4,0.0,3.9,0,0,"signoff run signoff/oloron_atcam_s45.toml -j 12 --release on the build of signoff_67: SIGNOFF PASS, 29 passed, record 17 of 17, rebuilt 6 of 6, nothing open, 1,631 s; make s45_release_record wrote runs/release_views_s45.rst there; tagged s45-1.0"
+release_67,2026-12-23,f5ee33a,release,2,42114,8203.7,27.4,0.0,3.9,0,0,"signoff run signoff/oloron_atcam_s45.toml -j 12 --release on the build of signoff_67: SIGNOFF PASS, 29 passed, record 17 of 17, rebuilt 6 of 6, nothing open, 1,631 s; make s45_release_record wrote runs/release_views_s45.rst there; S45 1.0 is the layout of f5ee33a"
 ci_clone_67_busy,2026-12-23,df684e2,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME, run alongside make signoff of signoff_67: 26 passed, 0 failed in 2,218 s; the S45 steps took about 4 min"
 ci_clone_67,2026-12-23,fa5c847,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME on a quiet machine after S45's release: 26 passed, 0 failed in 1,782 s; the commits after it change the README and records only"
 early_s45_wt,2026-12-23,4a738a6,early sign-off,2,,,,,,,,"make s45_early in the working tree on S45's placed DEF: SIGNOFF PARTIAL with 5 passed (sdc 25 of 25, 54,762 timed endpoints, 18 exceptions) and nothing failed, 4 min 39 s; not part of signoff_67, added to make signoff afterwards"
@@ -119,4 +119,4 @@ power_wt,2026-12-24,12bf802,power,2,,,,,,,,"--only power on the rebuilt layouts 
 equiv_s451_wt,2026-12-24,12bf802,equivalence,2,,,,,,,,"make s451_equiv_placed: the equivalence checker finds S45 1.1's placed netlist with lockup latches and spares equal to the RTL; --only equiv,rtl on the final layout passed"
 ci_clone_68,2026-12-24,5ad364d,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME, run beside make signoff of signoff_68: 28 passed, 0 failed in 2,249 s; S45 1.1's synthesis, placement, floorplan and chain check, skewed scan shift with its probe and placed equivalence took S45 1.0's place"
 signoff_68,2026-12-24,d562160,whole sign-off,2,42114,8336.9,16.4,0.0,13.3,0,0,"release run of S45 1.1: make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record in a clean clone with an empty build folder and HOME, 166 min; release 1.1 SIGNOFF PASS 28 (DEF db28ab9e), release 1.2 SIGNOFF PASS 29 (DEF 5fe93191), S45 1.0 SIGNOFF PASS 28 (DEF 7508553f), S45 1.1 SIGNOFF PASS 28 (DEF c94a03e4 as in the working tree), IR 1.69%/1.47%, power 234.0 mW; own checks of all four pass; S45 1.1 rows added to runs/signoff.csv"
-release_68,2026-12-24,d562160,release,2,42114,8336.9,16.4,0.0,13.3,0,0,"signoff run signoff/oloron_atcam_s451.toml -j 12 --release on the build of signoff_68: SIGNOFF PASS, 29 passed, record 17 of 17, rebuilt 6 of 6, nothing open, 2,351 s; make s451_release_record wrote runs/release_views_s451.rst; tagged s45-1.1"
+release_68,2026-12-24,d562160,release,2,42114,8336.9,16.4,0.0,13.3,0,0,"signoff run signoff/oloron_atcam_s451.toml -j 12 --release on the build of signoff_68: SIGNOFF PASS, 29 passed, record 17 of 17, rebuilt 6 of 6, nothing open, 2,351 s; make s451_release_record wrote runs/release_views_s451.rst; S45 1.1 is the layout of d562160"
