@@ -1,0 +1,349 @@
+S45 1.2 run record
+==================
+
+S45 1.2 is S45 1.1 with one functional change made as a metal-only ECO on
+its routed database: RESPONSE_TIMEOUT stores 512 for any write below 512,
+and the ID register reads part code 0x44. The plan is the S45 1.2 ECO note,
+reviewed in rows W1 to W13 of the design review. ``make s452_eco`` builds
+it in ``build/s452`` from S45 1.1's final database, which the stage first
+rebuilds and checks against S45 1.1's release: GDS 48b68af8 and final DEF
+c94a03e4, as released and as run signoff_68 recorded.
+
+.. image:: ../doc/eco_s452.png
+   :alt: the ECO's wires over S45 1.1's layout near u_config
+
+The picture (``make s452_picture``) shows a 46 x 18 um window around
+``u_config`` and the ring node's capture register: S45 1.1's wiring in grey,
+wires that the ECO added in red, wires that it removed in blue, and the
+twelve spares that it used framed in yellow (cluster 22 on the left, cluster
+23 on the right).
+
+The change
+----------
+
+``eco/s452.patch`` changes three lines of the config unit over S45's sources:
+the ID value becomes ``0x0A7C_4400 | TABLES``, and a write of RESPONSE_TIMEOUT
+stores 512 when bits 15 to 9 of the write data are all 0. The reference model
+and the bench follow. The part code 0x44 differs from 0x45 in one bit, and
+clearing that bit takes one spare inverter held at 1, where 0x47 would have
+added an AND gate to a read path with 41.1 ps of setup slack.
+
+``make s452_points`` compares the patched synthesis with S45 1.1's routed
+netlist, both cut at registers, clock gates and macros: 11 of the 1,284
+compare points of ``u_config`` differ, the D inputs of
+``response_timeout_q[9:0]`` and ``rdata_q[8]`` (run points_69).
+
+Spares used
+-----------
+
+.. list-table:: Spares of S45 1.2 (``build/s452/eco/spares_used.txt``, run eco_69b)
+   :header-rows: 1
+
+   * - gate
+     - spare
+     - farthest connection
+     - um
+   * - ``any_10_11``
+     - ``spare_22_NAND2x1_0``
+     - ``capture_wdata_q[10]`` QN
+     - 6.2
+   * - ``any_12_13``
+     - ``spare_22_NAND2x1_1``
+     - ``capture_wdata_q[12]`` QN
+     - 5.6
+   * - ``zero_10_13``
+     - ``spare_22_NOR2x1_0``
+     - ``any_12_13``
+     - 0.7
+   * - ``zero_14_15``
+     - ``spare_22_AO22x1_0``
+     - ``capture_wdata_q[15]`` QN
+     - 5.8
+   * - ``any_10_15``
+     - ``spare_22_OAI21x1_0``
+     - ``zero_10_13``
+     - 1.2
+   * - ``zero_10_15``
+     - ``spare_22_AO22x1_1``
+     - ``zero_10_13``
+     - 0.8
+   * - ``any_9_15``
+     - ``spare_22_AOI21x1_0``
+     - its loads in cluster 23
+     - 31.1
+   * - ``next_bit_9``
+     - ``spare_22_AOI21x1_1``
+     - ``_048724_`` B1 (bit 9)
+     - 22.9
+   * - ``one``
+     - ``spare_22_INVx2_0``
+     - ``_047408_`` E (ID bit 8)
+     - 13.1
+   * - ``write_low``
+     - ``spare_23_AO22x1_0``
+     - ``_048703_`` (enable)
+     - 15.9
+   * - ``write_low_nr_n``
+     - ``spare_23_NAND2x1_0``
+     - ``_048705_`` (enable)
+     - 8.7
+   * - ``write_low_nr``
+     - ``spare_23_INVx2_0``
+     - ``_048714_`` B2 (bit 4)
+     - 6.4
+
+Distances are between cell centres. Cluster 22 stands 5.0 um from the write
+data's source and 21.7 um from ``response_timeout_q``, cluster 23 34.9 and
+8.5 um. Every spare is within the kit's reach of 40 um of each pin it drives
+or reads. Eleven register-side inputs moved: the enables of bits 0 to 8, bit
+9's data input and the ID bit's AND5 input.
+
+Wires and masks
+---------------
+
+The 25 nets that gained or lost a pin lose their wires and are routed again
+up to M5 in a scratch session in which every other net is held as special
+wiring with its shapes unchanged. Their new wires are spliced into the
+patched layout, and ``scripts/wire_by_layer.py`` compares them with S45
+1.1's (run eco_69b).
+
+.. list-table:: Wire of the 25 touched nets (um)
+   :header-rows: 1
+
+   * - layer
+     - S45 1.1
+     - S45 1.2
+     - added
+   * - M2
+     - 41.0
+     - 87.2
+     - 46.2
+   * - M3
+     - 60.7
+     - 83.2
+     - 22.5
+   * - M4
+     - 36.0
+     - 107.8
+     - 71.8
+   * - M5
+     - 2.2
+     - 3.2
+     - 1.0
+   * - total
+     - 139.8
+     - 281.3
+     - 141.5
+
+Vias: 14 more V1 (141), 101 more V2 (229), 65 more V3 (91) and 14 more V4
+(18). No wire was added on M1, whose new V1 landings lie inside the cells'
+pins.
+
+``make masks`` compares S45 1.2's GDS with S45 1.1's, layer by layer, with
+an XOR of the flat top cell in the layout viewer's Python module
+(``runs/s452/masks.csv``, run masks_69b). Every layer below M1 shows no
+difference, and so do M1 and everything above M5. Eight masks change:
+
+.. list-table:: Layers that differ
+   :header-rows: 1
+
+   * - layer
+     - XOR area, um2
+     - XOR shapes
+   * - M2
+     - 1.348
+     - 152
+   * - V1
+     - 0.025
+     - 78
+   * - V2
+     - 0.079
+     - 245
+   * - M3
+     - 1.530
+     - 160
+   * - V3
+     - 0.044
+     - 103
+   * - M4
+     - 2.244
+     - 61
+   * - V4
+     - 0.013
+     - 22
+   * - M5
+     - 0.140
+     - 11
+
+The comparison passes S45 1.1 against itself with no mask changed, and fails
+on a copy with one INVx1 moved by one site (0.054 um), on twelve layers from
+the wells to V0 (``make masks_probe``). It also fails S45 1.1 against S45 1.0,
+a different layout, on 22 masks.
+
+Timing
+------
+
+The stage's own timing (flow extraction, the sign-off uncertainty) gave the
+changed paths' worst slack at SS and FF before and after the ECO:
+
+.. list-table:: Changed paths (ps)
+   :header-rows: 1
+
+   * - path
+     - S45 1.1
+     - S45 1.2
+   * - setup at SS into ``response_timeout_q[9:0]``
+     - +161.8 (enable from ``hit_timeout_q``)
+     - +99.8 (write data ``capture_wdata_q[12]``, through five spares)
+   * - setup at SS into ``rdata_q[8]``
+     - +41.1
+     - the ID term is a constant now
+   * - hold at FF into the changed inputs
+     - +45.8
+     - +66.0 (``capture_wdata_q[9]`` into bit 9)
+
+The slowest stage is ``any_9_15``, an AOI21x1 driving 31 um to cluster 23:
+76.5 ps with a 158 ps slew at SS, within the kit's limits (sign-off's
+electrical check). No timing repair was needed, so none was made.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - run
+     - what
+     - result
+   * - eco_69a
+     - First ECO: 11 spares, data bits 14 and 15 taken from their inverters'
+       outputs, the router free up to M7.
+     - Routed clean, but the touched nets reached M6 and M7 (the inverters'
+       old wires ran there). Sources changed to the capture register's QN
+       and the router held to M5.
+   * - eco_69a2
+     - The same with QN sources and M5 at most.
+     - 24 nets, 0 router violations, 50 s to GDS; setup +92.0 ps and hold
+       +66.0 ps on the changed paths.
+   * - frozen_69a
+     - Sign-off's frozen check with ``layers`` naming M1 to M5.
+     - FAIL on each of M1 to M5, V1 to V4: the check holds the layers it
+       names. The configuration now holds V5 to Pad.
+   * - frozen_69b
+     - The same with V5, M6 to M9, V6 to V9 and Pad held.
+     - PASS 16 of 16; 0 cells added, removed, resized or moved; 24 nets
+       rerouted.
+   * - neq_69a to neq_69c
+     - Logic proof of the routed netlist against the patched synthesis.
+     - Did not build: lockup latches, their buffers and the spare flops have
+       no partner. ``checks/cut_netlist.py`` now drops lockup latches with
+       the buffers behind them (only SI pins may read them) and registers
+       that drive nothing.
+   * - neq_69d
+     - The same.
+     - PASS at every register, clock gate, macro and output port.
+   * - neq_probe_69
+     - The same proof on S45 1.1's routed netlist.
+     - FAIL, the netlists differ, as they must.
+   * - points_69
+     - ``make s452_points``.
+     - 11 of 1,284 points of ``u_config`` differ.
+   * - wt_69
+     - Sign-off without the function group, on eco_69a2's layout.
+     - 23 passed; goals unjudged without the bench. Setup +16.4 ps and hold
+       +13.3 ps, S45 1.1's.
+   * - review
+     - Rows W1 to W13.
+     - No functional failure; three medium findings (W9 to W11).
+   * - spares_69a
+     - Spare check on eco_69a2's layout, its spares counted as used.
+     - FAIL: every spare had lost its dont_touch in the DEF round trip, and
+       an AO22 lay 47.4 um from (205.2, 79.0). The load step now restores
+       dont_touch, and ``write_low_nr`` became a NAND2 and an inverter.
+   * - eco_69b
+     - The ECO of the committed list: 12 spares.
+     - 25 nets, 0 router violations; setup +99.8 ps, hold +66.0 ps on the
+       changed paths. Run twice, identical DEF and GDS (533eb8f0, bf98b86b).
+   * - spares_69b
+     - Spare check on eco_69b.
+     - PASS: largest distance 34.8 um (NAND2), limit 40.
+   * - masks_69b
+     - ``make masks`` on eco_69b.
+     - PASS: 8 masks changed, none below M1.
+   * - function_69a
+     - Sign-off's function checks with the two new runs added to S45's 12.
+     - FAIL design: 14 runs, at most 12. The checks now close S45's
+       profile_write and far_end_faults runs.
+   * - function_69b
+     - The same with 12 runs.
+     - PASS: bench 18 of 18, coverage 99.4% of lines, mutants 26 of 30
+       (control 19 of 20).
+   * - equiv_routed_69a
+     - The equivalence checker on the routed netlist against the patched
+       RTL.
+     - INCONCLUSIVE (exit 2): no register relation found, budget used at
+       1,265 s.
+   * - equiv_routed_69b
+     - The equivalence checker on the routed netlist against the patched
+       synthesis netlist (``make s452_equiv_routed``).
+     - EQUIVALENT (exit 0) in 72 s.
+
+Equivalence
+-----------
+
+- The equivalence checker proves the patched synthesis equal to the patched
+  RTL, and the routed netlist equal to the patched synthesis (exit 0 both).
+  Against the patched RTL directly it found no register relation and ended
+  undecided (exit 2, run equiv_routed_69a); that job is a listed miss and
+  stands in no target.
+- The open tools prove the routed netlist equal to the patched synthesis as
+  logic at every register, clock gate, macro and output port
+  (``checks/netlist_equiv.sh``), and find S45 1.1's routed netlist different
+  from it, as they must (``make s452_equiv_probe``).
+- The sign-off command's equiv (against the patched synthesis) and rtl
+  (against the patched RTL) checks pass on the routed netlist.
+- ``make s452_rtl_proof`` proves S45 1.2's RTL equal to S45's everywhere but
+  the next state of ``response_timeout_q`` and the read data in the ID read
+  cycle (``access_q & hit_id_q & ~desc_done``), after checking that every
+  other source file is the same byte for byte. Yosys exposes every register
+  of both config units and SAT proves the next states and outputs equal.
+  The same proof on a copy whose CREDIT_LIMIT resets to 96 fails with a
+  counterexample.
+
+Tests
+-----
+
+The bench may have twelve runs, so S45 1.2's checks close two of S45's:
+
+- ``profile_write`` ends with writes of 0, 1, 511, 512, 513, 0xFFFF and
+  0xFFFF0000 to RESPONSE_TIMEOUT, each with its write response (data as
+  sent, no error) and its read-back against the reference model (512, 512,
+  512, 512, 513, 0xFFFF and 512), the ID read (0x0A7C4402), a write of 1000
+  kept through a ring reset, and 2,048 after a core reset.
+- ``far_end_faults`` ends with RESPONSE_TIMEOUT written as 1 and a lost
+  bucket, whose ``res_error`` must come 512 to 560 core cycles after the far
+  end sends the last bucket. It came after 545.
+
+Both also stand alone as ``+test=s452_register`` and ``+test=s452_timeout``,
+which ``make s452_gate`` runs on the routed netlist (both pass) and the
+sign-off command's gate simulation covers in the two closing runs.
+
+.. list-table:: Probes (``make s452_bench_probe``, ``make s452_gate_probe``)
+   :header-rows: 1
+
+   * - copy
+     - register checks stop on
+     - time-out check stops on
+   * - S45 1.1's RTL with S45 1.2's bench and model
+     - write of 0 reads 0, expected 0x200
+     - ``res_error`` after 0 cycles, before 512
+   * - floor at 256
+     - write of 0 reads 0x100, expected 0x200
+     - ``res_error`` after 288 cycles (289 in far_end_faults), before 512
+   * - S45 1.1's routed netlist
+     - as on S45 1.1's RTL
+     - as on S45 1.1's RTL
+
+No probe shows that the ring-reset step can fail, since no copy clears the
+register on a ring reset.
