@@ -17,7 +17,7 @@ gds = "build/s452/final/oloron_atcam.gds"
 start = "build/s451/final/oloron_atcam.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "S45 1.2 changes S45 1.1 only by reconnecting eleven spare gates and eleven register inputs, with the wires of the 24 nets that gained or lost a pin routed again up to M5"
+reason = "S45 1.2 changes S45 1.1 only by reconnecting twelve spare gates and eleven register inputs, with the wires of the 25 nets that gained or lost a pin routed again up to M5"
 
 # MODES
 [[mode]]
