@@ -4,8 +4,8 @@ S45 1.2 metal-only ECO
 S45 1.2 is S45 1.1 with one functional change, made on S45 1.1's routed
 database with its spare cells alone. Every base layer, the clock tree, the
 ports and the outline stay as S45 1.1 was released. This note is the plan of
-the change: the gates, the spares that carry them, the wires and the timing
-that we expect.
+the change: the gates, the spares that carry them, the wires and the expected
+timing.
 
 Function
 --------
@@ -34,7 +34,7 @@ The patch is ``eco/s452.patch`` over S45's sources.
 Gate-level change
 -----------------
 
-We compared the patched synthesis with S45 1.1's routed netlist, both cut at
+The patched synthesis was compared with S45 1.1's routed netlist, both cut at
 registers, clock gates and macros, with ``make s452_points``. Of the 1,284
 compare points of ``u_config``, 11 differ: the D inputs of
 ``response_timeout_q[9:0]`` and of ``rdata_q[8]``. The first ten follow from
@@ -237,7 +237,7 @@ register runs from ``hit_timeout_q`` through the write enable.
   about 25 um of wire, some 70 ps in all, which leaves about 90 ps at SS.
 - The write data paths go through five gates (about 130 ps at SS) and 55 um
   of wire from the capture register, which launches about 160 ps before the
-  enable in S45 1.1. We expect them to stay above 100 ps.
+  enable in S45 1.1. They are expected to stay above 100 ps.
 - Hold at FF on the changed paths gains delay. The rerouted nets' other
   sinks can see shorter or longer wires, and the capture register's outputs
   gain eight loads, so every path through the 25 nets is timed again, in both

@@ -86,7 +86,8 @@ rose from 18,446 to 18,579 um2 with the spares and latches, and the final
 utilization from 69.1% to 69.6%.
 
 Setup at SS reads +16.4 ps against S45 1.0's +27.4 ps, on a configuration
-counter's increment (``u_config.counter_q[5]``). We did not trace the 11 ps.
+counter's increment (``u_config.counter_q[5]``). The 11 ps were traced after
+the release (Traces after the release).
 
 Shift constraints
 -----------------
@@ -284,8 +285,9 @@ each. For S45 1.1, 28 passed, with the lock N/A in the clone:
 - Setup +16.4 ps at SS, hold +13.3 ps at FF and +14.9 ps at SS, the same in
   both modes; the goal on ``hold_slack_ns`` (at least 6 ps) passed.
 - IR drop 1.69% on VDD, at a core_clk buffer in the middle of the band, and
-  1.47% on VSS, against S45 1.0's 1.49% and 1.47%. We did not trace the
-  rise of 0.2 points and did not change the grid.
+  1.47% on VSS, against S45 1.0's 1.49% and 1.47%. The grid was not
+  changed; the rise of 0.2 points was traced after the release (Traces
+  after the release).
 - Coverage 99.4% of lines, mutants 26 of 30 (19 of 20 in control logic), the
   same survivors as S45 1.0. Gate-level simulation 24 of 24, DRC and LVS
   clean.
