@@ -59,3 +59,18 @@ oloron_atcam_s451,setup_slack_ns,0.016442
 oloron_atcam_s451,synth_cells,42114
 oloron_atcam_s451,timed_endpoints,54798
 oloron_atcam_s451,wire_length_um,629099
+oloron_atcam_s452,bench_cycles_per_bucket,2.752
+oloron_atcam_s452,bench_min_buffer_margin,29
+oloron_atcam_s452,cell_area_um2,8336.9
+oloron_atcam_s452,core_area_um2,26695.6
+oloron_atcam_s452,die_area_um2,28541.3
+oloron_atcam_s452,excepted_endpoints,2264
+oloron_atcam_s452,exceptions,22
+oloron_atcam_s452,hold_slack_ns,0.013289
+oloron_atcam_s452,max_delays_ns,0.6
+oloron_atcam_s452,period_ns,0.6779
+oloron_atcam_s452,power_mw,233.928
+oloron_atcam_s452,setup_slack_ns,0.016442
+oloron_atcam_s452,synth_cells,42861
+oloron_atcam_s452,timed_endpoints,54798
+oloron_atcam_s452,wire_length_um,629241
