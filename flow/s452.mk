@@ -229,3 +229,10 @@ s452_picture: s452_eco
 	  --tech $(PLATFORM)/KLayout/asap7.lyt --top $(TOP) --window 180 54 226 72 \
 	  --spares $(S452_DIR)/eco/spares_used.txt --out $(S452_DIR)/eco_picture.png --width 1600
 	convert $(S452_DIR)/eco_picture.png -colors 64 doc/eco_s452.png
+
+# CHANGED PATHS AT SIGN-OFF
+# The worst setup and hold slack of the eleven changed endpoints, before (S45 1.1) and after (S45
+# 1.2), on what make signoff's two sign-off runs left in build/signoff.
+.PHONY: s452_changed_slack
+s452_changed_slack:
+	python3 scripts/changed_slack.py build/signoff/s451 build/signoff/s452
