@@ -176,8 +176,8 @@ difference, and so do M1 and everything above M5. Eight masks change:
      - 11
 
 The comparison passes S45 1.1 against itself with no mask changed, and fails
-on a copy with one INVx1 moved by one site (0.054 um), on twelve layers from
-the wells to V0 (``make masks_probe``). It also fails S45 1.1 against S45 1.0,
+on a copy with one INVx1 moved by one site (0.054 um): twelve masks change
+there, M1 and eleven below it from the wells to V0 (``make masks_probe``). It also fails S45 1.1 against S45 1.0,
 a different layout, on 22 masks.
 
 Timing
@@ -347,3 +347,103 @@ sign-off command's gate simulation covers in the two closing runs.
 
 No probe shows that the ring-reset step can fail, since no copy clears the
 register on a ring reset.
+
+Sign-off
+--------
+
+Run signoff_70 rebuilt S45 1.1 and S45 1.2 from a clean clone of commit
+12621d3 with ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``, with an
+empty build folder and an empty HOME, in 194 minutes on 15 cores. The ECO
+stage found the rebuilt S45 1.1 equal to its release (GDS 48b68af8, final DEF
+c94a03e4) and made the same S45 1.2 as run eco_69b (final DEF 533eb8f0, GDS
+bf98b86b). ``runs/signoff_70.txt`` is an excerpt of its reports.
+
+- S45 1.1: SIGNOFF PASS, 28 passed, its figures as in run signoff_68.
+- S45 1.2: SIGNOFF PASS, 29 passed. The frozen check passed 16 of 16 against
+  S45 1.1's final DEF, with 0 cells added, removed, resized or moved and 25
+  nets rerouted. The configuration's goal of hold_slack_ns at least 0.006
+  passed. Its 15 figures are in ``runs/signoff.csv``.
+- Worst paths of S45 1.2, the same as S45 1.1's: setup +16.4 ps at SS on
+  ``u_config.counter_q[5][1]`` into ``counter_q[5][24]``, hold +13.3 ps at FF
+  on lane 3's write data into its buffer and +14.9 ps at SS, in both modes.
+- IR drop 1.68% on VDD at ``clkbuf_0__014636_``, the root buffer that S45
+  1.1's record traces, and 1.47% on VSS. Power 233.9 mW at TT (S45 1.1
+  234.0 mW). Wire 629,241 um against 629,100 um.
+- Bench 18 of 18, line coverage 99.4%, mutants 26 of 30 (control 19 of 20;
+  survivors 1, 16, 25, 28 and 102, as in S45 1.1), gate-level simulation 24
+  of 24 on the patched synthesis and on the routed netlist, equiv 6 of 6 and
+  rtl 6 of 6, DRC 3 of 3 and LVS 7 of 7.
+- The own checks of both passed: scan shift on the routed netlist with the
+  clock pins 1 ns late and 1 ns early (and the copy without a lockup latch
+  fails), reset unknowns, start utilization 62.0% and final 69.6%, SLVT 5.9%,
+  Gray buses 139.1 and 195.3 ps, core_clk 214.9 ps insertion with lane trees
+  up to 47.8 ps of skew, the scan enable window of 0.91 to 8.32 ns, and the
+  skew runs on the routed netlists (510 results each, none lost or
+  reordered, margin 29). S45 1.2's spare check counts its twelve spares as
+  used and passes at 34.8 um (NAND2).
+- S45 1.2's other own checks passed: ``s452_gate`` (both new runs on the
+  routed netlist), the mask comparison and its probe, the equivalence
+  checker's proofs of the patched synthesis against the patched RTL and of
+  the routed netlist against the patched synthesis (EQUIVALENT both), the
+  open-tool proof and its probe, the 11 compare points, the shortfall probe
+  (``shortfall of NAND2x1 in spare cluster 22: 3 wanted, 2 free``), the RTL
+  proof and its probe, and the bench and gate probes.
+
+``make s452_changed_slack`` times the eleven changed endpoints on what the
+two sign-off runs left (their layout database, parasitics and effective SDC,
+func mode):
+
+.. list-table:: Changed endpoints at sign-off (ps, run signoff_70)
+   :header-rows: 1
+
+   * - endpoints
+     - check
+     - S45 1.1
+     - S45 1.2
+   * - ``response_timeout_q[9:0]``
+     - setup at SS
+     - +165.2 (bit 7, from the core reset synchronizer)
+     - +113.2 (bit 7, the same start)
+   * - ``rdata_q[8]``
+     - setup at SS
+     - +42.0 (from ``capture_addr_q[1]``)
+     - +42.0 (the same path; the ID term is a constant)
+   * - ``response_timeout_q[9:0]``
+     - hold at FF
+     - +44.0 (bit 2, its own hold loop)
+     - +44.1
+   * - ``rdata_q[8]``
+     - hold at FF
+     - +70.4
+     - +70.4
+   * - ``response_timeout_q[9:0]``
+     - setup at FF, hold at SS
+     - +388.3, +99.0
+     - +363.9, +99.2
+
+The worst of them is far from the block's worst paths. The flow's own
+estimate (+99.8 ps at SS on the write data) was lower than sign-off's,
+since the flow times with its own extraction.
+
+``make released`` at commit 12621d3 (run released_70, a second clean clone)
+rebuilt releases 1.1, 1.2 and S45 1.0 to their released final DEFs
+(db28ab9e, 5fe93191, 7508553f) and GDS (6a765404, 1a5b5d80, 7c1eae57), in
+12 minutes.
+
+RELEASE_SECTION
+
+CI_SECTION
+
+Open
+----
+
+- The equivalence checker does not decide the routed netlist against the
+  patched RTL (run equiv_routed_69a); the proof goes through the patched
+  synthesis, which it proves equal to both.
+- Mutants stay at the bar, 26 of 30.
+- No probe shows that the ring-reset step of the register checks can fail.
+- The ECO stage was written and first run before the plan's review; the
+  review's findings W9 to W11 were then mended and the stage run again
+  (eco_69b).
+- S45 1.1's setup and VDD drop causes are traced in its record but not
+  mended: S45 1.2 keeps S45 1.1's cells and grid.
