@@ -3,6 +3,10 @@
 # of the patched RTL, which the equivalence check compares with the ECO's routed netlist.
 include = "signoff/oloron_atcam_s45.limits.toml"
 design = "build/s452/design.json"
+# The shift mode's audit at SS took close to the command's 60-minute time-out in the clean-clone
+# sign-off and ran out in a release run beside a CI run on the same machine. Patience 2 doubles every
+# time-out and changes no judgement.
+patience = 2
 
 [files]
 synth = "build/s452/synth/oloron_atcam.v"
