@@ -131,12 +131,17 @@ released: gds eco1_gds s45_gds
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The bench step of CI runs only the two runs that the sign-off command's bench check lacks, since
-# the function step runs the other twelve.
+# CI tests the design in work, S45 1.2, and S45 1.1 under it: S45 1.2's function checks (lock,
+# design, bench, coverage and mutants), the bench runs and probes beyond them, the mutant proofs, S45
+# 1.1's synthesis, placement and placed checks, S45 1.2's ECO stage on S45 1.1's routed layout
+# rebuilt and checked against its release, and its proofs and mask comparison. The layouts of
+# releases 1.1, 1.2 and S45 1.0 are released and stay as they are: make released rebuilds them and
+# compares their final DEFs and GDS with their records, so CI leaves out their flow stages, early
+# sign-off and routed checks to stay within 40 minutes.
 ci:
-	scripts/ci.sh function bench-extra bench-probe bench-tables mutant_proof synth place check_floorplan check_scan early route eco eco_recheck eco_probe final gds routed_checks equiv_routed \
-	  eco1_final eco1_function eco1_equiv s451_synth s45_store_proof s45_same_function s451_place s451_check_floorplan s451_scan s451_equiv_placed \
-	  s452_eco s452_spare_probe s452_equiv s452_equiv_routed masks masks_probe s452_function
+	scripts/ci.sh s452_function bench-extra bench-probe bench-tables mutant_proof \
+	  s451_synth s45_store_proof s45_same_function s451_place s451_check_floorplan s451_scan s451_equiv_placed \
+	  s452_eco s452_spare_probe s452_equiv s452_equiv_routed masks masks_probe
 
 # BENCH RUNS BEYOND THE SIGN-OFF BENCH
 .PHONY: bench-extra
