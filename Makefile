@@ -102,8 +102,8 @@ equiv_routed: final
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
-S451_OWN_CHECKS := s451_early s451_checks s451_check_floorplan s451_bench_gate
-S452_OWN_CHECKS := s452_checks s452_bench_gate s452_gate masks masks_probe s452_equiv s452_equiv_routed s452_equiv_probe s452_points \
+S451_OWN_CHECKS := s451_early s451_checks s451_check_floorplan s451_bench_gate s45_store_proof
+S452_OWN_CHECKS := mutant_proof s452_checks s452_bench_gate s452_gate masks masks_probe s452_equiv s452_equiv_routed s452_equiv_probe s452_points \
   s452_spare_probe s452_rtl_proof s452_bench_probe s452_gate_probe
 
 signoff: s451_handoff s452_handoff s452_synth
@@ -132,15 +132,16 @@ released: gds eco1_gds s45_gds
 
 # CONTINUOUS INTEGRATION
 # CI tests the design in work, S45 1.2, and S45 1.1 under it: S45 1.2's function checks (lock,
-# design, bench, coverage and mutants), the bench runs and probes beyond them, the mutant proofs, S45
+# design, bench, coverage and mutants), the bench runs and probes beyond them, S45
 # 1.1's synthesis, placement and placed checks, S45 1.2's ECO stage on S45 1.1's routed layout
 # rebuilt and checked against its release, and its proofs and mask comparison. The layouts of
 # releases 1.1, 1.2 and S45 1.0 are released and stay as they are: make released rebuilds them and
 # compares their final DEFs and GDS with their records, so CI leaves out their flow stages, early
-# sign-off and routed checks to stay within 40 minutes.
+# sign-off and routed checks, and make signoff runs the mutant proofs and S45's store proof, to stay
+# within 40 minutes.
 ci:
-	scripts/ci.sh s452_function bench-extra bench-probe bench-tables mutant_proof \
-	  s451_synth s45_store_proof s45_same_function s451_place s451_check_floorplan s451_scan s451_equiv_placed \
+	scripts/ci.sh s452_function bench-extra bench-probe bench-tables \
+	  s451_synth s45_same_function s451_place s451_check_floorplan s451_scan s451_equiv_placed \
 	  s452_eco s452_spare_probe s452_equiv s452_equiv_routed masks masks_probe
 
 # BENCH RUNS BEYOND THE SIGN-OFF BENCH
