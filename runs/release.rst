@@ -1,6 +1,70 @@
 Releases
 ========
 
+S45 1.2
+-------
+
+S45 1.2 of ``oloron_atcam`` is S45 1.1 with a metal-only functional ECO made
+with its spare cells: RESPONSE_TIMEOUT stores 512 for any write below 512, and
+the ID register reads part code 0x44 (``eco/s452.patch``; the S45 1.2 ECO
+note; ``runs/s452.rst``). The ECO stage builds it from S45 1.1's routed
+database, rebuilt from the committed flow and checked against S45 1.1's
+release first. Its hand-off views are in ``views/s452/``; those of the earlier
+releases stay as they are.
+
+Release run
+~~~~~~~~~~~
+
+The repository at 12621d3 was cloned into an empty folder, with an empty
+build folder and an empty HOME, and the clone ran::
+
+   make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record
+
+It rebuilt S45 1.1 from committed files to its released GDS (48b68af8) and
+final DEF (c94a03e4), made S45 1.2 by the ECO stage, wrote the hand-off views
+of both, ran the whole sign-off command with ``--record`` on the two
+configurations and then the project's own checks, in 193 minutes on 15 cores
+(run signoff_70).
+
+- S45 1.1: SIGNOFF PASS, 28 passed, with the figures of run signoff_68.
+- S45 1.2: SIGNOFF PASS, 29 passed in both modes and at every corner, the
+  frozen check 16 of 16 against S45 1.1's final DEF. Setup +16.4 ps at SS,
+  hold +13.3 ps at FF (goal at least 6 ps), IR drop 1.68% on VDD and 1.47% on
+  VSS. Final DEF 533eb8f0 and GDS bf98b86b, the same as the working tree's.
+  Its own checks, the mask comparison, the equivalence proofs and the probes
+  passed.
+- ``make released`` in a second clean clone of 12621d3 rebuilt releases 1.1,
+  1.2 and S45 1.0 to their released final DEFs and GDS (run released_70).
+- ``runs/signoff_70.txt`` holds the excerpt.
+
+``--release`` on the same build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run on that build, at commit 9cfa0cd (records only after 12621d3),
+was::
+
+   signoff run signoff/oloron_atcam_s452.toml -j 12 --release --out build/signoff/s452_release
+
+It ran beside a CI run, and the shift mode's audit at SS did not finish within
+the command's 60-minute time-out, so sdc, exceptions, clocks and constrained
+failed and the record check missed their four figures: SIGNOFF FAIL (run
+release_70a). In run signoff_70 the same audit had taken about an hour
+with nothing beside it (its log spans 63 minutes).
+The configuration then got ``patience = 2``, which doubles every time-out and
+changes no judgement (commit dc2cd59), and the same command ran again on the
+same build.
+
+It gave SIGNOFF PASS with 30 passed; lock, antenna, levels and faults read
+N/A. The frozen check passed 16 of 16, the record check 17 of 17 (every
+figure of S45 1.2 in ``runs/signoff.csv`` agrees with the build), and the
+rebuilt check found the committed views equal to the built ones (6 of 6). It
+took 4,142 s (run release_70), beside two CI runs for 60 of its 69 minutes, and
+reported nothing open. ``make s452_release_record`` then wrote
+``runs/release_views_s452.rst`` in the clone. ``runs/release_70.txt`` holds
+the excerpt. S45 1.2 is the layout of commit 12621d3: the commits after it
+change records, CI's list, the configuration's patience and the frozen
+table's reason, and no input of the layout.
+
 S45 1.1
 -------
 

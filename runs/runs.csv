@@ -120,3 +120,10 @@ equiv_s451_wt,2026-12-24,12bf802,equivalence,2,,,,,,,,"make s451_equiv_placed: t
 ci_clone_68,2026-12-24,5ad364d,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME, run beside make signoff of signoff_68: 28 passed, 0 failed in 2,249 s; S45 1.1's synthesis, placement, floorplan and chain check, skewed scan shift with its probe and placed equivalence took S45 1.0's place"
 signoff_68,2026-12-24,d562160,whole sign-off,2,42114,8336.9,16.4,0.0,13.3,0,0,"release run of S45 1.1: make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record in a clean clone with an empty build folder and HOME, 166 min; release 1.1 SIGNOFF PASS 28 (DEF db28ab9e), release 1.2 SIGNOFF PASS 29 (DEF 5fe93191), S45 1.0 SIGNOFF PASS 28 (DEF 7508553f), S45 1.1 SIGNOFF PASS 28 (DEF c94a03e4 as in the working tree), IR 1.69%/1.47%, power 234.0 mW; own checks of all four pass; S45 1.1 rows added to runs/signoff.csv"
 release_68,2026-12-24,d562160,release,2,42114,8336.9,16.4,0.0,13.3,0,0,"signoff run signoff/oloron_atcam_s451.toml -j 12 --release on the build of signoff_68: SIGNOFF PASS, 29 passed, record 17 of 17, rebuilt 6 of 6, nothing open, 2,351 s; make s451_release_record wrote runs/release_views_s451.rst; S45 1.1 is the layout of d562160"
+released_70,2026-12-24,12621d3,released rebuild,2,,,,,,,,"make released in a clean clone with an empty build folder and HOME: releases 1.1, 1.2 and S45 1.0 rebuilt to their released final DEFs db28ab9e, 5fe93191 and 7508553f and GDS 6a765404, 1a5b5d80 and 7c1eae57, 12 min; run beside signoff_70's first minutes"
+signoff_70,2026-12-24,12621d3,whole sign-off,2,42861,8336.9,16.4,0.0,13.3,0,0,"release run of S45 1.2: make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record in a clean clone with an empty build folder and HOME, 193 min; S45 1.1 rebuilt to its released GDS 48b68af8 and final DEF c94a03e4, SIGNOFF PASS 28 as in signoff_68; S45 1.2 final DEF 533eb8f0 and GDS bf98b86b as in the working tree, SIGNOFF PASS 29, frozen 16 of 16 (0 cells added, removed, resized or moved, 25 nets rerouted), IR 1.68%/1.47%, power 233.9 mW, coverage 99.4%, mutants 26 of 30; own checks of both pass; cells is the patched synthesis's count; S45 1.2 rows added to runs/signoff.csv"
+changed_70,2026-12-24,ad477e2,changed paths,2,,,,,,,,"make s452_changed_slack on signoff_70's two sign-off folders: response_timeout_q[9:0] setup at SS +165.2 (S45 1.1) and +113.2 ps (S45 1.2), hold at FF +44.0 and +44.1 ps; rdata_q[8] setup at SS +42.0 and +42.0 ps, hold at FF +70.4 and +70.4 ps"
+release_70a,2026-12-24,9cfa0cd,release,2,,,,,,,,"signoff run signoff/oloron_atcam_s452.toml -j 12 --release on the build of signoff_70, beside CI run ci_clone_70_busy: SIGNOFF FAIL, the shift audit at SS ran past the 60-minute time-out (sdc, exceptions, clocks, constrained) and record missed their four figures; the other 25 checks passed; the configuration got patience 2"
+ci_clone_70_busy,2026-12-24,9cfa0cd,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME, beside the release runs release_70a and release_70: 35 passed, 0 failed in 5,855 s with the earlier list (function 686 s, early 538 s, routed_checks 774 s, s452_equiv 382 s, masks_probe 378 s, mutant_proof 324 s, s452_eco 320 s, s45_store_proof 301 s); the list was then cut to S45 1.1 and S45 1.2"
+ci_clone_70,2026-12-24,5680c4f,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME, beside the release run release_70 (in its single-threaded timing audit): 16 passed, 0 failed in 2,165 s; s452_function 762 s, s452_equiv 356 s, s452_eco 315 s, masks_probe 228 s, s452_equiv_routed 129 s, masks 100 s"
+release_70,2026-12-24,dc2cd59,release,2,42861,8336.9,16.4,0.0,13.3,0,0,"signoff run signoff/oloron_atcam_s452.toml -j 12 --release on the build of signoff_70 with patience 2, beside two CI runs for 60 of its 69 minutes: SIGNOFF PASS, 30 passed, frozen 16 of 16, record 17 of 17, rebuilt 6 of 6, nothing open, 4,142 s; make s452_release_record wrote runs/release_views_s452.rst; S45 1.2 is the layout of 12621d3"

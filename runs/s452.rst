@@ -430,9 +430,43 @@ rebuilt releases 1.1, 1.2 and S45 1.0 to their released final DEFs
 (db28ab9e, 5fe93191, 7508553f) and GDS (6a765404, 1a5b5d80, 7c1eae57), in
 12 minutes.
 
-RELEASE_SECTION
+Release
+-------
 
-CI_SECTION
+``signoff run signoff/oloron_atcam_s452.toml -j 12 --release`` on the build
+of signoff_70 first failed (run release_70a, commit 9cfa0cd): beside a CI run,
+the shift mode's audit at SS ran past the command's 60-minute time-out, so
+sdc, exceptions, clocks and constrained failed and the record check missed
+their figures. The other 25 checks passed. The configuration got
+``patience = 2``, which doubles every time-out and changes no judgement
+(commit dc2cd59), and the second run gave SIGNOFF PASS with 30 passed,
+frozen 16 of 16, record 17 of 17, rebuilt 6 of 6 and nothing open, in 4,142 s
+(run release_70; ``runs/release_70.txt``). ``runs/release_views_s452.rst``
+gives the views' sizes and SHA-256. ``runs/release.rst`` has the release
+section.
+
+CI
+--
+
+CI gained S45 1.2's ECO stage with its shortfall probe, the equivalence
+checker's two proofs, the mask comparison with its probe and S45 1.2's
+function checks. With the earlier list that made 35 targets and 5,855 s in a
+clean clone beside the release runs (run ci_clone_70_busy, commit 9cfa0cd);
+its longest steps were release 1.1's function checks (686 s), routed checks
+(774 s) and early sign-off (538 s), all on a layout that stays as released.
+
+CI now tests S45 1.2 with S45 1.1 under it: S45 1.2's function checks with
+coverage and mutants take the place of release 1.1's, and the flow stages,
+early sign-off and routed checks of releases 1.1, 1.2 and S45 1.0 leave it,
+since ``make released`` rebuilds those layouts to their recorded DEFs and
+GDS. The mutant proofs and S45's store proof moved to ``make signoff``'s own
+checks; they last passed in run ci_clone_70_busy, after run signoff_70. In a clean clone of commit 5680c4f with an empty HOME, CI passed 16
+of 16 in 2,165 s (36 minutes) beside the release run, whose timing audit then
+kept one core busy (run ci_clone_70). Its longest steps were S45 1.2's
+function checks (762 s), the equivalence proof of the patched synthesis
+(356 s), the ECO stage with S45 1.1's rebuild (315 s) and the mask probe
+(228 s). A run with nothing beside it can only be shorter; none was made in
+this record (CI_ALONE).
 
 Open
 ----
