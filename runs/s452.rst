@@ -370,7 +370,8 @@ bf98b86b). ``runs/signoff_70.txt`` is an excerpt of its reports.
   1.1's record traces, and 1.47% on VSS. Power 233.9 mW at TT (S45 1.1
   234.0 mW). Wire 629,241 um against 629,100 um.
 - Bench 18 of 18, line coverage 99.4%, mutants 26 of 30 (control 19 of 20;
-  survivors 1, 16, 25, 28 and 102, as in S45 1.1), gate-level simulation 24
+  survivors 1, 16, 25 and 28, and 102 in control logic, as in S45 1.1),
+  gate-level simulation 24
   of 24 on the patched synthesis and on the routed netlist, equiv 6 of 6 and
   rtl 6 of 6, DRC 3 of 3 and LVS 7 of 7.
 - The own checks of both passed: scan shift on the routed netlist with the
