@@ -127,3 +127,4 @@ release_70a,2026-12-24,9cfa0cd,release,2,,,,,,,,"signoff run signoff/oloron_atca
 ci_clone_70_busy,2026-12-24,9cfa0cd,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME, beside the release runs release_70a and release_70: 35 passed, 0 failed in 5,855 s with the earlier list (function 686 s, early 538 s, routed_checks 774 s, s452_equiv 382 s, masks_probe 378 s, mutant_proof 324 s, s452_eco 320 s, s45_store_proof 301 s); the list was then cut to S45 1.1 and S45 1.2"
 ci_clone_70,2026-12-24,5680c4f,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME, beside the release run release_70 (in its single-threaded timing audit): 16 passed, 0 failed in 2,165 s; s452_function 762 s, s452_equiv 356 s, s452_eco 315 s, masks_probe 228 s, s452_equiv_routed 129 s, masks 100 s"
 release_70,2026-12-24,dc2cd59,release,2,42861,8336.9,16.4,0.0,13.3,0,0,"signoff run signoff/oloron_atcam_s452.toml -j 12 --release on the build of signoff_70 with patience 2, beside two CI runs for 60 of its 69 minutes: SIGNOFF PASS, 30 passed, frozen 16 of 16, record 17 of 17, rebuilt 6 of 6, nothing open, 4,142 s; make s452_release_record wrote runs/release_views_s452.rst; S45 1.2 is the layout of 12621d3"
+ci_clone_70_alone,2026-12-24,5680c4f,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME and nothing else running: 16 passed, 0 failed in 2,697 s (45 min), over the 40-minute aim; s452_function 777 s, s452_eco 474 s, masks_probe 454 s, s452_equiv 306 s, masks 209 s, s452_equiv_routed 133 s; the mask steps and the ECO took about twice as long as beside the release run (ci_clone_70)"

@@ -466,8 +466,11 @@ of 16 in 2,165 s (36 minutes) beside the release run, whose timing audit then
 kept one core busy (run ci_clone_70). Its longest steps were S45 1.2's
 function checks (762 s), the equivalence proof of the patched synthesis
 (356 s), the ECO stage with S45 1.1's rebuild (315 s) and the mask probe
-(228 s). A run with nothing beside it can only be shorter; none was made in
-this record (CI_ALONE).
+(228 s). With nothing else running, the same commit took longer: 16 passed
+in 2,697 s (45 minutes, run ci_clone_70_alone), over the 40-minute aim. The
+mask comparison (209 s), its probe (454 s) and the ECO stage (474 s) took
+about twice their time beside the release run; the cause was not traced.
+CI's time stays open.
 
 Open
 ----
