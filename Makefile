@@ -137,8 +137,8 @@ released: gds eco1_gds s45_gds
 # rebuilt and checked against its release, and its proofs and mask comparison. The layouts of
 # releases 1.1, 1.2 and S45 1.0 are released and stay as they are: make released rebuilds them and
 # compares their final DEFs and GDS with their records, so CI leaves out their flow stages, early
-# sign-off and routed checks, and make signoff runs the mutant proofs and S45's store proof, to stay
-# within 40 minutes.
+# sign-off and routed checks, and make signoff runs the mutant proofs and S45's store proof, to
+# shorten it (the aim is 40 minutes; it took 45 alone).
 ci:
 	scripts/ci.sh s452_function bench-extra bench-probe bench-tables \
 	  s451_synth s45_same_function s451_place s451_check_floorplan s451_scan s451_equiv_placed \
