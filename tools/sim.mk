@@ -113,12 +113,15 @@ bench-gate: $(BENCH_GATE_DIR)/V$(BENCH_TOP)
 
 # SCOREBOARD PROBES
 # The workload run again with the 20th result hidden from the scoreboard, and with the 20th and 21st
-# shown in swapped order. Each must fail on the result's tag.
+# shown in swapped order. Each must fail on the result's tag. The same run without a probe must pass
+# first, so that a failure for another reason does not count as the probe's.
 BENCH_PROBES := drop swap
 
 .PHONY: bench-probe
 
 bench-probe: $(BENCH_DIR)/V$(BENCH_TOP)
+	@$(MAKE) --no-print-directory bench-workload BENCH_DIR=$(BENCH_DIR) || \
+	  { echo "probe control: the workload run without a probe failed"; exit 1; }
 	@for probe in $(BENCH_PROBES); do \
 	  $(BENCH_DIR)/V$(BENCH_TOP) +test=workload +probe=$$probe +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(BENCH_DIR)/probe-$$probe.log 2>&1; \
