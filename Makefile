@@ -103,7 +103,8 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
 S451_OWN_CHECKS := s451_early s451_checks s451_check_floorplan s451_bench_gate s45_store_proof
-S452_OWN_CHECKS := mutant_proof s452_checks s452_bench_gate s452_gate masks masks_probe s452_equiv s452_equiv_routed s452_equiv_probe s452_points \
+S452_OWN_CHECKS := s452_bench_extra s452_scoreboard_probe s452_bench_tables s452_extra_probe s452_mutant_proof \
+  s452_checks s452_bench_gate s452_gate masks masks_probe s452_equiv s452_equiv_routed s452_equiv_probe s452_points \
   s452_spare_probe s452_rtl_proof s452_bench_probe s452_gate_probe
 
 signoff: s451_handoff s452_handoff s452_synth
@@ -131,16 +132,15 @@ released: gds eco1_gds s45_gds
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# CI tests the design in work, S45 1.2, and S45 1.1 under it: S45 1.2's function checks (lock,
-# design, bench, coverage and mutants), the bench runs and probes beyond them, S45
-# 1.1's synthesis, placement and placed checks, S45 1.2's ECO stage on S45 1.1's routed layout
-# rebuilt and checked against its release, and its proofs and mask comparison. The layouts of
-# releases 1.1, 1.2 and S45 1.0 are released and stay as they are: make released rebuilds them and
-# compares their final DEFs and GDS with their records, so CI leaves out their flow stages, early
-# sign-off and routed checks, and make signoff runs the mutant proofs and S45's store proof, to
-# shorten it (the aim is 40 minutes; it took 45 alone).
+# CI tests S45 1.2, the design in work, and S45 1.1's layout under it. On S45 1.2's patched RTL,
+# bench and model: the sign-off command's lock, design, bench, coverage and mutants checks, the
+# reset_tx and ring_parity runs, the scoreboard probes and the short runs at TABLES 1 and 3. Then
+# S45 1.1's synthesis, placement and placed checks, and S45 1.2's ECO stage on S45 1.1's routed
+# layout rebuilt and checked against its release, with its proofs and mask comparison. Releases
+# 1.1, 1.2 and S45 1.0 stay as released, and make released rebuilds and compares them. make signoff
+# runs the mutant proofs, S45's store proof and the probe of the three bench steps above.
 ci:
-	scripts/ci.sh s452_function bench-extra bench-probe bench-tables \
+	scripts/ci.sh s452_function s452_bench_extra s452_scoreboard_probe s452_bench_tables \
 	  s451_synth s45_same_function s451_place s451_check_floorplan s451_scan s451_equiv_placed \
 	  s452_eco s452_spare_probe s452_equiv s452_equiv_routed masks masks_probe
 
@@ -160,11 +160,12 @@ eco1_function: eco1_source
 
 # MUTANT PROOFS
 # Formal proofs that surviving mutants 1 and 102 of the mutants check show at no port of a lane, each
-# with runs on changed designs that must fail.
+# with runs on changed designs that must fail. MUTANT_RTL is the folder of the lane's RTL.
 .PHONY: mutant_proof
+MUTANT_RTL ?= rtl
 mutant_proof:
-	tests/cases/mutant1/run.sh
-	tests/cases/mutant102/run.sh
+	MUTANT_RTL=$(MUTANT_RTL) tests/cases/mutant1/run.sh
+	MUTANT_RTL=$(MUTANT_RTL) tests/cases/mutant102/run.sh
 
 # README PICTURE
 # doc/layout.png is generated here from the routed layout's picture and committed.

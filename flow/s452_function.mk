@@ -5,6 +5,7 @@ S452_RUNS := s452-register s452-timeout
 S452_RUN_ARGS := BENCH_ARGS_s452-register=+test=s452_register BENCH_ARGS_s452-timeout=+test=s452_timeout
 
 .PHONY: s452_bench s452_bench_probe s452_rtl_proof s452_gate_tests s452_gate_probe
+.PHONY: s452_bench_extra s452_scoreboard_probe s452_bench_tables s452_extra_probe s452_mutant_proof
 
 # BENCH
 # The twelve runs of the design description, whose profile_write and far_end_faults runs end with
@@ -15,6 +16,50 @@ S452_DESIGN_RUNS := workload skew-plus skew-minus reset-core reset-rx reset-ring
 s452_bench: $(S452_SOURCE)/applied
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(S452_DIR)/bench BENCH_RTL="$(S452_RTL)" \
 	  BENCH_SOURCES="$(S452_BENCH_SOURCES)" BENCH_RUNS="$(S452_DESIGN_RUNS) $(S452_RUNS)" $(S452_RUN_ARGS)
+
+# RUNS BEYOND THE SIGN-OFF BENCH
+# The reset_tx and ring_parity runs, for which the sign-off bench has no room, the scoreboard probes
+# and the short runs at TABLES 1 and 3, on S45 1.2's RTL, bench and model. The probe below points
+# them at other RTL and another folder through the two variables.
+S452_EXTRA_RTL ?= $(S452_RTL)
+S452_EXTRA_DIR ?= $(S452_DIR)
+S452_EXTRA_VARS = BENCH_RTL="$(S452_EXTRA_RTL)" BENCH_SOURCES="$(S452_BENCH_SOURCES)"
+
+s452_bench_extra: $(S452_SOURCE)/applied
+	$(MAKE) --no-print-directory bench-reset-tx bench-ring-parity BENCH_DIR=$(S452_EXTRA_DIR)/bench $(S452_EXTRA_VARS)
+
+s452_scoreboard_probe: $(S452_SOURCE)/applied
+	$(MAKE) --no-print-directory bench-probe BENCH_DIR=$(S452_EXTRA_DIR)/bench $(S452_EXTRA_VARS)
+
+s452_bench_tables: $(S452_SOURCE)/applied
+	$(MAKE) --no-print-directory bench-tables BENCH_TABLES_PREFIX=$(S452_EXTRA_DIR)/bench_t $(S452_EXTRA_VARS)
+
+# The same three steps on S45 1.1's RTL with S45 1.2's bench and model, which expect part code 0x44
+# at the end of every run, so each step must fail on the ID. The scoreboard probes stop at their
+# control run, the workload without a probe.
+S452_EXTRA_PROBE_ERROR := ID at the end of the run reads 0a7c45
+
+s452_extra_probe: $(S452_SOURCE)/applied
+	@mkdir -p $(S452_PROBE_S451_DIR)
+	@for step in s452_bench_extra s452_scoreboard_probe s452_bench_tables; do \
+	  if $(MAKE) --no-print-directory -k $$step S452_EXTRA_RTL="$(S45_RTL)" S452_EXTRA_DIR=$(S452_PROBE_S451_DIR) \
+	      > $(S452_PROBE_S451_DIR)/$$step.log 2>&1; then \
+	    echo "probe S45 1.1 RTL: $$step passed, see $(S452_PROBE_S451_DIR)/$$step.log"; exit 1; \
+	  fi; \
+	  echo "probe S45 1.1 RTL: $$step failed as it must"; \
+	done
+	@logs="$(S452_PROBE_S451_DIR)/bench/reset-tx.log $(S452_PROBE_S451_DIR)/bench/ring-parity.log \
+	  $(S452_PROBE_S451_DIR)/bench/workload.log \
+	  $(foreach t,$(BENCH_TABLES),$(addprefix $(S452_PROBE_S451_DIR)/bench_t$(t)/,$(addsuffix .log,$(BENCH_TABLES_RUNS))))"; \
+	for log in $$logs; do \
+	  grep -q '$(S452_EXTRA_PROBE_ERROR)' $$log || { echo "probe S45 1.1 RTL: $$log does not fail on the ID"; exit 1; }; \
+	done; \
+	echo "probe S45 1.1 RTL: all $$(echo $$logs | wc -w) runs fail on the ID: $$(grep -h -m 1 -o '$(S452_EXTRA_PROBE_ERROR)[^,]*' $$logs | sort | uniq -c | awk '{ print $$1 " x " $$NF }' | paste -sd ' ')"
+
+# MUTANT PROOFS
+# The proofs of mutants 1 and 102 on S45 1.2's lane.
+s452_mutant_proof: $(S452_SOURCE)/applied
+	$(MAKE) --no-print-directory mutant_proof MUTANT_RTL=$(S452_SOURCE)/rtl
 
 # PROBES OF THE RUNS
 # Each run must stop on its own $error: the register checks on the read-back of a write of 0, and

@@ -2,7 +2,7 @@
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
-rtl=$(cd "$here/../../../rtl" && pwd)
+rtl=$(cd "${MUTANT_RTL:-$here/../../../rtl}" && pwd)
 build=${MUTANT1_BUILD:-$(cd "$here/../../.." && pwd)/build/mutant1}
 source=$build/src
 . "$here"/proof_steps.sh

@@ -2,7 +2,7 @@
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
-rtl=$(cd "$here/../../../rtl" && pwd)
+rtl=$(cd "${MUTANT_RTL:-$here/../../../rtl}" && pwd)
 shared=$(cd "$here/../mutant1" && pwd)
 build=${MUTANT102_BUILD:-$(cd "$here/../../.." && pwd)/build/mutant102}
 source=$build/src
