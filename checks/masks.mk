@@ -4,7 +4,7 @@
 MASKS_OLD ?= build/s451/final/$(TOP).gds
 MASKS_NEW ?= build/s452/final/$(TOP).gds
 MASKS_OUT ?= build/s452/masks
-MASKS_THREADS ?= 3
+MASKS_THREADS ?= 8
 MASKS_TECH ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 MASK_XOR = $(GDS_PYTHON) checks/mask_xor.py --top $(TOP) --tech $(MASKS_TECH) --threads $(MASKS_THREADS)
 

@@ -217,7 +217,7 @@ s452_gate: s452_eco
 # FUNCTION CHECKS OF THE SIGN-OFF COMMAND ON S45 1.2
 s452_function: s452_source s452_synth
 	mkdir -p build/signoff
-	signoff run $(S452_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/s452_function > build/signoff/s452_function.log 2>&1 \
+	signoff run $(S452_CONFIG) -j 12 --only lock,design,bench,coverage,mutants --out build/signoff/s452_function > build/signoff/s452_function.log 2>&1 \
 	  || { tail -40 build/signoff/s452_function.log; exit 1; }
 	tail -8 build/signoff/s452_function.log
 
