@@ -308,8 +308,8 @@ specification, Resets, gives the full behaviour.
        link recovers by itself, and no configuration is needed.
    * - ``tx_rst_n``
      - Empties the TX buffer on both sides, sends idles and takes the link
-       down, with the same effect on lookups. The lanes start again with
-       marker index 0.
+       down if it is up, with the same effect on lookups. The lanes start
+       again with marker index 0.
    * - ``ring_rst_n``
      - Drops the frame and the transaction that the ring node holds. A
        transaction the core has already taken completes there, and its
@@ -322,14 +322,17 @@ At power-up we expect this sequence:
    has locked.
 #. Release the resets in any order.
 #. Configure the block over the ring: PROFILE registers, the descriptors
-   (each half written in word order), TABLE_BASE and TABLE_SIZE for each
+   (one half at a time, in word order), TABLE_BASE and TABLE_SIZE for each
    table, and CREDIT_LIMIT.
 #. Set CONTROL.ENABLE.
+#. Once the link is up (STATUS bit 1), write every LANE_STATUS register to
+   clear it. A lane whose reset is released late makes the other lanes
+   overflow while they wait for its marker.
 
-``lkp_ready`` rises once ENABLE is set and the link is up (STATUS bit 1). The
-link comes up by itself once the far end sends markers, after the drain
-interval that the interface specification states, about 5.5 us from the end
-of an RX or TX reset.
+``lkp_ready`` rises once ENABLE is set and the link is up. The link comes up
+by itself once the far end sends markers, after the drain interval that the
+interface specification states, about 5.5 us after an RX reset ends or a TX
+reset begins; lookups accepted while ``tx_rst_n`` is still low wait for it.
 
 Configuration values
 --------------------
@@ -376,12 +379,16 @@ The PHY and the far end must guarantee the following.
 - After the block aligns, every bucket still owed for requests sent before a
   link down arrives within the drain interval of 2,050 + 2 x CREDIT_LIMIT
   beats.
-- While requests are outstanding, the next bucket header arrives within the
-  response time-out (RESPONSE_TIMEOUT + 2 core cycles) of the last one, or of
-  the first request sent while none was outstanding.
+- While requests are outstanding, the next bucket header reaches the RX
+  pins within RESPONSE_TIMEOUT - 3 core cycles of the last one, or of the
+  first request sent while none was outstanding, less two core cycles for
+  each block of lane skew (interface specification, Response time-out).
 
-A break of any of these rules takes the link down, and LINK_ERRORS,
-TAG_ERRORS, TIMEOUTS or LANE_STATUS shows which kind it was.
+A break of these rules takes the link down, except lane skew of up to about
+54 blocks, which the buffers absorb and LANE_STATUS shows, and a late bucket
+that finds no tag expected, which is dropped and counted in STALE_DROPS.
+LINK_ERRORS, TAG_ERRORS, TIMEOUTS or LANE_STATUS shows which kind of break it
+was.
 
 Scan
 ----

@@ -228,17 +228,21 @@ Passes and escalation
 ~~~~~~~~~~~~~~~~~~~~~
 
 After the last bucket of pass p is merged, the lookup completes when
-``p == PASSES - 1`` or when it has a hit and STOP_ON_HIT is set for its
+``p >= PASSES - 1`` or when it has a hit and STOP_ON_HIT is set for its
 profile. Otherwise it escalates and pass p + 1 is issued. PASSES and
 STOP_ON_HIT are read from the profile register at the header of the pass's
-last bucket, and each
-pass's descriptor and the table geometry are read when its requests are formed.
-A ring write that lands while a lookup is in flight is therefore seen from the
-next pass that reads it on. A descriptor is written in two halves (see
-Registers), so between the writes of its low and high halves a pass can read
-the new low half with the old high half. Software that rewrites a profile in
-use writes the passes that lookups reach last first, or clears ENABLE around
-the change.
+last bucket. Pass 0's descriptor is read when the lookup enters the request
+pipeline, and pass p + 1's at the header of pass p's first bucket. The table
+geometry is read when the requests are formed. A ring write that lands while
+a lookup is in flight is therefore seen from the next read on. A descriptor
+is written in two halves (see Registers), so between the writes of its low
+and high halves a pass can read the new low half with the old high half.
+Software that rewrites a profile in use writes the passes that lookups reach
+last first. To raise PASSES, write the new passes' descriptors, wait
+(TABLES - 1) x (RESPONSE_TIMEOUT + 2) core cycles after the last write's
+response, then write PROFILE; or clear ENABLE and wait until STATUS shows no
+lookup in flight. The wait holds because each header must follow the last
+within the response time-out.
 
 Results
 ~~~~~~~
@@ -253,7 +257,9 @@ Up to 256 lookups are in flight, from acceptance to the transfer of their
 result. At most one lookup is accepted every two cycles, so ``lkp_ready``
 falls for at least one cycle after each acceptance. It is also low when 256
 are in flight, while ENABLE is clear,
-while the link is down or draining, and while the core domain is in reset.
+while the link is down or draining, while the core domain is in reset, and
+while the lookup accepted last waits for credits or for room in the request
+pipeline.
 
 Link format
 -----------
@@ -392,7 +398,8 @@ control blocks or both are data blocks.
      - pass
 
 The requests of one pass are sent in table order, with no other request
-between them. The far end must return one bucket for each request, in request
+between them. A core reset or a TX reset can cut short the pass that the TX
+lanes are sending at TABLES = 3, where a pass takes two beats. The far end must return one bucket for each request, in request
 order, with the request's tag in the header. It may put empty slots and idle
 beats between buckets.
 
@@ -410,16 +417,17 @@ applies to new lookups; STATUS shows the limit less the tags outstanding, and
 is compared with the head of the FIFO:
 
 - equal: the bucket is merged and the tag is popped;
-- any header while the FIFO is empty, and any bucket while the link is not
-  up: the bucket is dropped (STALE_DROPS counts it);
+- any header while the FIFO is empty, and any bucket read between alignment
+  and link up: the bucket is dropped (STALE_DROPS counts it). Nothing is
+  counted during the hunt;
 - any other header, one of an old epoch included: the link goes down
   (TAG_ERRORS counts it). Dropping it would leave its tag at the head of the
   FIFO for good and leak the credit.
 
 The far end must return every request that it holds within the drain
 interval after the link is aligned (see below). The epoch cannot guard the
-merge on its own, because a core reset restarts the epoch and the context
-numbers.
+merge on its own, because a core reset sets the epoch and the acceptance
+number to 0 (see Resets).
 
 Response time-out
 ~~~~~~~~~~~~~~~~~
@@ -467,7 +475,7 @@ The link is aligned when every RX lane has a marker at the head of its
 elastic buffer, with the right lane number and one marker index for all. From
 then on the 16 buffers are read in lockstep. The link goes down on any of:
 
-- an RX lane reset, or the TX reset;
+- an RX lane reset, or the TX reset while the link is up;
 - an elastic buffer overflow;
 - no beat for 64 core cycles while aligned (a silent lane);
 - a beat whose lanes disagree (mixed control and data, markers with different
@@ -483,7 +491,8 @@ then on the 16 buffers are read in lockstep. The link goes down on any of:
 - the end of a core reset, after which the link is hunted and drained as
   after any link down.
 
-On a link down the 2-bit epoch is incremented, the expected-tag FIFO is
+On a link down other than the end of a core reset, the 2-bit epoch is
+incremented. On every link down the expected-tag FIFO is
 emptied, and every lookup in flight ends with ``res_error``, in order. The
 lanes hunt for markers again. Once the link is aligned, every bucket is
 dropped and nothing is issued until 2,050 + 2 x CREDIT_LIMIT beats (data and
@@ -500,7 +509,9 @@ Each domain has its own reset, active low. Each is synchronized in its own
 domain for assertion and release (two flops), so the logic enters and leaves
 reset on its own clock edge, and the clock must run while the reset is held
 for at least four of its cycles. In scan modes ``test_mode`` bypasses the
-synchronizers.
+synchronizers. tx_clk may stop without a TX reset only for the hunt and
+drain after the link down that the stop causes (about 5.5 us). A longer stop
+needs ``tx_rst_n`` held low until the clock has run four cycles again.
 
 .. list-table::
    :header-rows: 1
@@ -515,19 +526,27 @@ synchronizers.
        the RX and TX pointer pairs are cleared together with their other
        halves. ``lkp_ready`` and ``res_valid`` are low from the first core
        edge at which the synchronized reset is active until ENABLE is set
-       again. The ring keeps running; a ring request to the core waits until
-       the core leaves reset.
+       again. The epoch and the acceptance number are set to 0, and the
+       hunt after the reset does not increment the epoch. The descriptor
+       staging register is left as it is. The ring keeps running; a ring
+       request to the core waits until the core leaves reset.
    * - RX lane n
      - Lane n's write side stops, both halves of its pointer pair are cleared
        together, and the link goes down. The other lanes and the core keep
-       running. The lane drops blocks until the pointer pair is cleared, a few
-       cycles of each clock after ``rx_rst_n`` rises, and then hunts for the
-       next marker. If that marker has not yet reached the lane, the link
-       aligns on it and no buffer fills: no lane then shows an overflow, and
-       the high-water marks stay within the lane skew and a few blocks.
+       running. The lane drops blocks until the pointer pair is cleared,
+       about 12 lane clocks after ``rx_rst_n`` rises (the reset synchronizer,
+       the acknowledge and its core synchronizer, the clear, the request's
+       lane synchronizer and the acknowledge's fall), and then hunts for the
+       next marker. If no other lane holds a marker that lane n did not keep,
+       the link aligns on lane n's next marker and no buffer fills: no lane
+       then shows an overflow, and the high-water marks stay within the lane
+       skew and a few blocks. If a marker reached the other lanes that lane n
+       did not keep (one still unread in their buffers when the reset began,
+       or one that arrived during it), they park on it and overflow while
+       they wait, and the link aligns on lane n's next marker.
    * - TX
      - The TX lanes send idles, the TX buffer is emptied on both sides, and the
-       link goes down. From the third tx_clk edge after ``tx_rst_n`` rises the
+       link goes down if it is up. From the third tx_clk edge after ``tx_rst_n`` rises the
        lanes send marker index 0 on both lanes first. Requests still in the
        buffer when a core-side link down happens are sent, and the far end
        returns them within the drain.
@@ -567,7 +586,8 @@ for this node, which takes it off the ring (an empty cycle follows in its
 place), performs it in the core domain and later puts its response on the
 ring in the first cycle whose input slot is empty. The response carries the
 request's address, and for a read the register's value, for a write the data
-as sent, even where the register clamps it. While a request is in progress, another request for this node is
+as sent, even where the register clamps it. The node's own responses carry
+hop count 0. While a request is in progress, another request for this node is
 answered at once with an error response whose data is 1 (busy). A request for
 an address that does not exist, or a write to a read-only register, gets an
 error response whose data is 2. The node adds one ring clock of latency to a
@@ -653,7 +673,8 @@ are in the core domain and reset by the core reset.
      - STALE_DROPS
      - RO
      - 0
-     - buckets dropped for an old epoch or an empty FIFO
+     - headers that find the FIFO empty, and buckets read between alignment
+       and link up. Nothing is counted during the hunt.
    * - 0x0025
      - LOOKUPS
      - RO
@@ -678,12 +699,14 @@ are in the core domain and reset by the core reset.
      - TABLE_BASE t
      - RW
      - 0
-     - base address of table t (t below TABLES)
+     - base address of table t (t below TABLES; the other addresses get
+       error 2)
    * - 0x0034 + t
      - TABLE_SIZE t
      - RW
      - 0
-     - bits 4 to 0, N: table t has 2^N buckets
+     - bits 4 to 0, N: table t has 2^N buckets (t below TABLES; the other
+       addresses get error 2)
    * - 0x0040 + f
      - PROFILE f
      - RW
@@ -736,14 +759,15 @@ The descriptor memory has no write mask, so writes go through a staging
 register. Words 0 to 3 form the low half of an entry and words 4 to 7 the high
 half. A write to words 0 to 2 or 4 to 6 only fills the staging register; a
 write to word 3 or 7 writes that half, with the staged words, into the memory.
-Software writes each half in word order. A descriptor read returns the memory
+Software writes one half at a time, in word order, with no other descriptor
+write between its words. A descriptor read returns the memory
 contents, not the staging register.
 
 Ordering where requests meet
 ----------------------------
 
-- A ring write to a descriptor, profile or table register in use: seen by the
-  next pass that reads it, as above. The memory port gives the descriptor
+- A ring write to a descriptor, profile or table register in use: seen from
+  the next read of it on, at the points that Passes and escalation gives. The memory port gives the descriptor
   prefetch of an escalation priority over an admission read, and both over a
   ring access, which waits.
 - Context and reorder slots are the acceptance number modulo 256. A slot is

@@ -89,7 +89,7 @@ safe.
 - The two halves of a pointer pair are never reset apart. The domain being
   reset freezes its pointer, its reset is synchronized into the other domain,
   that side stops, and both pointers clear together under a handshake. An RX
-  or TX reset then takes the link down.
+  reset, or a TX reset while the link is up, then takes the link down.
 - A core reset clears CONTROL.ENABLE, and ``lkp_ready`` stays low until
   software sets it again. Without it, lookups would be accepted with every
   register at its reset value and, after power-up, an unwritten descriptor
@@ -241,7 +241,8 @@ Elastic buffers
 ---------------
 
 Each lane's buffer is written at its own rx_clk and read by the core. The core
-reads the 16 buffers in lockstep once every lane has a beat, so the latest
+reads the 16 buffers in lockstep once every lane has two blocks waiting,
+because the read reaches the lanes a cycle after it is decided. So the latest
 lane sets the pace and the earliest lane's buffer holds the skew. The core can
 read one entry a cycle, 1.83 times the lane rate, so the latest lane's buffer
 runs nearly empty.
@@ -262,28 +263,34 @@ block, for which we allow one entry.
    * - lane-to-lane skew
      - 32
      - 32
+   * - the latest lane's own entries when it is read: two blocks waiting for
+       the lockstep read, and a third that can be seen before the read takes
+       effect (the latest lanes' marks read 3 in the skew runs)
+     - 3
+     - 35
    * - write pointer synchronizer, launch plus two core flops, 3 core cycles
        (2.03 ns, 1.64 lane clocks) before the latest lane's beat is seen
      - 2
-     - 34
+     - 37
    * - prefetch, one entry read ahead into the lane output register
      - 1
-     - 35
+     - 38
    * - CDR wander within a marker interval
      - 1
-     - 36
+     - 39
    * - read pointer synchronizer back to the lane, three lane clocks, seen only
        by the overflow check on the write side
      - 3
-     - 39
+     - 42
 
-The true occupancy is expected to peak at about 36 entries and the write
-side's view at 39, against a depth of 64. The margin is 25 entries (39%), so
-the buffers would still hold about 57 blocks of skew. The high-water mark in
+The true occupancy is expected to peak at about 39 entries and the write
+side's view at 42, against a depth of 64. The margin is 22 entries (34%), so
+the buffers would still hold about 54 blocks of skew. The high-water mark in
 LANE_STATUS counts from the synchronized write pointer to the read pointer, so
-it leaves out the synchronizer's two entries and the prefetched one. We expect
-it to read 32 to 34 in the skew runs, and the testbench reports 64 minus the
-largest mark, 30 to 32, as the minimum buffer margin.
+it leaves out the synchronizer's two entries and the prefetched one. It reads
+35 in the skew runs, at 32 blocks of skew and +-200 ppm with no CDR wander,
+and the testbench reports 64 minus the largest mark, 29, as the minimum
+buffer margin.
 
 Credits, expected tags and drain
 --------------------------------
