@@ -128,3 +128,7 @@ ci_clone_70_busy,2026-12-24,9cfa0cd,CI,2,,,,,,,,".ci/run in a clean clone with a
 ci_clone_70,2026-12-24,5680c4f,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME, beside the release run release_70 (in its single-threaded timing audit): 16 passed, 0 failed in 2,165 s; s452_function 762 s, s452_equiv 356 s, s452_eco 315 s, masks_probe 228 s, s452_equiv_routed 129 s, masks 100 s"
 release_70,2026-12-24,dc2cd59,release,2,42861,8336.9,16.4,0.0,13.3,0,0,"signoff run signoff/oloron_atcam_s452.toml -j 12 --release on the build of signoff_70 with patience 2, beside two CI runs for 60 of its 69 minutes: SIGNOFF PASS, 30 passed, frozen 16 of 16, record 17 of 17, rebuilt 6 of 6, nothing open, 4,142 s; make s452_release_record wrote runs/release_views_s452.rst; S45 1.2 is the layout of 12621d3"
 ci_clone_70_alone,2026-12-24,5680c4f,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME and nothing else running: 16 passed, 0 failed in 2,697 s (45 min), over the 40-minute aim; s452_function 777 s, s452_eco 474 s, masks_probe 454 s, s452_equiv 306 s, masks 209 s, s452_equiv_routed 133 s; the mask steps and the ECO took about twice as long as beside the release run (ci_clone_70)"
+extra_probe_71,2026-12-25,82ca52b,bench,2,,,,,,,,"make s452_extra_probe: CI's three extra bench steps on S45 1.1's RTL with S45 1.2's bench and model; s452_bench_extra, s452_scoreboard_probe (at its control run) and s452_bench_tables each fail, and all 11 runs fail on the ID at the end of the run (0x0A7C45nn read, 0x0A7C44nn expected), 30 s; before commit 53f7740 these steps built release 1.1's sources and passed whatever S45 RTL was in work"
+floor256_twins_71,2026-12-25,82ca52b,bench,2,,,,,,,,"the same three steps on the probe copy with a floor of 256 and part code 0x44: all pass, since reset_tx, ring_parity, the probes and the TABLES 1 and 3 runs never write RESPONSE_TIMEOUT below 512; the floor is checked only by the profile_write, far_end_faults and s452 runs at TABLES = 2"
+mutant_proof_71,2026-12-25,82ca52b,formal,2,,,,,,,,"make s452_mutant_proof: the proofs of mutants 1 and 102 on S45 1.2's lane RTL, 4 must-pass jobs pass and 8 changed designs fail as they must, 51 s"
+ci_clone_71,2026-12-25,9e66e03,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME and nothing else running but one 5-second bench run: 16 passed, 0 failed in 758 s (12.6 min); s452_function 259 s, s452_eco 121 s, s452_equiv 109 s, masks_probe 75 s, s452_equiv_routed 52 s, masks 42 s, s451_synth 23 s, s451_place 21 s, s452_bench_tables 21 s; the steps left unchanged since ci_clone_70_alone ran 2.6 to 3.9 times faster (s452_eco 474 to 121 s, s452_equiv 306 to 109 s), so most of the gain is the machine's, not the 8-thread XOR or the 12 function jobs"

@@ -456,21 +456,80 @@ clean clone beside the release runs (run ci_clone_70_busy, commit 9cfa0cd);
 its longest steps were release 1.1's function checks (686 s), routed checks
 (774 s) and early sign-off (538 s), all on a layout that stays as released.
 
-CI now tests S45 1.2 with S45 1.1 under it: S45 1.2's function checks with
-coverage and mutants take the place of release 1.1's, and the flow stages,
-early sign-off and routed checks of releases 1.1, 1.2 and S45 1.0 leave it,
-since ``make released`` rebuilds those layouts to their recorded DEFs and
-GDS. The mutant proofs and S45's store proof moved to ``make signoff``'s own
-checks; they last passed in run ci_clone_70_busy, after run signoff_70. In a clean clone of commit 5680c4f with an empty HOME, CI passed 16
-of 16 in 2,165 s (36 minutes) beside the release run, whose timing audit then
-kept one core busy (run ci_clone_70). Its longest steps were S45 1.2's
-function checks (762 s), the equivalence proof of the patched synthesis
-(356 s), the ECO stage with S45 1.1's rebuild (315 s) and the mask probe
-(228 s). With nothing else running, the same commit took longer: 16 passed
-in 2,697 s (45 minutes, run ci_clone_70_alone), over the 40-minute aim. The
-mask comparison (209 s), its probe (454 s) and the ECO stage (474 s) took
-about twice their time beside the release run; the cause was not traced.
-CI's time stays open.
+CI now tests S45 1.2 with S45 1.1 under it, and the flow stages, early
+sign-off and routed checks of releases 1.1, 1.2 and S45 1.0 left it, since
+``make released`` rebuilds those layouts to their recorded DEFs and GDS. The
+mutant proofs and S45's store proof moved to ``make signoff``'s own checks.
+In a clean clone of commit 5680c4f with an empty HOME, CI passed 16 of 16 in
+2,165 s beside the release run (run ci_clone_70) and in 2,697 s (45 minutes)
+with nothing else running (run ci_clone_70_alone), over the 40-minute aim.
+
+Three of CI's steps did not test S45 1.2, although the README and the ``ci``
+comment said that they did. ``bench-extra`` (reset_tx and ring_parity),
+``bench-probe`` and ``bench-tables`` took the simulator include's defaults,
+which are release 1.1's frozen RTL, bench and model, so S45 1.2's RTL never
+ran at TABLES 1 or 3 or in those two runs. ``s452_bench_extra``,
+``s452_scoreboard_probe`` and ``s452_bench_tables`` now run the same rules on
+S45 1.2's patched sources and take their place (commit 53f7740). The
+scoreboard probes first run the workload without a probe, which must pass,
+so that a run which fails for another reason no longer counts as the probe's
+failure (commit 9121efb). ``make s452_extra_probe`` runs the three steps on
+S45 1.1's RTL with S45 1.2's bench and model. Each step fails, and every one
+of its 11 runs fails on the ID read at the end of the run (run
+extra_probe_71):
+
+.. code-block:: text
+
+   probe S45 1.1 RTL: s452_bench_extra failed as it must
+   probe S45 1.1 RTL: s452_scoreboard_probe failed as it must
+   probe S45 1.1 RTL: s452_bench_tables failed as it must
+   probe S45 1.1 RTL: all 11 runs fail on the ID: 4 x 0a7c4501 3 x 0a7c4502 4 x 0a7c4503
+
+These steps catch the part code but not the floor. On the probe copy with a
+floor of 256 and part code 0x44 all three pass (run floor256_twins_71),
+because none of their runs writes RESPONSE_TIMEOUT below 512. The floor is
+checked by the profile_write, far_end_faults and S45 1.2 runs at TABLES = 2
+only. ``make signoff`` now runs the three steps, the probe, and the mutant
+proofs on S45 1.2's lane RTL (run mutant_proof_71: 4 jobs pass, 8 changed
+designs fail as they must).
+
+In a clean clone of commit 9e66e03 with an empty HOME and nothing else
+running but one 5-second bench run, CI passed 16 of 16 in 758 s (run
+ci_clone_71). That commit also gives the mask XOR 8 threads instead of 3 and
+S45 1.2's function checks 12 jobs instead of 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ci_clone_70_alone (s)
+     - ci_clone_71 (s)
+   * - ``s452_function``
+     - 777
+     - 259
+   * - ``s452_eco``
+     - 474
+     - 121
+   * - ``masks_probe``
+     - 454
+     - 75
+   * - ``s452_equiv``
+     - 306
+     - 109
+   * - ``masks``
+     - 209
+     - 42
+   * - ``s452_equiv_routed``
+     - 133
+     - 52
+   * - whole list
+     - 2,697
+     - 758
+
+The ECO stage and the two equivalence proofs did not change between the two
+runs, yet ran 2.6 to 3.9 times faster, so most of the gain is the machine's
+speed on the day, not the new thread counts. CI's time therefore depends on
+the machine's state, and 2,697 s stands as its slowest measured figure.
 
 Open
 ----
