@@ -531,6 +531,16 @@ runs, yet ran 2.6 to 3.9 times faster, so most of the gain is the machine's
 speed on the day, not the new thread counts. CI's time therefore depends on
 the machine's state, and 2,697 s stands as its slowest measured figure.
 
+A clean-clone ``make signoff`` of commit f007aff (run signoff_71, 6,433 s
+with nothing else running) then ran the new own checks in place. S45 1.1 and
+S45 1.2 were rebuilt to the same final DEFs (c94a03e4, 533eb8f0) and S45
+1.2's GDS (bf98b86b) as in signoff_70. Both gave SIGNOFF PASS, S45 1.1 with
+29 passed and S45 1.2 with 30, and every own check of both passed. Among them
+were the three extra bench steps on S45 1.2's sources, ``s452_extra_probe``,
+the mutant proofs on S45 1.2's lane and S45's store proof, none of which a
+``make signoff`` had run before. ``runs/signoff_71.txt`` has the result
+lines.
+
 Open
 ----
 
