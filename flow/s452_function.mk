@@ -38,9 +38,14 @@ s452_bench_tables: $(S452_SOURCE)/applied
 # at the end of every run, so each step must fail on the ID. The scoreboard probes stop at their
 # control run, the workload without a probe.
 S452_EXTRA_PROBE_ERROR := ID at the end of the run reads 0a7c45
+S452_EXTRA_PROBE_LOGS = $(addprefix $(S452_PROBE_S451_DIR)/bench/,reset-tx.log ring-parity.log workload.log) \
+  $(foreach t,$(BENCH_TABLES),$(addprefix $(S452_PROBE_S451_DIR)/bench_t$(t)/,$(addsuffix .log,$(BENCH_TABLES_RUNS))))
 
+# Logs of an earlier probe are removed first, so that a step which stops before its runs cannot
+# pass on them.
 s452_extra_probe: $(S452_SOURCE)/applied
 	@mkdir -p $(S452_PROBE_S451_DIR)
+	@rm -f $(S452_EXTRA_PROBE_LOGS)
 	@for step in s452_bench_extra s452_scoreboard_probe s452_bench_tables; do \
 	  if $(MAKE) --no-print-directory -k $$step S452_EXTRA_RTL="$(S45_RTL)" S452_EXTRA_DIR=$(S452_PROBE_S451_DIR) \
 	      > $(S452_PROBE_S451_DIR)/$$step.log 2>&1; then \
@@ -48,11 +53,9 @@ s452_extra_probe: $(S452_SOURCE)/applied
 	  fi; \
 	  echo "probe S45 1.1 RTL: $$step failed as it must"; \
 	done
-	@logs="$(S452_PROBE_S451_DIR)/bench/reset-tx.log $(S452_PROBE_S451_DIR)/bench/ring-parity.log \
-	  $(S452_PROBE_S451_DIR)/bench/workload.log \
-	  $(foreach t,$(BENCH_TABLES),$(addprefix $(S452_PROBE_S451_DIR)/bench_t$(t)/,$(addsuffix .log,$(BENCH_TABLES_RUNS))))"; \
+	@logs="$(S452_EXTRA_PROBE_LOGS)"; \
 	for log in $$logs; do \
-	  grep -q '$(S452_EXTRA_PROBE_ERROR)' $$log || { echo "probe S45 1.1 RTL: $$log does not fail on the ID"; exit 1; }; \
+	  grep -qs '$(S452_EXTRA_PROBE_ERROR)' $$log || { echo "probe S45 1.1 RTL: $$log does not fail on the ID"; exit 1; }; \
 	done; \
 	echo "probe S45 1.1 RTL: all $$(echo $$logs | wc -w) runs fail on the ID: $$(grep -h -m 1 -o '$(S452_EXTRA_PROBE_ERROR)[^,]*' $$logs | sort | uniq -c | awk '{ print $$1 " x " $$NF }' | paste -sd ' ')"
 
