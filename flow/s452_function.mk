@@ -26,7 +26,7 @@ S452_EXTRA_DIR ?= $(S452_DIR)
 S452_EXTRA_VARS = BENCH_RTL="$(S452_EXTRA_RTL)" BENCH_SOURCES="$(S452_BENCH_SOURCES)"
 
 s452_bench_extra: $(S452_SOURCE)/applied
-	$(MAKE) --no-print-directory bench-reset-tx bench-ring-parity BENCH_DIR=$(S452_EXTRA_DIR)/bench $(S452_EXTRA_VARS)
+	$(MAKE) --no-print-directory bench-extra BENCH_DIR=$(S452_EXTRA_DIR)/bench $(S452_EXTRA_VARS)
 
 s452_scoreboard_probe: $(S452_SOURCE)/applied
 	$(MAKE) --no-print-directory bench-probe BENCH_DIR=$(S452_EXTRA_DIR)/bench $(S452_EXTRA_VARS)
