@@ -134,3 +134,5 @@ mutant_proof_71,2026-12-25,82ca52b,formal,2,,,,,,,,"make s452_mutant_proof: the 
 ci_clone_71,2026-12-25,9e66e03,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME and nothing else running but one 5-second bench run: 16 passed, 0 failed in 758 s (12.6 min); s452_function 259 s, s452_eco 121 s, s452_equiv 109 s, masks_probe 75 s, s452_equiv_routed 52 s, masks 42 s, s451_synth 23 s, s451_place 21 s, s452_bench_tables 21 s; the steps left unchanged since ci_clone_70_alone ran 2.6 to 3.9 times faster (s452_eco 474 to 121 s, s452_equiv 306 to 109 s), so most of the gain is the machine's, not the 8-thread XOR or the 12 function jobs"
 signoff_71,2026-12-25,f007aff,whole sign-off,2,42861,8336.9,16.4,0.0,13.3,0,0,"make signoff SIGNOFF_JOBS=12 in a clean clone with an empty build folder and HOME, nothing else running, 6,433 s (107 min): S45 1.1 rebuilt to final DEF c94a03e4, SIGNOFF PASS 29 passed (record 17 of 17); S45 1.2 rebuilt to final DEF 533eb8f0 and GDS bf98b86b, SIGNOFF PASS 30 passed; every own check of both passed, among them for the first time under make signoff the extra bench steps on S45 1.2's sources, s452_extra_probe (11 runs fail on the ID), the mutant proofs on S45 1.2's lane and S45's store proof; figures as signoff_70 (setup +16.4 ps SS, hold +13.3 ps FF, power 233.9 mW); excerpt runs/signoff_71.txt"
 ci_clone_71b,2026-12-25,9b419a9,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME and nothing else running: 16 passed, 0 failed in 1,033 s (17 min); s452_function 333 s, s452_eco 190 s, s452_equiv 159 s, masks_probe 99 s, s452_equiv_routed 70 s, masks 47 s; the same code as ci_clone_71 (later commits change records and documents), 36% slower on the same machine an hour later"
+skew_marks_71,2026-12-25,82ca52b,bench,2,,,,,,,,"S45 1.2's bench, skew runs at +200 and -200 ppm in the working tree, read for the plan's occupancy table: lanes at 32 blocks of skew (5, 9) mark 3, lanes at 0 (0, 3) mark 35, margin 29, both BENCH PASS; the table gained the latest lane's own three entries"
+extra_probe_bad_71,2026-12-25,e6efc1c,bench,2,,,,,,,,"make s452_extra_probe with a folder of its own and an RTL file that does not exist: no run starts, and the probe fails on the first missing log (reset-tx.log does not fail on the ID), as it must now that earlier logs are removed first"

@@ -543,6 +543,12 @@ the mutant proofs on S45 1.2's lane and S45's store proof, none of which a
 ``make signoff`` had run before. ``runs/signoff_71.txt`` has the result
 lines.
 
+After that run, ``s452_extra_probe`` was made to remove an earlier probe's
+run logs first, since a step that stopped before its runs could otherwise
+have passed the ID check on stale logs (commit e6efc1c). With an RTL file
+that does not exist it fails on the first missing log (run
+extra_probe_bad_71), and on S45 1.1's RTL it fails on all 11 runs as before.
+
 Open
 ----
 
