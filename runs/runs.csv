@@ -136,3 +136,4 @@ signoff_71,2026-12-25,f007aff,whole sign-off,2,42861,8336.9,16.4,0.0,13.3,0,0,"m
 ci_clone_71b,2026-12-25,9b419a9,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME and nothing else running: 16 passed, 0 failed in 1,033 s (17 min); s452_function 333 s, s452_eco 190 s, s452_equiv 159 s, masks_probe 99 s, s452_equiv_routed 70 s, masks 47 s; the same code as ci_clone_71 (later commits change records and documents), 36% slower on the same machine an hour later"
 skew_marks_71,2026-12-25,82ca52b,bench,2,,,,,,,,"S45 1.2's bench, skew runs at +200 and -200 ppm in the working tree, read for the plan's occupancy table: lanes at 32 blocks of skew (5, 9) mark 3, lanes at 0 (0, 3) mark 35, margin 29, both BENCH PASS; the table gained the latest lane's own three entries"
 extra_probe_bad_71,2026-12-25,e6efc1c,bench,2,,,,,,,,"make s452_extra_probe with a folder of its own and an RTL file that does not exist: no run starts, and the probe fails on the first missing log (reset-tx.log does not fail on the ID), as it must now that earlier logs are removed first"
+ci_clone_71c,2026-12-25,2e2a887,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME and nothing else running, after s452_bench_extra was made to call bench-extra: 16 passed, 0 failed in 1,005 s (17 min); s452_function 316 s, s452_eco 163 s, s452_equiv 142 s, masks_probe 124 s, s452_equiv_routed 76 s, masks 50 s"
