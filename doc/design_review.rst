@@ -38,7 +38,7 @@ specification, the S45 plan and its floorplan record, before any flow change.
      - The two halves of a pointer pair are never reset apart. The side in
        reset freezes its pointer, its reset is synchronized across, the other
        side stops, and both pointers clear together under a handshake. An RX
-       or TX reset takes the link down.
+       reset, or a TX reset while the link is up, takes the link down.
      - Bench runs reset_rx, reset_tx and reset_core. Assertion that every
        Gray pointer changes at most one bit a clock.
    * - R2

@@ -53,7 +53,8 @@ own scripts.
    * - ``+test=skew +ppm=200``
      - Lane skew up to 32 blocks with the far end at +200 ppm. No result is
        lost or reordered. Reads the LANE_STATUS high-water marks over the ring
-       and prints ``FIGURE min_buffer_margin`` (30 to 32 expected).
+       and prints ``FIGURE min_buffer_margin``, expected as the plan derives
+       it (Elastic buffers).
      - acceptance
    * - ``+test=skew +ppm=-200``
      - The same with the far end at -200 ppm.
