@@ -137,3 +137,4 @@ ci_clone_71b,2026-12-25,9b419a9,CI,2,,,,,,,,".ci/run in a clean clone with an em
 skew_marks_71,2026-12-25,82ca52b,bench,2,,,,,,,,"S45 1.2's bench, skew runs at +200 and -200 ppm in the working tree, read for the plan's occupancy table: lanes at 32 blocks of skew (5, 9) mark 3, lanes at 0 (0, 3) mark 35, margin 29, both BENCH PASS; the table gained the latest lane's own three entries"
 extra_probe_bad_71,2026-12-25,e6efc1c,bench,2,,,,,,,,"make s452_extra_probe with a folder of its own and an RTL file that does not exist: no run starts, and the probe fails on the first missing log (reset-tx.log does not fail on the ID), as it must now that earlier logs are removed first"
 ci_clone_71c,2026-12-25,2e2a887,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME and nothing else running, after s452_bench_extra was made to call bench-extra: 16 passed, 0 failed in 1,005 s (17 min); s452_function 316 s, s452_eco 163 s, s452_equiv 142 s, masks_probe 124 s, s452_equiv_routed 76 s, masks 50 s"
+ci_clone_72,2026-12-25,1de4075,CI,2,,,,,,,,".ci/run in a clean clone with an empty HOME and nothing else running, after the test plan and design review were brought in line with the plan (documents only): 16 passed, 0 failed in 899 s (15 min); s452_function 326 s, s452_eco 152 s, s452_equiv 129 s, masks_probe 79 s, s452_equiv_routed 59 s, masks 41 s"
