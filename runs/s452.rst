@@ -533,6 +533,8 @@ the machine's state, and 2,697 s stands as its slowest measured figure. A
 clean clone of commit 9b419a9, whose code is that of 9e66e03, passed 16 of 16
 in 1,033 s alone an hour later (run ci_clone_71b), and commit 2e2a887, where
 ``s452_bench_extra`` calls ``bench-extra``, in 1,005 s (run ci_clone_71c).
+Commit 1de4075, which changed only the test plan and design review, passed 16
+of 16 in 899 s alone (run ci_clone_72).
 
 A clean-clone ``make signoff`` of commit f007aff (run signoff_71, 6,433 s
 with nothing else running) then ran the new own checks in place. S45 1.1 and
